@@ -1,0 +1,168 @@
+iora-pue design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and a second review of the plan followed. Each finding below is a case that failed on the plan as
+written. The fix is now part of the specification, and the last column names the test or run
+that shows it holds. Rows whose run needs the first full layout say so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - After reset the first pass read model, residual and accumulator words that were never
+       written, so every tap and monitor word was unknown. A reset mid-pass left half the
+       accumulators holding an old sum.
+     - A 128-cycle initialization sweep after every core reset (accumulators and residuals to
+       zero, model to identity), with ``ready`` low and beats ignored meanwhile. The drain writes
+       zero behind each read.
+     - Bench runs ``reset_core`` and ``reset_both`` (reset mid-pass, then a full update against
+       the model). Four-state Icarus run and gate simulation from random and all-ones starts
+       come with the first full layout.
+   * - 2
+     - high
+     - A masked carrier was still drained into the sum, and a carrier that stopped sending stalled
+       the update of all eight.
+     - Enable per carrier, a pass on all-ready or on a timeout, members latched at the start, an
+       excluded or disabled carrier adds zero and still writes taps, ``MISSED`` records it.
+     - Bench runs ``disabled`` and ``timeout`` against the model.
+   * - 3
+     - high
+     - Two rows with a 30 um spine made the spine a channel wider than the 12 um limit.
+     - Spine of 12 um or less, the keep-out carved as a blockage in the partition master, model
+       macros in a west strip.
+     - Floorplan check in CI (channels, keep-out empty, no pin facing it).
+   * - 4
+     - high
+     - The narrow revision could not hold partitions at 56% on the planned die.
+     - Outline derived from the narrow revision first, with the base's slack in channels and the
+       east margin.
+     - Floorplan derivation in the specification from the first synthesis, and the utilization
+       check on both placed databases.
+   * - 5
+     - high
+     - A block cut short after 60 beats was already added in place, so "only whole blocks" could
+       not be built, and a repeated bin was added twice.
+     - A block is exactly 128 beats from its start. The specification states the per-bin outcome
+       of short and long blocks and repeated bins, with sticky status bits.
+     - Bench run ``blockerr`` against the model and the status registers.
+   * - 6
+     - high
+     - An asynchronous reset cleared a running domain's crossing registers mid-cycle, and the top
+       cleared the shared bus two edges before the partitions entered reset.
+     - Only the synchronizers reset asynchronously. Equal reset depth at top and partitions. The
+       AXI slave holds its address ready signals low during the core reset and the sweep.
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (each reset alone, in each cycle
+       of an AXI-to-core transfer, both together at minimum length from a random start, an access
+       in the first cycle after each reset).
+   * - 7
+     - medium
+     - With one lane, only the even bins were covered, or an 8,192-bit block buffer was needed.
+     - One lane takes the even bins of one block and the odd bins of the next, over all four
+       macros. A pass then needs 2N blocks.
+     - Cell count at both settings from the first synthesis. A bench run at ``LANES`` = 1 only
+       if that setting is chosen.
+   * - 8
+     - medium
+     - A 2x2 model stored at 8-bit I/Q wasted half the word on conjugate copies, and updates below
+       0.8% of unity rounded to zero.
+     - Store a and b at 16-bit I/Q in one 64-bit word. The tap combiner forms the four taps.
+     - Model test of a sustained small rotation, and the bench workload against the model.
+   * - 9
+     - medium
+     - ``pass_cycles`` measured between tap writes read 256 even with accumulation paused for 270
+       cycles.
+     - Measured from the first drain read to the first cycle a block may be accumulated.
+       Accumulation resumes in pass cycle 256, and the loop's tail is held in the partition.
+     - ``FIGURE pass_cycles`` of the workload run (bounded at 256), and bench run ``edge256``.
+   * - 10
+     - medium
+     - The locked cell counts were twice the planned sizes.
+     - No change. The locked count is a ceiling, and ``LANES`` is set against the planned 24,000.
+     - First-synthesis cell counts in the README.
+   * - 11
+     - medium
+     - The projection as first budgeted needed 9 to 10 cycles with five serial multiplies.
+     - Seven-cycle projection with two multiplies in series. The loop is 20 cycles.
+     - Placed timing of the projection at SS, and ``FIGURE loop_cycles`` (bounded at 22).
+   * - 12
+     - medium
+     - The model's read-to-write distance was 8 cycles, so a write met a read in one bank.
+     - An odd read-to-write distance for every single-port pipeline (11 for the model).
+     - Assertions in ``pue_residual`` and ``pue_model_update``, active in every bench run.
+   * - 13
+     - medium
+     - One full-scale block overflowed a 16-bit accumulator term.
+     - Products scaled by 1/8, sums saturating, N at most 8.
+     - Bench run ``fullscale`` against the model.
+   * - 14
+     - low
+     - A clock gate closed through reset left the registers behind it unknown.
+     - Gate enables forced open during reset.
+     - Four-state Icarus run, with the first full layout.
+   * - 15
+     - medium
+     - Eight partition macros did not fit the side edges, and a macro turned by 90 degrees had
+       vertical supply stripes that no M5 strap could cross.
+     - Macros in R0, MX, MY or R180 only, in columns or back-to-back pairs facing the logic.
+     - Floorplan check of macro orientation in CI. Sign-off macros and grid checks with the first
+       full layout.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 16
+     - high
+     - A non-member already ready at a pass start kept the timeout running, so a second pass could
+       start at pass cycle 257. Its model read of bin 0 then met the first pass's write of bin 248
+       in the same single-port bank.
+     - Pass cycle 0 of a pass lies at least 288 cycles after that of the previous pass, past the
+       last model, residual and tap write (pass cycle 275).
+     - Model test of the earliest second pass. Macro assertions in every bench run.
+   * - 17
+     - medium
+     - A timeout pass started while a non-member was halfway through a block. With accumulation
+       paused in every partition, the second half was dropped and half the bins held one block
+       fewer, with no status.
+     - Only members pause. A non-member keeps accumulating and counting through the pass.
+     - Model test of a timeout at every beat of a block, and bench run ``timeout``.
+   * - 18
+     - medium
+     - Updating only a and b with the gradient left nothing to average, so a term such as
+       S_yy alone moved nothing and half the gradient was lost.
+     - The update acts on all four entries of the 2x2 model, and the projection averages the
+       conjugate pairs.
+     - Model tests of each gradient term alone.
+   * - 19
+     - medium
+     - The two clock pins' skew was not budgeted, so a 40 ps late ``axi_clk`` failed hold on a
+       crossing that passed block sign-off.
+     - The interface limits the pin skew to 20 ps, and the constraints add it to the
+       uncertainty between the two clocks.
+     - The SDC of each mode (uncertainty between ``clk`` and ``axi_clk``), checked by the sign-off
+       run's timing with the first full layout.
+   * - 20
+     - medium
+     - The planned outline gave 48% and 53% at the top level against the required 50% and 55%.
+     - The outline is derived from the measured areas at 50% (base) and 55% (narrow).
+     - Floorplan section of the specification, and the utilization check on both placed
+       databases.

@@ -1,0 +1,343 @@
+iora-pue specification
+======================
+
+iora-pue is the joint-gradient polarization update engine of a 1.6T superchannel coherent
+receiver DSP. Eight carrier partitions, one hardened master placed eight times, turn their
+carrier's input and error spectra into a 2x2 gradient per frequency bin and accumulate it over a
+programmed number of blocks. The top sums the eight gradients, updates a shared polarization
+model, projects it back to unitary form and broadcasts it. Every partition keeps a residual of
+its own and writes residual plus shared taps to its tap-write port. The target is ASAP7 at
+1.0 GHz at the SS corner (0.63 V, 100 C).
+
+Port and register details are in the interface document (doc/interface.rst). The floorplan
+figures in the last sections come from the first synthesis.
+
+Levels and names
+----------------
+
+============  ===============  ==============================  ===============================
+Level         Module           Sign-off configuration          Instances
+============  ===============  ==============================  ===============================
+top           ``iora_pue``     ``signoff/iora_pue.toml``       one
+partition     ``pue_carrier``  ``signoff/pue_carrier.toml``    ``u_carrier0`` to ``u_carrier7``
+============  ===============  ==============================  ===============================
+
+The clocks are ``clk`` (core, 1.0 ns) and ``axi_clk`` (AXI4-Lite, 2.0 ns). The resets are
+``rst_n`` and ``axi_rst_n``. The modes are ``func`` and ``shift``. The two layout revisions are
+the variants ``base`` and ``narrow``, built from one synthesized netlist.
+
+Normal operation
+----------------
+
+Each carrier delivers its spectra in blocks. A block is 128 gradient beats, and every beat
+carries two bins (2k and 2k+1, k given by ``grad_c<k>_bin``), so one block covers the 256 bins
+once. A partition adds the gradient of each bin into its accumulators. When it holds N blocks
+(``BLOCKS`` register) it raises ``ready``.
+
+When every enabled carrier is ready, the sequencer starts an update pass. During the pass each
+member partition drains bins 0 to 255 in order, one bin a cycle, and all drains are aligned. The
+top adds the eight drained words, updates the shared model word of that bin, normalizes it and
+sends it back along the spine and to the monitor port. Each partition combines it with its
+residual and writes the four taps of the bin to its tap-write port. A pass therefore produces
+256 tap writes on every carrier and 256 monitor words.
+
+Accumulation in a member pauses for the 256 cycles of the drain and resumes in pass cycle 256.
+The gradient drained in the last cycles is held in the partition's own pipeline, so the
+accumulators are never read again for it.
+
+Fixed-point formats
+-------------------
+
+All values are two's complement. ``sat_n(x)`` clamps x to the range of an n-bit signed number,
+and ``x >>> s`` is an arithmetic right shift, which rounds towards minus infinity. Complex values
+are stored real part in the lower half.
+
+================  ======  =================  =========================================
+Quantity          Bits    Format             Notes
+================  ======  =================  =========================================
+spectra X, E      8 I/Q   integer            per polarization x and y
+product P         14 I/Q  integer            four products per bin, scaled by 1/8
+accumulator A     16 I/Q  integer            saturating, eight terms a bin
+drained sum S     19 I/Q  integer            sum of eight partitions
+residual R        16 I/Q  Q2.14              four taps a bin
+shared model a,b  16 I/Q  Q2.14              1.0 is 16384
+tap output        12 I/Q  Q2.10              1.0 is 1024
+================  ======  =================  =========================================
+
+Gradient and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For one bin with input spectra X = (X_x, X_y) and error spectra E = (E_x, E_y), the gradient is
+the outer product G = E X^H, so G_ij = E_i conj(X_j) with i, j in {x, y}. Each term is formed and
+scaled exactly as follows::
+
+    P_ij.re = (E_i.re * X_j.re + E_i.im * X_j.im) >>> 3
+    P_ij.im = (E_i.im * X_j.re - E_i.re * X_j.im) >>> 3
+    A_ij   <- sat_16(A_ij + P_ij)          (real and imaginary parts separately)
+
+A product lies within -4064 and 4096, so one full-scale block cannot overflow a term. Eight
+full-scale blocks reach 32768 and saturate at 32767, which the full-scale bench run checks. The
+eight terms of a bin form one 128-bit word in the order xx, xy, yx, yy, each real then imaginary,
+16 bits apiece (term k in bits 16k+15 to 16k).
+
+Residual update
+~~~~~~~~~~~~~~~
+
+The residual holds four complex taps a bin, R_xx to R_yy, in the same order as the gradient word.
+A member of the pass updates the residual of each bin with its own drained word D and the
+settings S_r (residual step) and L (leakage)::
+
+    leak(r) = 0              if L = 0
+              r >>> L        otherwise
+    R_ij   <- sat_16(R_ij - leak(R_ij) - (D_ij >>> S_r))
+
+A partition that is not a member, or is disabled, leaves its residual unchanged.
+
+Shared model update
+~~~~~~~~~~~~~~~~~~~
+
+The shared model of a bin is the unitary matrix M = [[a, -conj(b)], [b, conj(a)]], and we store
+a and b only. The update acts on all four entries, so each gradient term counts, and the
+projection then averages the conjugate pairs. With S the 2x2 sum of the members' drained words
+(non-members add zero) and S_m the model step::
+
+    m11 = a         - (S_xx >>> S_m)
+    m12 = -conj(b)  - (S_xy >>> S_m)
+    m21 = b         - (S_yx >>> S_m)
+    m22 = conj(a)   - (S_yy >>> S_m)
+
+These are 20-bit values, and no saturation is needed there. The projection averages the pairs and
+saturates to the stored width::
+
+    pa.re = sat_16((m11.re + m22.re) >>> 1)      pa.im = sat_16((m11.im - m22.im) >>> 1)
+    pb.re = sat_16((m21.re - m12.re) >>> 1)      pb.im = sat_16((m21.im + m12.im) >>> 1)
+
+With no gradient this returns a and b unchanged. The norm is then restored. Because each pass
+moves the norm only slightly, the reciprocal square root is the first-order expansion around 1,
+which needs no table and no divide::
+
+    n = pa.re^2 + pa.im^2 + pb.re^2 + pb.im^2          (Q4.28, 1.0 is 2^28)
+    if n < 2^26:                                        (norm below 0.5)
+        a' = 16384, b' = 0, and MODEL_FAULT is set
+    else:
+        y  = min(max((3 * 2^28 - n) >>> 15, 0), 32767)  (Q2.14)
+        a'.re = sat_16((pa.re * y + 2^13) >>> 14), and likewise a'.im, b'.re, b'.im
+
+So the projection holds two multiplies in series, the squares and the final scaling. At norm 1
+the result is exact. Away from 1 the error after one pass is about 3(n-1)^2/8 of the norm, and the
+next pass removes most of what remains, so a sustained small rotation is tracked without drift.
+An input of zero, or any norm below 0.5, returns the identity and sets a sticky status bit.
+
+Tap combiner
+~~~~~~~~~~~~
+
+Each partition forms the four shared taps from the broadcast a and b and adds its residual after
+this pass's update::
+
+    T_xx = a     T_xy = -conj(b)     T_yx = b     T_yy = conj(a)
+    tap_ij = sat_12((T_ij + R_ij) >>> 4)           (real and imaginary parts separately)
+
+The sums are formed at 18 bits, so the negation of -32768 does not wrap.
+
+Block rules
+-----------
+
+A block begins with a beat that has ``grad_c<k>_start`` and ``grad_c<k>_valid`` high, and is
+exactly 128 valid beats long, the start beat included. Beats without ``valid`` are idle and do
+not count. Bins may arrive in any order within a block. A partition counts blocks while it
+accumulates: from the end of the initialization sweep, and again from pass cycle 256 of each pass
+in which it was a member.
+
+- A block that starts while the partition accumulates and before N blocks have started is counted
+  and accumulated.
+- ``ready`` rises once N counted blocks have started and the last of them has ended, by its
+  128th beat or by the start of another block. It stays high until the partition's pass.
+- A block that starts when N blocks have already been counted is ignored in full.
+- A short block (a new start before the 128th beat) stays in the accumulators as far as it came:
+  each bin it reached holds one more block than the others. The new start begins the next block,
+  and ``ERR_SHORT`` records the carrier.
+- A long block (valid beats without a start after the 128th) is ignored past the 128th beat, and
+  ``ERR_LONG`` records the carrier.
+- A repeated bin within a counted block is added again, so that bin holds its gradient twice, and
+  ``ERR_REPEAT`` records the carrier.
+- Beats while the partition is initializing, disabled, or paused in a pass are ignored and set no
+  status bit. Valid beats without a start outside any block are ignored, and set ``ERR_LONG``
+  only after a block that ended at its 128th beat.
+
+The status bits are sticky at the top and cleared by writing ones. None of these cases can be
+undone in place, because accumulation is read-modify-write.
+
+With ``LANES`` = 1 the single lane takes the even bin of every beat in the first, third and later
+counted blocks and the odd bin in the second, fourth and later ones, over all four accumulator
+macros. Every bin then accumulates alternate blocks, ``ready`` needs 2N counted blocks, and the
+status rules are unchanged. With ``LANES`` = 2, lane 0 takes the even bin and lane 1 the odd bin
+of every beat.
+
+Sequencer rules
+---------------
+
+The sequencer starts a pass when either condition holds and no hold-off applies:
+
+- every enabled carrier is ready (``ENABLE`` not zero), or
+- the timeout counter has reached ``TIMEOUT`` (not zero) and at least one enabled carrier is
+  ready.
+
+The timeout counter is cleared while no enabled carrier is ready, and counts every cycle
+otherwise, up to 65535. ``TIMEOUT`` = 0 disables the timeout, and 1 to 65535 are valid cycle
+counts.
+
+The set of members (ready and enabled) is latched when the pass starts, and only members drain.
+A carrier outside the set keeps accumulating and counting blocks through the pass, since its
+accumulators are not read. It adds zero to the sum, leaves its residual unchanged, and still
+writes 256 taps from its residual and the new shared taps. Every enabled carrier that is not a
+member sets its bit in ``MISSED``. A disabled carrier (its ``ENABLE`` bit low) neither
+accumulates nor drains, keeps its accumulators, and still writes taps.
+
+Two passes never overlap on the single-port macros. Pass cycle 0 of one pass lies at least 288
+cycles after pass cycle 0 of the previous pass, later than the last model, residual and tap write
+of the earlier pass (pass cycle 275). Accumulation still resumes in pass cycle 256, so a member
+can never be ready before the hold-off ends. The hold-off matters for a non-member that is
+already ready when the earlier pass starts.
+
+Initialization
+--------------
+
+After every core reset an initialization sweep writes every macro word in 128 cycles, all banks
+at once: accumulators and residuals to zero and the model to identity (a = 16384, b = 0). During
+it ``ready`` stays low, gradient beats are ignored, no pass starts, and the AXI slave accepts no
+address. ``STATUS.INIT_DONE`` rises when it ends, at most 160 cycles after ``rst_n`` is sampled
+high.
+
+The drain writes zero behind each accumulator read, so an accumulator is clear when accumulation
+resumes.
+
+Units and pipeline
+------------------
+
+Partition units, in order of risk: ``pue_grad_lane`` (one per lane, 16 signed 8x8 multipliers),
+``pue_accum`` (read-modify-write on each lane's pair of 1R1W macros, with forwarding of the
+in-flight sum when a bin recurs within the read-to-write latency, and the drain),
+``pue_residual`` (two banks of single-port macros by bin parity), ``pue_tap_combiner``, and
+``pue_carrier_ctrl`` (block counting, pass handling, initialization and clock-gate enables,
+forced open during reset). Top units: ``pue_sequencer``, ``pue_adder_tree``,
+``pue_model_update``, ``pue_projection``, ``pue_broadcast``, ``pue_axi_regs`` and
+``pue_monitor``. Wrappers hide the macros (``pue_sram_sp_128x64``, ``pue_sram_1r1w_128x64``),
+the clock gate (``pue_clock_gate``) and the reset synchronizer (``pue_reset_sync``).
+
+Update loop
+~~~~~~~~~~~
+
+Pass cycle b is the clock edge at which the accumulator macros sample the read address of bin b.
+The loop is counted from that edge to the edge at which the outside samples bin b on the
+tap-write port. It is budgeted at 20 of the 22 cycles that the equalizer's tracking bandwidth
+allows:
+
+=====================================================  ======  ============
+Stage                                                  Cycles  Edge (b + )
+=====================================================  ======  ============
+accumulator read and drain register                    2       2
+column sum and column-pair sum in the spine            2       4
+sum of the two halves in the west strip                1       5
+model update (model word read at edge b + 4)           2       7
+projection                                             7       14
+broadcast along the spine                              2       16
+partition input, combine and tap register              3       19
+outside sample of the tap-write port                   1       20
+=====================================================  ======  ============
+
+The model word of bin b is read at edge b + 4 and written back at edge b + 15, so the
+read-to-write distance is 11. Consecutive bins alternate banks, so in a given cycle the bank
+that is written is never the one that is read. Every single-port pipeline (model and residual)
+keeps an odd read-to-write distance for this reason. The monitor word of bin b is taken from the
+same register as the model write and leaves the east edge so that the outside samples it at edge
+b + 20.
+
+The pass starts on a fixed schedule. If the beat that makes the last enabled carrier ready is
+sampled at the gradient port at edge X, the partition's block state changes at X + 1 and its
+``ready`` register at X + 2. The spine registers ``ready`` at X + 3, the sequencer registers its
+start decision and the member set at X + 4, the spine registers ``pass_start`` at X + 5, and the
+partition samples it at X + 6. Its drain address register loads at X + 7, so pass cycle 0 is
+edge X + 8. A block whose first beat is sampled at pass cycle 256 or later is accumulated by a
+member, and one that starts earlier in the pass is ignored.
+
+The timeout counter sees the ready bits that the spine registered (from X + 3). At each edge at
+which the counter already equals ``TIMEOUT`` and some enabled carrier is seen ready, the
+sequencer registers a start, exactly as for the all-ready condition.
+
+Inside the top, the drained words of bin b are added by the column registers at edge b + 3, the
+column pairs at b + 4 and the halves at b + 5. The model macro samples the read address of bin b
+at b + 4 and its data is registered beside the sum at b + 5. The projection's result register
+loads at b + 14. The first broadcast register, the model write (sampled by the macro at b + 15)
+and the monitor pipeline all take that result. The broadcast reaches the partition's input
+register at b + 17, and the partition's tap register loads at b + 19.
+
+The core reset reaches every flop through the synchronizer and two register stages: one in the
+spine and one inside the partition next to its ``rst_n`` pin. The top's own logic uses a
+matching two-stage copy.
+
+The workload run of the bench prints ``FIGURE loop_cycles N`` (first tap-write sample minus
+pass cycle 0) and ``FIGURE pass_cycles N`` (first edge at which a block start is accumulated
+minus pass cycle 0). They are bounded at 22 and 256.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` enters at mid-height on the west edge and runs as a trunk along the spine with a tap
+at each column for the two partitions' clock pins. The top's tree is balanced to the partitions'
+internal insertion delay. ``axi_clk`` is divided from the core clock outside the block, and its
+rising edges fall on every other ``clk`` edge. Because the two are related, the AXI-to-core
+request and acknowledge are timed as synchronous paths. The integrator must deliver ``axi_clk``
+within 20 ps of ``clk`` at the pins, and the constraints add this skew to the uncertainty between
+the two clocks, on top of 30 ps for setup and 8 ps for hold.
+
+Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their own
+domain (asynchronous assertion, synchronous release). Every other flop resets synchronously from
+the synchronizer's output. The core reset reaches the top's logic and every partition through the
+same number of register stages, so they enter and leave reset on the same edge.
+
+==============  =====================================================  ==========================
+Reset           Clears                                                 Minimum length
+==============  =====================================================  ==========================
+``rst_n``       core logic, register file, every partition, then the   4 ``clk`` cycles, clocks
+                initialization sweep                                   running
+``axi_rst_n``   AXI4-Lite slave and its side of the request handshake  4 ``axi_clk`` cycles (8 ns),
+                                                                       clocks running
+==============  =====================================================  ==========================
+
+The length covers the two synchronizer stages and one edge of every synchronous reset, with
+margin. A reset of one domain alone acts as follows:
+
+- Core reset alone: the register file returns to its reset values, any pass is abandoned, tap and
+  monitor outputs drop within the reset pipeline's depth, and the sweep runs again. The AXI slave
+  sees the core reset as a level and holds ``s_axi_awready`` and ``s_axi_arready`` low until the
+  sweep ends. A transfer that had already been handed to the core waits and completes after the
+  sweep, so a write lands in the reset register file and a read returns reset values.
+- AXI reset alone: the slave drops any transfer it holds, without a response, and takes no new
+  address until the core has lowered its acknowledge. The core completes a request that it had
+  already seen. The register file and the datapath are not affected.
+
+No port accepts a transfer while the logic behind it is in reset. Gradient beats are ignored
+during the core reset and the sweep, and the AXI slave accepts no address during either reset.
+
+In ``shift`` mode both clocks run at 100 MHz from the tester with ``scan_en`` high. Chains never
+mix clock domains: four per partition, three core chains and one AXI chain at the top, 36 at the
+top pins. Synchronizer flops are not on chains. Clock gates take ``scan_en`` on their test enable.
+
+Memories
+--------
+
+=====================  ======  ============  ===================================  =====
+Macro                  Kind    Size (um)     Use                                  Count
+=====================  ======  ============  ===================================  =====
+fakeregfile_128x64     1R1W    8.36 x 33.6   accumulators, two per lane           4 per partition
+fakeram7_128x64        1RW     16.72 x 21.6  residuals, two banks by bin parity   4 per partition
+fakeram7_128x64        1RW     16.72 x 21.6  shared model, two banks by parity    2 at the top
+=====================  ======  ============  ===================================  =====
+
+Sixty-six macros in all. Their Liberty is a typical view only, so they carry a 10% derate, and
+every timing figure that rests on them is an estimate. Bin b lives at address b >>> 1 of the bank
+of parity b mod 2. An accumulator word spans the two macros of its lane (bits 63 to 0 and 127 to
+64), and so does a residual word.
+
+A single-port macro never sees a read and a write in one cycle. The bench asserts this on every
+single-port macro.
