@@ -141,7 +141,7 @@ Offset   Name          Access  Reset     Fields
 0x00C    STEP          RW      00080004  3:0 residual step S_r, 11:8 leakage L (0 is off),
                                          19:16 model step S_m
 0x010    TIMEOUT       RW      00000000  15:0 timeout in cycles, 0 is off
-0x014    STATUS        RO      --        0 INIT_DONE, 1 PASS_ACTIVE, 15:8 ready carriers
+0x014    STATUS        RO      --        0 INIT_DONE, 1 PASS_ACTIVE, 15:8 ready partitions, enabled or not
 0x018    MISSED        W1C     00000000  7:0 enabled carrier left out of a pass
 0x01C    ERR_SHORT     W1C     00000000  7:0 short block seen
 0x020    ERR_LONG      W1C     00000000  7:0 long block seen

@@ -75,7 +75,7 @@ scaled exactly as follows::
     P_ij.im = (E_i.im * X_j.re - E_i.re * X_j.im) >>> 3
     A_ij   <- sat_16(A_ij + P_ij)          (real and imaginary parts separately)
 
-A product lies within -4064 and 4096, so one full-scale block cannot overflow a term. Eight
+A product lies within -4080 and 4096, so one full-scale block cannot overflow a term. Eight
 full-scale blocks reach 32768 and saturate at 32767, which the full-scale bench run checks. The
 eight terms of a bin form one 128-bit word in the order xx, xy, yx, yy, each real then imaginary,
 16 bits apiece (term k in bits 16k+15 to 16k).
@@ -120,7 +120,7 @@ which needs no table and no divide::
     if n < 2^26:                                        (norm below 0.5)
         a' = 16384, b' = 0, and MODEL_FAULT is set
     else:
-        y  = min(max((3 * 2^28 - n) >>> 15, 0), 32767)  (Q2.14)
+        y  = max((3 * 2^28 - n) >>> 15, 0)              (Q2.14, at most 22528 here)
         a'.re = sat_16((pa.re * y + 2^13) >>> 14), and likewise a'.im, b'.re, b'.im
 
 So the projection holds two multiplies in series, the squares and the final scaling. At norm 1
@@ -163,6 +163,12 @@ in which it was a member.
 - Beats while the partition is initializing, disabled, or paused in a pass are ignored and set no
   status bit. Valid beats without a start outside any block are ignored, and set ``ERR_LONG``
   only after a block that ended at its 128th beat.
+- A member is paused from the edge at which the sequencer registers the start until pass cycle
+  255. Block framing goes on through the pause, so a block that starts while the member is paused
+  is ignored in full, its beats after pass cycle 255 included.
+- ``ERR_SHORT`` and ``ERR_LONG`` are also set by blocks that are ignored because N blocks are
+  already counted. ``ERR_REPEAT`` is set only within counted blocks, when a beat index recurs.
+- A disabled carrier's beats leave its block framing unchanged.
 
 The status bits are sticky at the top and cleared by writing ones. None of these cases can be
 undone in place, because accumulation is read-modify-write.
@@ -170,7 +176,8 @@ undone in place, because accumulation is read-modify-write.
 With ``LANES`` = 1 the single lane takes the even bin of every beat in the first, third and later
 counted blocks and the odd bin in the second, fourth and later ones, over all four accumulator
 macros. Every bin then accumulates alternate blocks, ``ready`` needs 2N counted blocks, and the
-status rules are unchanged. With ``LANES`` = 2, lane 0 takes the even bin and lane 1 the odd bin
+status rules are unchanged. The count of alternate blocks restarts after each drain. With
+``LANES`` = 2, lane 0 takes the even bin and lane 1 the odd bin
 of every beat.
 
 Sequencer rules
@@ -183,7 +190,8 @@ The sequencer starts a pass when either condition holds and no hold-off applies:
   ready.
 
 The timeout counter is cleared while no enabled carrier is ready, and counts every cycle
-otherwise, up to 65535. ``TIMEOUT`` = 0 disables the timeout, and 1 to 65535 are valid cycle
+otherwise, up to 65535. A pass start does not clear it, so a non-member that is still ready starts
+the next pass as soon as the hold-off allows. ``TIMEOUT`` = 0 disables the timeout, and 1 to 65535 are valid cycle
 counts.
 
 The set of members (ready and enabled) is latched when the pass starts, and only members drain.
@@ -261,8 +269,11 @@ edge X + 8. A block whose first beat is sampled at pass cycle 256 or later is ac
 member, and one that starts earlier in the pass is ignored.
 
 The timeout counter sees the ready bits that the spine registered (from X + 3). At each edge at
-which the counter already equals ``TIMEOUT`` and some enabled carrier is seen ready, the
-sequencer registers a start, exactly as for the all-ready condition.
+which the counter has already reached ``TIMEOUT`` and some enabled carrier is seen ready, the
+sequencer registers a start, exactly as for the all-ready condition. If the first carrier becomes
+ready with the beat at edge X, the timeout start is registered at X + 4 + ``TIMEOUT``. A member
+stays visible as ready to the sequencer until four edges after the start decision, one edge after
+the partition drops it.
 
 Inside the top, the drained words of bin b are added by the column registers at edge b + 3, the
 column pairs at b + 4 and the halves at b + 5. The model macro samples the read address of bin b
