@@ -1,0 +1,16 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include flow/lib/common.mk
+include flow/lib/lint.mk
+include flow/lib/synth.mk
+
+# The physical stages follow from flow/physical.mk. Each level's variant builds in
+# $(BUILD)/LEVEL/VARIANT and starts from the one netlist of its level, $(BUILD)/LEVEL/1_synth.v.
+export LEVEL VARIANT THREADS FLOW_HOME
+-include flow/physical.mk
+
+.PHONY: clean
+clean::
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
