@@ -130,7 +130,7 @@ Register map
 
 The AXI4-Lite slave decodes address bits 11:2, and byte strobes apply to every writable field.
 An address not in the table reads zero and answers SLVERR, and a write to it is dropped with
-SLVERR. Reserved bits read zero. Every register resets with ``rst_n``, not with ``axi_rst_n``.
+SLVERR. A write to a read-only register answers OKAY and changes nothing. Reserved bits read zero. Every register resets with ``rst_n``, not with ``axi_rst_n``.
 
 =======  ============  ======  ========  =========================================================
 Offset   Name          Access  Reset     Fields
@@ -188,3 +188,10 @@ taken the data. A read answers with the register value. Both reach the ``clk`` d
 four-phase request and acknowledge on levels, timed as synchronous paths, so a transfer takes a
 few ``axi_clk`` cycles and its length does not depend on traffic in the core. The slave keeps
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while it holds a transfer.
+
+The ready signals come from ``axi_clk`` registers only. They are high while the slave is idle,
+so a read that is taken in the same cycle as a write address or write data waits until the write
+has been answered. A master must therefore not hold back a write address until a read has been
+answered once it has sent the write data, or the two wait for each other. The earliest response
+comes two ``axi_clk`` cycles after the address handshake, and back-to-back transfers take three
+``axi_clk`` cycles each.

@@ -320,8 +320,10 @@ margin. A reset of one domain alone acts as follows:
 
 - Core reset alone: the register file returns to its reset values, any pass is abandoned, tap and
   monitor outputs drop within the reset pipeline's depth, and the sweep runs again. The AXI slave
-  sees the core reset as a level and holds ``s_axi_awready`` and ``s_axi_arready`` low until the
-  sweep ends. A transfer that had already been handed to the core waits and completes after the
+  holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the sweep ends. It
+  takes ``rst_n`` through a third synchronizer in the ``axi_clk`` domain, which drives only these
+  ready signals, so they drop as soon as the reset is asserted; the end of the sweep reaches it
+  through a timed register from the ``clk`` domain. A transfer that had already been handed to the core waits and completes after the
   sweep, so a write lands in the reset register file and a read returns reset values.
 - AXI reset alone: the slave drops any transfer it holds, without a response, and takes no new
   address until the core has lowered its acknowledge. The core completes a request that it had
