@@ -196,7 +196,7 @@ module iora_pue (
   );
 
   // CARRIER PARTITIONS
-  // Carriers 0 to 3 form the south row and 4 to 7 the north row, so carriers k and k + 4 share
+  // Carriers 0 to 3 form the south row and 4 to 7 the north row, so carriers k and k + 4 sit in
   // column k of the spine.
   pue_carrier u_carrier0 (
     .clk            (clk),

@@ -17,12 +17,10 @@ module pue_accum #(
 );
 
   // SATURATION
-  function automatic logic [15:0] saturate(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'h7fff;
-    end
-    if (value < -17'sd32768) begin
-      return 16'h8000;
+  // Overflow shows as a difference between the two top bits, which is quicker than a compare.
+  function automatic logic [15:0] saturate(input logic [16:0] value);
+    if (value[16] != value[15]) begin
+      return {value[16], {15{!value[16]}}};
     end
     return value[15:0];
   endfunction

@@ -3,8 +3,8 @@ module pue_broadcast (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             result_valid,
-  input  logic [7:0]      result_bin,
-  input  logic [63:0]     result,
+  input  logic [7:0]       result_bin,
+  input  logic [63:0]      result,
   output logic [3:0]       column_valid,     // one register per column, at b + 16
   output logic [3:0][7:0]  column_bin,
   output logic [3:0][63:0] column_data

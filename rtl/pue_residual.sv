@@ -19,19 +19,16 @@ module pue_residual (
   localparam int DELAY = 13;
 
   // SATURATION
-  function automatic logic [15:0] saturate(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'h7fff;
-    end
-    if (value < -18'sd32768) begin
-      return 16'h8000;
+  function automatic logic [15:0] saturate(input logic [17:0] value);
+    if (value[17:15] != 3'b000 && value[17:15] != 3'b111) begin
+      return {value[17], {15{!value[17]}}};
     end
     return value[15:0];
   endfunction
 
   // GRADIENT DELAY
   // The gradient of bin b leaves the drain register at pass cycle b + 2, but the residual of b
-  // is read at b + 15 so that it meets the shared word at b + 17. The word is held here and
+  // is read at b + 15 so that it meets the broadcast word at b + 17. The word is held here and
   // never read again from the accumulators, which are already taking new blocks.
   logic [127:0]     delay [DELAY];
   logic [7:0][15:0] step;

@@ -10,7 +10,7 @@ module pue_sequencer (
   output logic [7:0]  pass_member,    // member set, valid with pass_start and held
   output logic [7:0]  missed,         // enabled carriers left out, one cycle with pass_start
   output logic        pass_active,
-  output logic        read_valid,     // model read of read_bin, sampled by the macro at the next edge
+  output logic        read_valid,     // model read, sampled by the macro at the next edge
   output logic [7:0]  read_bin
 );
 
@@ -31,7 +31,8 @@ module pue_sequencer (
   always_comb begin
     enabled_ready = ready & cfg_enable;
     all_ready = (cfg_enable != 8'd0) && (enabled_ready == cfg_enable);
-    timeout_reached = (cfg_timeout != 16'd0) && (timeout_count >= cfg_timeout) && (enabled_ready != 8'd0);
+    timeout_reached = (cfg_timeout != 16'd0) && (timeout_count >= cfg_timeout)
+                      && (enabled_ready != 8'd0);
     start_next = init_done && (holdoff_count == 9'd0) && (all_ready || timeout_reached);
   end
 

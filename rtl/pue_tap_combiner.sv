@@ -1,4 +1,4 @@
-// Shared-model taps plus the residual, saturated into the tap-write register.
+// Broadcast model taps plus the residual, saturated into the tap-write register.
 module pue_tap_combiner (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,27 +13,27 @@ module pue_tap_combiner (
   output logic             tap_valid
 );
 
-  // SHARED TAPS
+  // MODEL TAPS
   // T_xx = a, T_xy = -conj(b), T_yx = b, T_yy = conj(a), formed at 17 bits so that -(-32768) fits.
   logic signed [15:0]      a_real;
   logic signed [15:0]      a_imag;
   logic signed [15:0]      b_real;
   logic signed [15:0]      b_imag;
-  logic signed [7:0][16:0] shared;
+  logic signed [7:0][16:0] model_taps;
 
   assign a_real = shared_data[15:0];
   assign a_imag = shared_data[31:16];
   assign b_real = shared_data[47:32];
   assign b_imag = shared_data[63:48];
 
-  assign shared[0] = 17'(a_real);
-  assign shared[1] = 17'(a_imag);
-  assign shared[2] = -17'(b_real);
-  assign shared[3] = 17'(b_imag);
-  assign shared[4] = 17'(b_real);
-  assign shared[5] = 17'(b_imag);
-  assign shared[6] = 17'(a_real);
-  assign shared[7] = -17'(a_imag);
+  assign model_taps[0] = 17'(a_real);
+  assign model_taps[1] = 17'(a_imag);
+  assign model_taps[2] = -17'(b_real);
+  assign model_taps[3] = 17'(b_imag);
+  assign model_taps[4] = 17'(b_real);
+  assign model_taps[5] = 17'(b_imag);
+  assign model_taps[6] = 17'(a_real);
+  assign model_taps[7] = -17'(a_imag);
 
   // SUM STAGE
   logic [7:0][17:0] combined;
@@ -42,7 +42,7 @@ module pue_tap_combiner (
 
   always_ff @(posedge clk) begin
     for (int term = 0; term < 8; term++) begin
-      combined[term] <= 18'(signed'(shared[term])) + 18'(signed'(residual[term]));
+      combined[term] <= 18'(signed'(model_taps[term])) + 18'(signed'(residual[term]));
     end
   end
 
@@ -63,10 +63,8 @@ module pue_tap_combiner (
     for (int term = 0; term < 8; term++) begin
       logic signed [13:0] scaled;
       scaled = 14'(signed'(combined[term]) >>> 4);
-      if (scaled > 14'sd2047) begin
-        taps[term] = 12'h7ff;
-      end else if (scaled < -14'sd2048) begin
-        taps[term] = 12'h800;
+      if (scaled[13:11] != 3'b000 && scaled[13:11] != 3'b111) begin
+        taps[term] = {scaled[13], {11{!scaled[13]}}};
       end else begin
         taps[term] = scaled[11:0];
       end
@@ -87,11 +85,11 @@ module pue_tap_combiner (
   end
 
   // CHECKS
-  // The shared word and the residual are paired by the pass schedule alone, so a broadcast that
+  // The broadcast word and the residual are paired by the pass schedule alone, so a broadcast that
   // arrives a cycle early or late is caught here.
   always_ff @(posedge clk) begin
     if (rst_n && shared_valid) begin
-      assert (residual_valid && residual_bin == shared_bin) else $error("pue_tap_combiner: shared word of bin %0d out of step with the residual", shared_bin);
+      assert (residual_valid && residual_bin == shared_bin) else $error("pue_tap_combiner: broadcast word of bin %0d out of step with the residual", shared_bin);
     end
   end
 
