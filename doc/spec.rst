@@ -163,8 +163,8 @@ in which it was a member.
 - Beats while the partition is initializing, disabled, or paused in a pass are ignored and set no
   status bit. Valid beats without a start outside any block are ignored, and set ``ERR_LONG``
   only after a block that ended at its 128th beat.
-- A member is paused from the edge at which the sequencer registers the start until pass cycle
-  255. Block framing goes on through the pause, so a block that starts while the member is paused
+- A member is paused from the edge at which it samples ``pass_start`` (two edges after the
+  sequencer's decision) until pass cycle 255. Block framing goes on through the pause, so a block that starts while the member is paused
   is ignored in full, its beats after pass cycle 255 included.
 - ``ERR_SHORT`` and ``ERR_LONG`` are also set by blocks that are ignored because N blocks are
   already counted. ``ERR_REPEAT`` is set only within counted blocks, when a beat index recurs.

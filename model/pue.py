@@ -10,6 +10,7 @@ BIN_MASK = (1 << 64) - 1
 
 READY_TO_START = 4      # beat edge X to the start decision
 START_TO_CYCLE0 = 4     # start decision to pass cycle 0
+START_TO_PARTITION = 2  # start decision to the partition's pass_start sample
 RESUME_CYCLE = 256
 TAP_CYCLE = 20
 LAST_WRITE_CYCLE = 275
@@ -324,7 +325,7 @@ class Carrier:
         self.counted = 0
         self.ready_edge = None
         self.seen_until = edge + START_TO_CYCLE0
-        self.pause_from = edge
+        self.pause_from = edge + START_TO_PARTITION
         self.pause_until = edge + START_TO_CYCLE0 + RESUME_CYCLE
         return words
 
