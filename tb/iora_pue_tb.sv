@@ -68,13 +68,14 @@ module iora_pue_tb;
   string phase = "start";
   real   period_ns = 1.0;
   int    seed = 1;
+  int    main_seed = 1;
   bit    arguments_ready = 1'b0;
   int    errors = 0;
   bit    finished = 1'b0;
   int    watchdog_limit = 40000;
 
   // CLOCKS AND RESETS
-  logic    clk = 1'b0;
+  logic    clk = 1'b1;
   logic    axi_clk = 1'b1;         // first clk edge is a falling axi_clk edge
   logic    rst_n = 1'b0;
   logic    axi_rst_n = 1'b0;
@@ -258,6 +259,14 @@ module iora_pue_tb;
     return edge_count;
   endfunction
 
+  // Where a message happened, with the set cycle once cycle 0 is known.
+  function automatic string place();
+    if (cycle0_edge < 1000000000) begin
+      return $sformatf("edge %0d (cycle %0d)", report_edge(), set_cycle(report_edge()));
+    end
+    return $sformatf("edge %0d", report_edge());
+  endfunction
+
   task automatic finish_fail();
     finished = 1'b1;
     $display("BENCH FAIL");
@@ -269,7 +278,7 @@ module iora_pue_tb;
       return;
     end
     errors = errors + 1;
-    $display("ERROR [%s] edge %0d (cycle %0d): %s", phase, report_edge(), set_cycle(report_edge()), message);
+    $display("ERROR [%s] %s: %s", phase, place(), message);
     if (errors >= MAX_ERRORS) begin
       $display("stopping after %0d errors", errors);
       finish_fail();
@@ -280,14 +289,18 @@ module iora_pue_tb;
     if (finished) begin
       return;
     end
-    $display("ERROR [%s] edge %0d (cycle %0d): %s", phase, report_edge(), set_cycle(report_edge()), message);
+    $display("ERROR [%s] %s: %s", phase, place(), message);
     finish_fail();
   endtask
 
   // CLOCKS
-  // axi_clk toggles on every rising clk edge, so it rises on the even edges.
+  // axi_clk toggles on every rising clk edge, so it rises on the even edges. The clock starts
+  // high and falls first, so that the checkers also see the inputs of the first rising edge.
   initial begin
     wait (arguments_ready);
+    #(period_ns / 4.0);
+    negedge_time = $realtime;
+    clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
       edge_count = edge_count + 1;
@@ -309,6 +322,7 @@ module iora_pue_tb;
   // GRADIENT DRIVER
   // Inputs change on the falling clk edge, so the beat of cycle c is sampled at edge cycle0_edge + c.
   bit driver_seeded = 1'b0;
+  int driver_seed = 0;
 
   always @(negedge clk) begin : gradient_driver
     int next_edge;
@@ -317,7 +331,8 @@ module iora_pue_tb;
     logic [191:0] word;
 
     if (!driver_seeded) begin
-      void'($urandom(seed + 17));
+      driver_seed = seed + 17;
+      void'($urandom(driver_seed));
       driver_seeded = 1'b1;
     end
     next_edge = edge_count + 1;
@@ -384,9 +399,14 @@ module iora_pue_tb;
       output_high_edges = output_high_edges + 1;
     end
 
+    // A reset from time 0 has no falling edge, so the synchronizer only clears on the first
+    // clock edge. Checks start one edge later than the depth, or when the reset ends.
+    if (output_low_edges > CORE_RESET_DEPTH + 1 || (rst_n && output_reset_seen)) begin
+      output_checks_on = 1'b1;
+    end
+
     // a new segment once the reset has reached the output registers
     if (output_low_edges == CORE_RESET_DEPTH + 1) begin
-      output_checks_on = 1'b1;
       output_reset_seen = 1'b1;
       window_open = 1'b0;
       passes_started = 0;
@@ -405,15 +425,15 @@ module iora_pue_tb;
       if ($isunknown(mon_valid)) begin
         fail("mon_valid is unknown");
       end
-      if (mon_valid && $isunknown({mon_data, mon_first})) begin
-        fail("mon_data or mon_first is unknown while valid");
+      if (mon_valid && ($isunknown(mon_data) || $isunknown(mon_first))) begin
+        fail($sformatf("mon_data %h or mon_first %b is unknown while valid", mon_data, mon_first));
       end
       for (int k = 0; k < CARRIERS; k++) begin
         if ($isunknown(tap_valid[k])) begin
           fail($sformatf("tap_c%0d_valid is unknown", k));
         end
-        if (tap_valid[k] && $isunknown({tap_data[k], tap_addr[k]})) begin
-          fail($sformatf("tap_c%0d data or address is unknown while valid", k));
+        if (tap_valid[k] && ($isunknown(tap_data[k]) || $isunknown(tap_addr[k]))) begin
+          fail($sformatf("tap_c%0d data %h or address %h is unknown while valid", k, tap_data[k], tap_addr[k]));
         end
       end
 
@@ -484,6 +504,7 @@ module iora_pue_tb;
   int axi_core_high_edges = 0;
   bit axi_core_reset_seen = 1'b0;
   int axi_low_edges = 0;
+  bit axi_reset_seen = 1'b0;
 
   always @(negedge clk) begin : axi_checker
     bit hold_address;
@@ -500,22 +521,23 @@ module iora_pue_tb;
     if (!axi_clk) begin
       if (!axi_rst_n) begin
         axi_low_edges = axi_low_edges + 1;
+        axi_reset_seen = 1'b1;
       end else begin
         axi_low_edges = 0;
       end
-      if (axi_low_edges > AXI_RESET_DEPTH) begin
+      if (axi_low_edges > AXI_RESET_DEPTH + 1 || (axi_rst_n && axi_reset_seen)) begin
         axi_checks_on = 1'b1;
       end
 
       if (axi_checks_on) begin
-        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
-          fail("AXI ready or valid output is unknown");
+        if ($isunknown(s_axi_awready) || $isunknown(s_axi_wready) || $isunknown(s_axi_bvalid) || $isunknown(s_axi_arready) || $isunknown(s_axi_rvalid)) begin
+          fail($sformatf("AXI ready or valid output is unknown (%b)", {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}));
         end
         if (s_axi_bvalid && $isunknown(s_axi_bresp)) begin
           fail("BRESP is unknown while BVALID");
         end
-        if (s_axi_rvalid && $isunknown({s_axi_rdata, s_axi_rresp})) begin
-          fail("RDATA or RRESP is unknown while RVALID");
+        if (s_axi_rvalid && ($isunknown(s_axi_rdata) || $isunknown(s_axi_rresp))) begin
+          fail($sformatf("RDATA %h or RRESP %b is unknown while RVALID", s_axi_rdata, s_axi_rresp));
         end
 
         hold_address = (!axi_rst_n && axi_low_edges > AXI_RESET_DEPTH);
@@ -854,6 +876,9 @@ module iora_pue_tb;
     if (beat_total == 0 || beat_total >= MAX_BEATS) begin
       fatal($sformatf("%sbeats.hex is empty or longer than %0d beats", folder, MAX_BEATS - 1));
     end
+    if (finished) begin
+      return;
+    end
     expected_passes = set_passes;
     watchdog_limit = 3 * (set_last_cycle + 4000) + 20000;
     $display("set %s: %0d passes, %0d beats, last cycle %0d", name, set_passes, beat_total, set_last_cycle);
@@ -893,6 +918,9 @@ module iora_pue_tb;
     for (int i = 0; i < beat_total; i++) begin
       carrier = int'(beats[i][159:152]);
       cycle = int'(beats[i][191:160]);
+      if (carrier >= CARRIERS) begin
+        continue;
+      end
       if (beats[i][144]) begin
         count[carrier] = count[carrier] + 1;
         length[carrier] = 0;
@@ -1034,7 +1062,11 @@ module iora_pue_tb;
 
     for (int write_phase = 0; write_phase < 2; write_phase++) begin
       for (offset = 0; offset <= 2 * (write_phase == 0 ? write_cycles : read_cycles) + 1; offset++) begin
-        phase = $sformatf("reset sweep %s offset %0d", write_phase == 0 ? "write" : "read", offset);
+        if (write_phase == 0) begin
+          phase = $sformatf("reset sweep write offset %0d", offset);
+        end else begin
+          phase = $sformatf("reset sweep read offset %0d", offset);
+        end
         value = (32'h0001_0101 * 32'(offset + 1)) & STEP_MASK;
         if (value == known || value == STEP_RESET) begin
           value = value ^ 32'h0000_0001;
@@ -1064,7 +1096,7 @@ module iora_pue_tb;
           if (read_response != OKAY) begin
             fail($sformatf("RRESP %0d across the reset", read_response));
           end else if (read_value != known && !(core && read_value == STEP_RESET)) begin
-            fail($sformatf("STEP read %h across the reset, expected %h%s", read_value, known, core ? " or the reset value" : ""));
+            fail($sformatf("STEP read %h across the reset, expected %h or, after a core reset, %h", read_value, known, STEP_RESET));
           end
         end
 
@@ -1112,7 +1144,7 @@ module iora_pue_tb;
     power_on(POWER_ON_EDGES, POWER_ON_EDGES / 2, 1'b0);
     apply_registers();
 
-    // mid-pass and mid-traffic: tap writes of bin 245 and beats of the next blocks
+    // pass cycle 265 of pass 1, with bin 245 leaving and the next blocks arriving
     phase = "core reset";
     reset_edge = pass_edge(1, 265);
     to_quarter_after(reset_edge);
@@ -1147,14 +1179,18 @@ module iora_pue_tb;
     // mid-pass and mid-traffic, with a read of PASS_COUNT in flight
     phase = "axi reset";
     reset_edge = pass_edge(1, 265);
-    to_quarter_after(reset_edge - 6);
+    to_quarter_after(reset_edge - 3);
     fork
       begin
         axi_transfer(1'b0, '0, '0, '0, 1'b1, REG_PASS_COUNT, 0, 0, 0, write_response, read_response, read_value, aborted, cycles);
         if (!aborted && (read_response != OKAY || read_value != 32'd2)) begin
           fail($sformatf("PASS_COUNT read across the AXI reset: RRESP %0d value %0d, expected 2", read_response, read_value));
         end
-        $display("PASS_COUNT read across the AXI reset %s", aborted ? "was dropped" : "completed");
+        if (aborted) begin
+          $display("PASS_COUNT read across the AXI reset was dropped");
+        end else begin
+          $display("PASS_COUNT read across the AXI reset completed");
+        end
       end
       begin
         to_quarter_after(reset_edge);
@@ -1192,6 +1228,9 @@ module iora_pue_tb;
     to_quarter_after(reset_edge);
     if (!axi_clk) begin
       #(period_ns);
+    end
+    if (passes_done != 1 || !window_open) begin
+      fail($sformatf("pass 1 not running at the reset (%0d passes done)", passes_done));
     end
     reset_pulse(1'b1, 1'b1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1);
     apply_registers();
@@ -1322,7 +1361,7 @@ module iora_pue_tb;
       fail($sformatf("held read of TIMEOUT: RRESP %0d value %h", read_response, value));
     end
 
-    // write and read in the same cycle: the read returns the written value
+    // write and read in the same cycle
     phase = "write and read together";
     axi_transfer(1'b1, REG_TIMEOUT, 32'h0000_0ABC, 4'hF, 1'b1, REG_TIMEOUT, 0, 0, 0, write_response, read_response, value, aborted, cycles);
     if (write_response != OKAY || read_response != OKAY || value != 32'h0000_0ABC) begin
@@ -1420,7 +1459,7 @@ module iora_pue_tb;
     axi_write(REG_ERR_REPEAT, 32'h0000_1010, 4'h1, OKAY);
     expect_register(REG_ERR_REPEAT, 32'h0, ALL);
 
-    // model fault: carriers 0 to 3 feed xx and 4 to 7 feed yy at full scale
+    // model fault from full-scale xx on carriers 0 to 3 and yy on 4 to 7
     phase = "model fault";
     axi_write(REG_TIMEOUT, 32'h0, 4'hF, OKAY);
     axi_write(REG_STEP, 32'h0000_0004, 4'hF, OKAY);
@@ -1488,27 +1527,33 @@ module iora_pue_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    main_seed = seed;
+    void'($urandom(main_seed));
     arguments_ready = 1'b1;
     $display("test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
-    case (test_name)
-      "workload":   run_set("workload", 1'b1);
-      "disabled":   run_set("disabled", 1'b0);
-      "timeout":    run_set("timeout", 1'b0);
-      "blockerr":   run_set("blockerr", 1'b0);
-      "edge256":    run_set("edge256", 1'b0);
-      "fullscale":  run_set("fullscale", 1'b0);
-      "reset_core": run_reset_core();
-      "reset_axi":  run_reset_axi();
-      "reset_both": run_reset_both();
-      "regs":       run_regs();
-      default:      fatal({"unknown test ", test_name});
-    endcase
+    if (test_name == "workload") begin
+      run_set("workload", 1'b1);
+    end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale") begin
+      run_set(test_name, 1'b0);
+    end else if (test_name == "reset_core") begin
+      run_reset_core();
+    end else if (test_name == "reset_axi") begin
+      run_reset_axi();
+    end else if (test_name == "reset_both") begin
+      run_reset_both();
+    end else if (test_name == "regs") begin
+      run_regs();
+    end else begin
+      fatal({"unknown test ", test_name});
+    end
 
     phase = "end";
     to_quarter_after(edge_count + 20);
     check_passes(expected_passes);
+    if (!output_checks_on || !axi_checks_on) begin
+      fail("the output or AXI checker never started");
+    end
     finished = 1'b1;
     $display("checked %0d tap words, %0d monitor words and %0d register reads in %0d cycles", taps_checked, monitor_checked, reads_checked, edge_count);
     if (errors == 0) begin
