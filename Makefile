@@ -11,6 +11,9 @@ include flow/lib/synth.mk
 export LEVEL VARIANT THREADS FLOW_HOME
 -include flow/physical.mk
 
+# The test command of the README: model, bench, synthesis, partition placement and early sign-off.
+include flow/ci.mk
+
 .PHONY: clean
 clean::
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

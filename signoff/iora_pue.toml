@@ -1,0 +1,107 @@
+include = "signoff/iora_pue.limits.toml"
+name = "iora_pue-$variant"
+design = "designs/iora_pue.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+variant = "base"
+
+# The placed database stands in until the routed one exists.
+[files]
+synth = "build/iora_pue/1_synth.v"
+odb = "build/iora_pue/$variant/5_place.odb"
+gds = "build/iora_pue/$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/iora_pue.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/iora_pue.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "pue_carrier"
+lef = "build/pue_carrier/$variant/views/pue_carrier.lef"
+gds = "build/pue_carrier/$variant/6_final.gds"
+lib = { slow = "build/pue_carrier/$variant/views/pue_carrier_ss.lib", typical = "build/pue_carrier/$variant/views/pue_carrier_tt.lib", fast = "build/pue_carrier/$variant/views/pue_carrier_ff.lib" }
+
+# PORT BUDGETS BEYOND THE LIMITS
+# Chains 0 to 34 run on clk and chain 35 on axi_clk, each with 40% of its period outside.
+[[timing.port]]
+name = "scan_in[35]"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "scan_out[35]"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their budgets in shift mode.
+[[timing.port]]
+name = "grad_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "mon_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "synchronizer flops are kept off the chains and no reset is bypassed for test, so shift keeps the functional structure"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location in the physical flow"
