@@ -181,8 +181,19 @@ module pue_accum #(
   end
 
   // CHECKS
+  // A random start in gate simulation is judged only once the reset has acted.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(drain_read && beat_valid)) else $error("pue_accum: gradient beat during the drain");
     end
   end

@@ -101,8 +101,19 @@ module pue_model_update (
   );
 
   // MACRO ACCESS CHECK
+  // A random start in gate simulation is judged only once the reset has acted.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int bank = 0; bank < 2; bank++) begin
         assert (!(read_request[bank] && write_request[bank]))
           else $error("model bank %0d asked for a read and a write in one cycle", bank);

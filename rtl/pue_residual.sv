@@ -74,6 +74,17 @@ module pue_residual (
   logic [1:0]   read_here;
   logic [1:0]   write_here;
 
+  // A random start in gate simulation is judged only once the reset has acted.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic       enable;
     logic [6:0] address;
@@ -112,7 +123,7 @@ module pue_residual (
     );
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (!(read_here[bank] && write_here[bank])) else $error("pue_residual: read and write on one single-port bank");
       end
     end

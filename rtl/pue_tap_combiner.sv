@@ -87,8 +87,19 @@ module pue_tap_combiner (
   // CHECKS
   // The broadcast word and the residual are paired by the pass schedule alone, so a broadcast that
   // arrives a cycle early or late is caught here.
+  // A random start in gate simulation is judged only once the reset has acted.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && shared_valid) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && shared_valid) begin
       assert (residual_valid && residual_bin == shared_bin) else $error("pue_tap_combiner: broadcast word of bin %0d out of step with the residual", shared_bin);
     end
   end
