@@ -1,0 +1,150 @@
+set block [ord::get_db_block]
+set core_x0 $die_margin
+set row_height 0.27
+
+# PARTITIONS
+# Carriers 0 to 3 form the south row, west to east, in R0. Carriers 4 to 7 form the north row
+# in MX, so that every partition's spine edge faces the spine.
+for {set carrier 0} {$carrier < 8} {incr carrier} {
+  set column [expr {$carrier % 4}]
+  if {$carrier < 4} {
+    place_macro -macro_name u_carrier$carrier -location [list [column_x $column] $south_row_y] -orientation R0
+  } else {
+    place_macro -macro_name u_carrier$carrier -location [list [column_x $column] $north_row_y] -orientation MX
+  }
+}
+
+# MODEL MACROS
+# The two model banks stand against the west edge on either side of the spine, where the
+# halves' sum arrives and the broadcast leaves. They face east (MY), towards the strip's logic.
+set model_height 21.6
+set even_y [on_grid [expr {$spine_y - $macro_halo - $model_height}] $die_margin $row_height]
+set odd_y [expr {[on_grid [expr {$spine_y + $spine_height + $macro_halo}] $die_margin $row_height] + $row_height}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
+    continue
+  }
+  if {[string match *model_even* $name]} {
+    place_macro -macro_name $name -location [list $core_x0 $even_y] -orientation MY
+  } elseif {[string match *model_odd* $name]} {
+    place_macro -macro_name $name -location [list $core_x0 $odd_y] -orientation MY
+  } else {
+    flow_error "no place is planned for macro $name"
+  }
+}
+
+# KEEP-OUT
+# Blocked on every layer of the stack, not just those the top routes on.
+block_region $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1 Pad
+
+# PIN LISTS
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    lappend ports [$bterm getName]
+  }
+}
+proc matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary [lsearch -all -inline -glob $::ports $pattern]] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# Spread pins evenly over the tracks of a span. Pins stand on one edge, at x for north and south
+# or at y for west and east.
+proc spread_pins {pins edge layer low high track_offset track_pitch pin_size} {
+  set first [expr {int(ceil(($low - $track_offset) / $track_pitch))}]
+  set last [expr {int(floor(($high - $track_offset) / $track_pitch))}]
+  set tracks [expr {$last - $first + 1}]
+  if {[llength $pins] > $tracks / 2} {
+    flow_error "[llength $pins] pins do not fit $tracks tracks on the $edge edge"
+  }
+  set step [expr {double($tracks) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    set position [expr {$track_offset + ($first + int(($index + 0.5) * $step)) * $track_pitch}]
+    switch $edge {
+      north {
+        set location [list $position $::die_height]
+      }
+      south {
+        set location [list $position 0]
+      }
+      west {
+        set location [list 0 $position]
+      }
+      east {
+        set location [list $::die_width $position]
+      }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $pin_size -force_to_die_boundary
+    incr index
+  }
+}
+
+# NORTH AND SOUTH PINS
+# The span of column c is what carrier c covers in both revisions, so the pins keep their x
+# when the east edge moves, and all of them lie in the western 91% of the base die.
+set m7_offset 0.016
+set m7_pitch 0.064
+for {set column 0} {$column < 4} {incr column} {
+  set low 0.0
+  set high 1e9
+  foreach revision {narrow base} {
+    set width [dict get $carrier_widths $revision]
+    set start [expr {$strip_width + $column * ($width + [dict get $channel_widths $revision])}]
+    set low [expr {max($low, $start)}]
+    set high [expr {min($high, $start + $width)}]
+  }
+  set low [expr {$low + $pin_span_clearance}]
+  set high [expr {$high - $pin_span_clearance}]
+  set south_carrier $column
+  set north_carrier [expr {$column + 4}]
+  set south_pins [matching [list grad_c${south_carrier}_valid grad_c${south_carrier}_start \
+    grad_c${south_carrier}_bin* grad_c${south_carrier}_data* grad_c${north_carrier}_valid \
+    grad_c${north_carrier}_start grad_c${north_carrier}_bin* grad_c${north_carrier}_data*]]
+  set north_pins [matching [list tap_c${south_carrier}_valid tap_c${south_carrier}_addr* \
+    tap_c${south_carrier}_data* tap_c${north_carrier}_valid tap_c${north_carrier}_addr* \
+    tap_c${north_carrier}_data*]]
+  spread_pins $south_pins south M7 $low $high $m7_offset $m7_pitch [list $pin_width_m7 $pin_depth]
+  spread_pins $north_pins north M7 $low $high $m7_offset $m7_pitch [list $pin_width_m7 $pin_depth]
+}
+
+# WEST AND EAST PINS
+# Clock and resets sit at mid-height, where the spine starts. AXI runs north of them and scan
+# south. The monitor stream leaves the east end of the spine at mid-height.
+set m6_offset 0.016
+set m6_pitch 0.064
+set middle [expr {$spine_y + $spine_height / 2.0}]
+set centre_pins [matching $west_centre_groups]
+set north_west_pins [matching $west_north_groups]
+set south_west_pins [matching $west_south_groups]
+set east_pins [matching {mon_valid mon_first mon_data*}]
+set centre_span [expr {[llength $centre_pins] * $horizontal_pin_pitch * 2}]
+set north_span [expr {[llength $north_west_pins] * $horizontal_pin_pitch * 2}]
+set south_span [expr {[llength $south_west_pins] * $horizontal_pin_pitch * 2}]
+set east_span [expr {[llength $east_pins] * $horizontal_pin_pitch * 2}]
+set pin_size [list $pin_depth $pin_width_m6]
+spread_pins $centre_pins west M6 [expr {$middle - $centre_span / 2}] [expr {$middle + $centre_span / 2}] \
+  $m6_offset $m6_pitch $pin_size
+spread_pins $north_west_pins west M6 [expr {$middle + $centre_span / 2 + 2}] \
+  [expr {$middle + $centre_span / 2 + 2 + $north_span}] $m6_offset $m6_pitch $pin_size
+spread_pins $south_west_pins west M6 [expr {$middle - $centre_span / 2 - 2 - $south_span}] \
+  [expr {$middle - $centre_span / 2 - 2}] $m6_offset $m6_pitch $pin_size
+spread_pins $east_pins east M6 [expr {$middle - $east_span / 2}] [expr {$middle + $east_span / 2}] \
+  $m6_offset $m6_pitch $pin_size
+
+set placed [llength [concat $centre_pins $north_west_pins $south_west_pins $east_pins]]
+foreach column {0 1 2 3} {
+  incr placed [llength [matching [list grad_c${column}_* grad_c[expr {$column + 4}]_* tap_c${column}_* tap_c[expr {$column + 4}]_*]]]
+}
+if {$placed != [llength $ports]} {
+  flow_error "pin lists hold $placed of [llength $ports] signal ports"
+}

@@ -1,0 +1,89 @@
+# NETLIST
+set design pue_carrier
+set netlist $root/build/pue_carrier/1_synth.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+
+# AREA
+# Synthesis reports 28,815 cells of 3,838.2 um2. The scan swap widens 4,528 flops by 0.0729 um2
+# each (DFFHQNx1 to SDFHx1), and taps add about 75 um2, so the placed netlist starts at about
+# 4,240 um2 of cells. Macros are four fakeregfile_128x64 (8.36 x 33.6) and four
+# fakeram7_128x64 (16.72 x 21.6), 1,123.6 + 1,444.6 = 2,568.2 um2. Together 6,808 um2.
+set carrier_cell_area 4240.0
+set carrier_macro_area 2568.2
+
+# OUTLINE
+# Heights are whole row pairs (0.54 um) and widths whole multiples of 0.432 um, the common grid
+# of the placement site (0.054) and the M5 tracks (0.048), so that every copy lands on track.
+# The core is the die less 0.54 um all round.
+# The narrow revision sets the size, and it must hold 56% after placement repair, which adds
+# about 1.5% (6,902 um2 on the first run). That needs 12,325 um2 of core. With the top die at
+# 2.2:1 (four columns and the strip against two rows and the spine) the partition is about
+# 118 x 107 um: 106.92 um tall (core 105.84) and 117.936 um wide (273 x 0.432, core 116.856),
+# so 12,368 um2 of core, 54.9% at the scan netlist and 55.8% placed.
+# The base die (557.712 um, the narrow die over 0.91) leaves 514.944 um for four partitions
+# after the 30.24 um strip, three 3.024 um channels and a 3.456 um east margin, so 128.736 um
+# (298 x 0.432). Its core is 127.656 x 105.84 (13,511 um2, 50.2% at the scan netlist).
+set carrier_height 106.92
+set carrier_margin 0.54
+set carrier_widths {narrow 117.936 base 128.736}
+if {![dict exists $carrier_widths $variant]} {
+  error "unknown variant $variant"
+}
+set carrier_width [dict get $carrier_widths $variant]
+set carrier_utilization_limit [dict get {narrow 56.0 base 52.0} $variant]
+set outline_width $carrier_width
+set outline_height $carrier_height
+set core_margin $carrier_margin
+
+# MACROS
+# Accumulators stand below the port strip at the spine edge, residuals along the far edge.
+# The port strip is deeper than the keep-out blockage (9.06 um) plus a halo.
+set macro_halo 1.08
+set port_strip_depth 14.04
+
+# PINS
+# Signal pins go on M5 at the spine edge (north in the master), two tracks apart, in the order
+# the data flows: settings, gradient in, clock and reset, drain out, the broadcast model word
+# in, taps out, status and scan. The keep-out blockage and the corners are kept clear.
+# The empty group takes every port that no other group names, which must be the 73 bits of
+# the broadcast word (data, bin and valid).
+set pin_layer M5
+set pin_pitch 0.096
+set pin_width 0.024
+set pin_depth 0.48
+set pin_corner_clearance 2.16
+set pin_blockage_clearance 1.08
+set broadcast_width 73
+set pin_groups {
+  {pass_start pass_member cfg_enable cfg_blocks* cfg_res_shift* cfg_leak_shift*}
+  {grad_valid grad_start grad_bin* grad_data*}
+  {clk rst_n}
+  {drain_valid drain_data*}
+  {}
+  {tap_valid tap_addr* tap_data*}
+  {ready status_short status_long status_repeat}
+  {scan_en scan_in* scan_out*}
+}
+
+# POWER
+set grid_top_layer M5
+set grid_pin_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# SCAN
+# Chains by clock, each with its scan_in and scan_out index.
+set scan_chains {clk {0 1 2 3}}
+set scan_exclude {*reset_sync*}
+
+# PLACEMENT
+set max_routing_layer M5
+set place_density 0.62
+set repair_passes 10
+set repair_setup_margin 30
+set detailed_placement_args {}
+set route_estimate_iterations 20
