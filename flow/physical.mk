@@ -91,3 +91,13 @@ check-floorplan-broken: place
 ci-physical:
 	$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=narrow check-floorplan check-floorplan-broken
 	$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=base check-floorplan
+
+# LAYOUT PICTURE
+# A small PNG of the placed database for runs/images, drawn by KLayout from a DEF.
+.PHONY: picture
+picture: place
+	@PICTURE_DB=$(STAGE_DIR)/5_place.odb PICTURE_DEF=$(STAGE_DIR)/5_place.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
+	klayout -zz -r scripts/layout_png.py -rd def=$(STAGE_DIR)/5_place.def \
+	  -rd out=runs/images/$(LEVEL)_$(VARIANT)_place.png \
+	  -rd extra_lefs="$(if $(filter iora_pue,$(LEVEL)),$(PARTITION_DIR)/views/pue_carrier.lef)"
