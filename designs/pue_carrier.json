@@ -55,7 +55,9 @@
       "+test=timeout",
       "+test=blockerr",
       "+test=edge256",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=holdoff+cut",
+      "+test=terms+forward"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,19 +17,30 @@ Each set is a folder tests/cases/<name>/ written by ``python3 -m model.vectors``
 File               Width   Word
 =================  ======  =================================================================
 regs.hex           48      47:32 register offset, 31:0 value; AXI writes made before cycle 0
+writes.hex         80      79:48 cycle, 47:32 register offset, 31:0 value; AXI writes made
+                           while the set plays, often none
 beats.hex          192     191:160 cycle, 159:152 carrier, 144 start flag, 134:128 beat
                            index, 127:0 beat data; sorted by cycle, then carrier
 tap.hex            96      expected tap words, pass by pass, carrier 0 to 7, bins 0 to 255
 mon.hex            64      expected monitor words, pass by pass, bins 0 to 255
 check.hex          96      95:80 register offset, 79:64 unused, 63:32 mask, 31:0 value;
                            registers read after the last pass
-meta.hex           32      word 0: passes, word 1: last cycle of the set
+meta.hex           32      word 0: passes, word 1: last cycle of the set, then pass cycle 0
+                           of each pass
 =================  ======  =================================================================
 
 Cycle 0 of a set is the clock edge 200 cycles after the edge at which ``rst_n`` is first
 sampled high. A beat with cycle c is presented so that the block samples it at edge c, with
 ``valid`` high, and every carrier is idle in the cycles that carry no beat. The marker word of
 beats.hex has a cycle of all ones.
+
+A timed write in writes.hex starts in the first AXI cycle after the edge of its cycle and must
+be answered within 32 cycles. The generator allows timed writes to ``STEP`` only, and rejects a
+set in which a pass starts within 16 cycles before the write or 48 cycles after it, so the write
+never races a start.
+
+The bench checks that the first tap write of every pass is sampled exactly 20 cycles after the
+pass cycle 0 given in meta.hex.
 
 Pass order is the order of pass starts. Within a pass, every carrier writes 256 taps, so tap.hex
 holds 2048 words a pass.
@@ -46,9 +57,23 @@ disabled       carrier 3 disabled and still sending, N = 2, two passes
 timeout        N = 4, carrier 5 stops after three blocks; the timeout starts the pass without it;
                carrier 5 then sends its fourth block, counted, and joins the next pass
 blockerr       a short block on carrier 1, a long block on carrier 2, a repeated bin on carrier 4
-edge256        N = 1; after the first pass carrier 0 starts a block in pass cycle 256 (counted)
-               and carrier 1 in pass cycle 255 (ignored, followed by a counted block)
+edge256        N = 1; after the first pass the even carriers start a block in pass cycle 256
+               (counted) and the odd carriers in pass cycle 255 (ignored, followed by a counted
+               block), and after the second pass the other way round
 fullscale      N = 8, every input at full scale, so the accumulators saturate
+holdoff        N = 1, ``TIMEOUT`` = 40; the timeout starts a pass without carrier 7, which is seen
+               ready 20 cycles after the decision and starts the second pass exactly 288 cycles
+               after the first; ``STEP`` is written in pass cycle 100 of the first pass, which
+               keeps the old steps, and the second pass uses the new ones
+terms          N = 1, S_m = 0; four passes, each with one gradient term alone (xx, xy, yx, yy)
+               from small random spectra, so the low bits of the sum reach the model
+cut            N = 1, ``TIMEOUT`` = 500; three times, a timeout pass starts while carrier 7 is
+               in its block, at beats 1, 64 and 111, and the next pass drains the whole block
+               with all eight carriers
+forward        N = 2, full-range random spectra; every block on every carrier repeats bins at
+               distances 1, 2 and 3 and once three times in a row, four times a block, and the
+               first beats of the second block repeat the last bin of the first at distance 1, 2
+               or 3 (each over the three passes); ``ERR_REPEAT`` reads 0xFF
 =============  ===================================================================================
 
 The model's unit tests also cover a small sustained rotation that the shared model must track,
@@ -71,13 +96,22 @@ reset_axi      AXI reset alone in mid-traffic and in each cycle of an AXI-to-cor
                an AXI access in the first cycle after it ends
 reset_both     both resets together at their minimum length from a random start, then the workload
 regs           the register map: reset values, read and write, byte strobes, W1C, SLVERR, write
-               and read together
+               and read together; after a last core reset, a block start on every carrier one
+               edge before the first edge that can accept it (ignored) and a block from that
+               edge, whose pass must start exactly on time with no ``ERR_SHORT``
 disabled       the disabled set
 timeout        the timeout set
 blockerr       the blockerr set and its status bits
 edge256        the edge256 set
 fullscale      the fullscale set
+holdoff+cut    the holdoff set, then the cut set after a core reset; also checks the 288 cycles
+               between the first two passes of holdoff
+terms+forward  the terms set, then the forward set after a core reset
 =============  ===================================================================================
+
+Every run that plays a set checks that the first register write after the reset is accepted at
+exactly the edge that the specification gives for the end of the sweep. The reset_axi run checks
+the first address after the AXI reset alone in the same way.
 
 The units that drive single-port macros (``pue_residual`` and ``pue_model_update``) assert in
 every cycle that no macro is asked for a read and a write together, so every run of the bench

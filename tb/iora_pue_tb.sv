@@ -36,9 +36,13 @@ module iora_pue_tb;
   localparam int MAX_WORDS        = 64;
   localparam int CYCLE0_DELAY     = 200;
   localparam int SWEEP_CYCLES     = 128;
-  localparam int INIT_LIMIT       = 160;
+  localparam int INIT_EDGES       = 131; // rst_n sampled high to INIT_DONE and the first beat
+  localparam int AXI_OPEN_EDGES   = 2;   // axi_clk edges from INIT_DONE to the first address
+  localparam int AXI_RESET_EDGES  = 3;   // axi_clk edges from axi_rst_n sampled high to the first address
   localparam int PASS_START_DELAY = 8;
   localparam int LOOP_CYCLES      = 20;
+  localparam int HOLD_OFF         = 288;
+  localparam int WRITE_WINDOW     = 32;  // cycles from a timed write to its response
   localparam int CORE_RESET_MIN   = 4;   // clk edges
   localparam int AXI_RESET_MIN    = 4;   // axi_clk edges
   localparam int POWER_ON_EDGES   = 16;
@@ -60,6 +64,7 @@ module iora_pue_tb;
   localparam logic [95:0]  TAP_END  = '1;
   localparam logic [63:0]  MON_END  = '1;
   localparam logic [47:0]  REGS_END = '1;
+  localparam logic [79:0]  WRITES_END = '1;
   localparam logic [95:0]  CHECK_END = '1;
   localparam logic [31:0]  META_END = '1;
 
@@ -121,8 +126,10 @@ module iora_pue_tb;
   logic [95:0]  tap_expected [MAX_PASSES * TAPS_PER_PASS];
   logic [63:0]  mon_expected [MAX_PASSES * BINS];
   logic [47:0]  regs_words  [MAX_WORDS];
+  logic [79:0]  writes_words [MAX_WORDS];
   logic [95:0]  check_words [MAX_WORDS];
-  logic [31:0]  meta_words  [4];
+  logic [31:0]  meta_words  [MAX_PASSES + 3];
+  int           pass_cycle0 [MAX_PASSES];
   int           set_passes = 0;
   int           set_last_cycle = 0;
   int           beat_total = 0;
@@ -321,6 +328,7 @@ module iora_pue_tb;
 
   // GRADIENT DRIVER
   // Inputs change on the falling clk edge, so the beat of cycle c is sampled at edge cycle0_edge + c.
+  // Cycles may be negative, down to the edge at which rst_n is sampled high.
   bit driver_seeded = 1'b0;
   int driver_seed = 0;
 
@@ -358,7 +366,7 @@ module iora_pue_tb;
           grad_valid[k] = 1'b1;
         end
       end
-    end else if (play_on && rst_n && next_edge >= cycle0_edge) begin
+    end else if (play_on && rst_n && next_edge >= core_release_edge) begin
       cycle = set_cycle(next_edge);
       while (beat_pointer < MAX_BEATS && beats[beat_pointer] != BEAT_END && int'(beats[beat_pointer][191:160]) <= cycle) begin
         word = beats[beat_pointer];
@@ -843,25 +851,39 @@ module iora_pue_tb;
     end
     for (int i = 0; i < MAX_WORDS; i++) begin
       regs_words[i] = REGS_END;
+      writes_words[i] = WRITES_END;
       check_words[i] = CHECK_END;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < MAX_PASSES + 3; i++) begin
       meta_words[i] = META_END;
     end
     $readmemh({folder, "meta.hex"}, meta_words);
     $readmemh({folder, "regs.hex"}, regs_words);
+    $readmemh({folder, "writes.hex"}, writes_words);
     $readmemh({folder, "check.hex"}, check_words);
     $readmemh({folder, "beats.hex"}, beats);
     $readmemh({folder, "tap.hex"}, tap_expected);
     $readmemh({folder, "mon.hex"}, mon_expected);
 
-    if (meta_words[0] == META_END || meta_words[1] == META_END || meta_words[2] != META_END) begin
+    if (meta_words[0] == META_END || meta_words[1] == META_END) begin
       fatal({folder, "meta.hex is missing or malformed"});
     end
     set_passes = int'(meta_words[0]);
     set_last_cycle = int'(meta_words[1]);
     if (set_passes < 1 || set_passes >= MAX_PASSES) begin
       fatal($sformatf("%s holds %0d passes, the bench takes 1 to %0d", name, set_passes, MAX_PASSES - 1));
+    end
+    for (int p = 0; p < set_passes; p++) begin
+      if (meta_words[2 + p] == META_END) begin
+        fatal($sformatf("%smeta.hex gives no pass cycle 0 for pass %0d", folder, p));
+      end
+      pass_cycle0[p] = int'(meta_words[2 + p]);
+    end
+    if (meta_words[2 + set_passes] != META_END) begin
+      fatal({folder, "meta.hex holds more pass starts than passes"});
+    end
+    if (writes_words[MAX_WORDS - 1] != WRITES_END) begin
+      fatal($sformatf("%swrites.hex holds more than %0d writes", folder, MAX_WORDS - 1));
     end
     if (tap_expected[set_passes * TAPS_PER_PASS] != TAP_END) begin
       fatal($sformatf("%stap.hex does not hold exactly %0d passes", folder, set_passes));
@@ -880,7 +902,7 @@ module iora_pue_tb;
       return;
     end
     expected_passes = set_passes;
-    watchdog_limit = 3 * (set_last_cycle + 4000) + 20000;
+    watchdog_limit = edge_count + 3 * (set_last_cycle + 4000) + 20000;
     $display("set %s: %0d passes, %0d beats, last cycle %0d", name, set_passes, beat_total, set_last_cycle);
   endtask
 
@@ -973,6 +995,25 @@ module iora_pue_tb;
     end
   endtask
 
+  // EXACT RESET LATENCIES
+  // axi_clk rises on the even clk edges.
+  function automatic int axi_edge_after(input int edge_number, input int axi_edges);
+    int next;
+
+    next = edge_number + 1 + (edge_number + 1) % 2;
+    return next + 2 * (axi_edges - 1);
+  endfunction
+
+  // An address held from release is taken at the second axi_clk edge after INIT_DONE rises.
+  function automatic int core_first_address();
+    return axi_edge_after(core_release_edge + INIT_EDGES, AXI_OPEN_EDGES);
+  endfunction
+
+  // The first axi_clk edge that samples axi_rst_n high counts as edge 0.
+  function automatic int axi_first_address();
+    return axi_edge_after(axi_release_edge - 1, 1) + 2 * AXI_RESET_EDGES;
+  endfunction
+
   // regs.hex goes in from the first AXI cycle after the reset and must be complete before cycle 0.
   task automatic apply_registers();
     logic [31:0] value;
@@ -989,8 +1030,8 @@ module iora_pue_tb;
     if (edge_count >= cycle0_edge) begin
       fail($sformatf("regs.hex writes finished at cycle %0d, not before cycle 0", set_cycle(edge_count)));
     end
-    if (first_address >= 0 && first_address > core_release_edge + INIT_LIMIT + 8) begin
-      fail($sformatf("first register write accepted %0d cycles after the reset, later than the sweep allows", first_address - core_release_edge));
+    if (first_address >= 0 && first_address != core_first_address()) begin
+      fail($sformatf("first register write accepted %0d cycles after rst_n was sampled high, expected %0d", first_address - core_release_edge, core_first_address() - core_release_edge));
     end
     axi_read(REG_STATUS, value, OKAY);
     if (!value[0]) begin
@@ -1011,11 +1052,42 @@ module iora_pue_tb;
     end
   endtask
 
+  // A timed write starts in the AXI cycle that follows its set cycle and must be answered
+  // within the window, while the set plays on.
+  task automatic play_writes();
+    int cycle;
+
+    for (int i = 0; i < MAX_WORDS && writes_words[i] != WRITES_END; i++) begin
+      cycle = int'(writes_words[i][79:48]);
+      to_quarter_after(cycle0_edge + cycle);
+      axi_write(writes_words[i][47:32], writes_words[i][31:0], 4'hF, OKAY);
+      if (edge_count > cycle0_edge + cycle + WRITE_WINDOW) begin
+        fail($sformatf("timed write %0d answered at cycle %0d, later than cycle %0d", i, set_cycle(edge_count), cycle + WRITE_WINDOW));
+      end
+    end
+  endtask
+
+  // Pass cycle 0 of every pass lies exactly where the model puts it.
+  task automatic check_pass_starts();
+    int cycle0;
+
+    for (int p = 0; p < set_passes && p < passes_done; p++) begin
+      cycle0 = set_cycle(first_tap_edge[p]) - LOOP_CYCLES;
+      if (cycle0 != pass_cycle0[p]) begin
+        fail($sformatf("pass %0d: pass cycle 0 at cycle %0d, expected %0d", p, cycle0, pass_cycle0[p]));
+      end
+    end
+  endtask
+
   // Plays the loaded set from the current cycle 0 and checks it to the end.
   task automatic finish_set(input bit print_figures, input bit timed);
     phase = "play";
-    to_quarter_after(cycle0_edge + set_last_cycle + 300);
+    fork
+      play_writes();
+      to_quarter_after(cycle0_edge + set_last_cycle + 300);
+    join
     check_passes(set_passes);
+    check_pass_starts();
     if (set_cycle(last_tap_edge) != set_last_cycle) begin
       fail($sformatf("last tap write at cycle %0d, the set ends at cycle %0d", set_cycle(last_tap_edge), set_last_cycle));
     end
@@ -1130,6 +1202,43 @@ module iora_pue_tb;
     finish_set(workload, workload);
   endtask
 
+  // Several sets in one run, named as in holdoff+cut, each after a core reset of its own.
+  task automatic run_sets(input string names);
+    string name;
+    int    from;
+    int    count;
+
+    from = 0;
+    count = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != "+") begin
+        continue;
+      end
+      name = names.substr(from, i - 1);
+      from = i + 1;
+      play_on = 1'b0;
+      load_set(name);
+      if (count == 0) begin
+        play_on = 1'b1;
+        power_on(POWER_ON_EDGES, POWER_ON_EDGES / 2, 1'b0);
+      end else begin
+        phase = {"reset before ", name};
+        to_quarter_after(edge_count + 1);
+        if (!axi_clk) begin
+          #(period_ns);
+        end
+        reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, AXI_RESET_MIN, 1'b0);
+        play_on = 1'b1;
+      end
+      apply_registers();
+      finish_set(1'b0, 1'b0);
+      if (name == "holdoff" && passes_done >= 2 && first_tap_edge[1] - first_tap_edge[0] != HOLD_OFF) begin
+        fail($sformatf("holdoff: second pass %0d cycles after the first, expected %0d", first_tap_edge[1] - first_tap_edge[0], HOLD_OFF));
+      end
+      count = count + 1;
+    end
+  endtask
+
   function automatic int pass_edge(input int pass, input int pass_cycle);
     return cycle0_edge + pass_trigger[pass] + PASS_START_DELAY + pass_cycle;
   endfunction
@@ -1201,8 +1310,11 @@ module iora_pue_tb;
       end
     join
 
-    // the register file is untouched
+    // the register file is untouched, and the first address is taken exactly on time
     expect_register(REG_ID, ID_VALUE, ALL);
+    if (last_address_edge != axi_first_address()) begin
+      fail($sformatf("first address after the AXI reset taken at edge %0d, expected %0d", last_address_edge, axi_first_address()));
+    end
     for (int i = 0; i < MAX_WORDS && regs_words[i] != REGS_END; i++) begin
       expect_register(regs_words[i][43:32], regs_words[i][31:0], ALL);
     end
@@ -1506,9 +1618,30 @@ module iora_pue_tb;
     if (!axi_clk) begin
       #(period_ns);
     end
+    beat_total = 0;
+    beats[0] = BEAT_END;
     reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, AXI_RESET_MIN, 1'b0);
-    expected_passes = 0;
+
+    // The first block that can count starts at the edge INIT_DONE rises. A start one edge
+    // earlier must be ignored, or the block would be short and the pass early. Carrier 0 ends
+    // its block on beat index 7 again, its only repeat, so ERR_REPEAT shows that one compare.
+    start = core_release_edge + INIT_EDGES - cycle0_edge;
+    for (int k = 0; k < CARRIERS; k++) begin
+      add_beat(start - 1, k, 1'b1, 0, '0);
+    end
+    for (int i = 0; i < 128; i++) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        add_beat(start + i, k, i == 0, k == 0 && i == 127 ? 7 : i, '0);
+      end
+    end
+    play_on = 1'b1;
+    expected_passes = 1;
+    trigger = cycle0_edge + start + 127;
+
     expect_register(REG_ID, ID_VALUE, ALL);
+    if (last_address_edge != core_first_address()) begin
+      fail($sformatf("first address after the core reset taken %0d edges after release, expected %0d", last_address_edge - core_release_edge, core_first_address() - core_release_edge));
+    end
     expect_register(REG_ENABLE, ENABLE_RESET, ALL);
     expect_register(REG_BLOCKS, 32'h0, ALL);
     expect_register(REG_STEP, STEP_RESET, ALL);
@@ -1516,6 +1649,17 @@ module iora_pue_tb;
     expect_register(REG_STATUS, 32'h1, ALL);
     expect_register(REG_PASS_COUNT, 32'h0, ALL);
     expect_register(REG_MODEL_FAULT, 32'h0, ALL);
+
+    phase = "first block";
+    wait_passes(1, 1000);
+    if (first_tap_edge[0] != trigger + PASS_START_DELAY + LOOP_CYCLES) begin
+      fail($sformatf("first block after the core reset: first tap %0d cycles after rst_n was sampled high, expected %0d", first_tap_edge[0] - core_release_edge, trigger + PASS_START_DELAY + LOOP_CYCLES - core_release_edge));
+    end
+    to_quarter_after(edge_count + 40);
+    expect_register(REG_ERR_SHORT, 32'h0, ALL);
+    expect_register(REG_ERR_LONG, 32'h0, ALL);
+    expect_register(REG_ERR_REPEAT, 32'h01, ALL);
+    expect_register(REG_PASS_COUNT, 32'h1, ALL);
   endtask
 
   // MAIN
@@ -1536,6 +1680,8 @@ module iora_pue_tb;
       run_set("workload", 1'b1);
     end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale") begin
       run_set(test_name, 1'b0);
+    end else if (test_name == "holdoff+cut" || test_name == "terms+forward") begin
+      run_sets(test_name);
     end else if (test_name == "reset_core") begin
       run_reset_core();
     end else if (test_name == "reset_axi") begin

@@ -22,7 +22,8 @@ def test_set_files():
         last = vectors.write_case(case, engine, folder)
         assert last == engine.passes[-1].cycle0 + 275
 
-        widths = {'regs': 48, 'beats': 192, 'tap': 96, 'mon': 64, 'check': 96, 'meta': 32}
+        widths = {'regs': 48, 'writes': 80, 'beats': 192, 'tap': 96, 'mon': 64, 'check': 96,
+                  'meta': 32}
         words = {}
         for stem, width in widths.items():
             lines = (folder / f'{stem}.hex').read_text().splitlines()
@@ -31,10 +32,11 @@ def test_set_files():
             assert lines[-1] == 'f' * (width // 4)
             words[stem] = [int(line, 16) for line in lines[1:-1]]
 
-    assert words['meta'] == [2, last]
-    assert len(words['tap']) == 2 * pue.CARRIERS * pue.BINS
-    assert len(words['mon']) == 2 * pue.BINS
+    assert words['meta'] == [3, last] + [run.cycle0 for run in engine.passes]
+    assert len(words['tap']) == 3 * pue.CARRIERS * pue.BINS
+    assert len(words['mon']) == 3 * pue.BINS
     assert words['regs'] == [0x008 << 32 | 0, 0x00C << 32 | 0x00050402]
+    assert words['writes'] == []
 
     # beats sorted by cycle, then carrier
     keys = [(word >> 160, word >> 152 & 0xFF) for word in words['beats']]
@@ -43,8 +45,8 @@ def test_set_files():
     first = words['beats'][0]
     assert first >> 144 & 1 == 1
 
-    # PASS_COUNT is read back as 2 with a full mask
-    assert 0x028 << 80 | 0xFFFFFFFF << 32 | 2 in words['check']
+    # PASS_COUNT is read back as 3 with a full mask
+    assert 0x028 << 80 | 0xFFFFFFFF << 32 | 3 in words['check']
 
 
 def test_margins_catch_a_late_carrier():
@@ -59,3 +61,121 @@ def test_margins_catch_a_late_carrier():
     assert engine.passes[0].members == 0x01
     assert any('carrier 1 ready just after' in problem
                for problem in vectors.check_margins(case, engine))
+
+
+# DIRECTED SETS
+
+def outputs(engine):
+    return [(run.taps, run.monitor) for run in engine.passes]
+
+
+def test_edge256_on_every_carrier():
+    case = vectors.edge256(2)
+    starts = {}
+    for beat in case.beats:
+        if beat.start:
+            starts.setdefault(beat.carrier, []).append(beat.cycle)
+    engine = case.play()
+    for number in (1, 2):
+        resume = engine.passes[number - 1].cycle0 + pue.RESUME_CYCLE
+        for carrier in range(pue.CARRIERS):
+            late = carrier % 2 == number - 1
+            assert (resume if late else resume - 1) in starts[carrier]
+
+
+def test_holdoff_is_exact_and_steps_wait():
+    case = vectors.holdoff(2)
+    engine = case.play()
+    first, second = engine.passes
+    assert second.cycle0 == first.cycle0 + pue.HOLD_OFF
+    assert first.members == 0x7F and second.members == 0x80
+    assert second.cause == 'holdoff'
+    assert first.start < engine.carriers[7].ready_log[0] + pue.READY_TO_START
+    assert vectors.check_margins(case, engine) == []
+
+    # without the write the first pass is the same and the second is not
+    unchanged = vectors.Case('holdoff', 2, case.registers)
+    unchanged.beats = case.beats
+    other = unchanged.play()
+    assert outputs(other)[0] == outputs(engine)[0]
+    assert outputs(other)[1] != outputs(engine)[1]
+
+    # had the first pass taken the new steps, its outputs would differ
+    early = vectors.Case('holdoff', 2, case.registers + [(pue.STEP, vectors.STEP_LATER)])
+    early.beats = case.beats
+    assert outputs(early.play())[0] != outputs(engine)[0]
+    assert engine.read(pue.STEP) == vectors.STEP_LATER
+
+
+def test_each_term_alone():
+    case = vectors.terms(2)
+    engine = case.play()
+    assert len(engine.passes) == 4
+    assert engine.settings[pue.STEP] >> 16 & 0xF == 0
+    for number, run in enumerate(engine.passes):
+        for total in run.totals:
+            assert all(value == 0 for position, value in enumerate(total)
+                       if position // 2 != number)
+        assert any(total[2 * number] & 1 or total[2 * number + 1] & 1 for total in run.totals)
+
+
+def test_terms_tell_a_left_column_update_apart(monkeypatch):
+    case = vectors.terms(2)
+    engine = case.play()
+
+    def left_column(m11, m12, m21, m22):
+        return (pue.sat(m11[0], 16), pue.sat(m11[1], 16)), (pue.sat(m21[0], 16),
+                                                            pue.sat(m21[1], 16))
+
+    monkeypatch.setattr(pue, 'average', left_column)
+    other = case.play()
+    for run, left in zip(engine.passes, other.passes):
+        assert run.monitor != left.monitor
+
+
+def test_cut_blocks_stay_whole():
+    case = vectors.cut(2)
+    engine = case.play()
+    assert vectors.check_margins(case, engine) == []
+    assert len(engine.passes) == 2 * len(vectors.CUTS)
+    late = sorted((beat for beat in case.beats if beat.carrier == 7), key=lambda beat: beat.cycle)
+    for number, cut_beat in enumerate(vectors.CUTS):
+        timed, joined = engine.passes[2 * number], engine.passes[2 * number + 1]
+        assert timed.cause == 'timeout' and timed.members == 0x7F
+        assert joined.cause == 'all' and joined.members == 0xFF
+
+        # the start samples beat cut_beat of the block, and the next pass drains all of it
+        block = late[number * pue.BEATS:(number + 1) * pue.BEATS]
+        assert block[cut_beat - 1].cycle == timed.start
+        expected = [[0] * pue.TERMS for _ in range(pue.BINS)]
+        for beat in block:
+            for bin in (2 * beat.index, 2 * beat.index + 1):
+                word = beat.data >> (64 * (bin & 1)) & pue.BIN_MASK
+                expected[bin] = pue.accumulate(expected[bin], pue.gradient(word))
+        assert joined.drains[7] == expected
+
+
+def test_forward_repeats_on_every_carrier():
+    case = vectors.forward(2)
+    engine = case.play()
+    assert engine.read(pue.ERR_REPEAT) == 0xFF
+    for carrier in range(pue.CARRIERS):
+        beats = [beat for beat in case.beats if beat.carrier == carrier]
+        across = set()
+        for block in range(0, len(beats), 2 * pue.BEATS):
+            first = beats[block:block + pue.BEATS]
+            second = beats[block + pue.BEATS:block + 2 * pue.BEATS]
+            for distance in (1, 2, 3):
+                assert any(first[position].index == first[position + distance].index
+                           for position in range(pue.BEATS - distance))
+            for distance in (1, 2, 3):
+                if second[distance - 1].index == first[-1].index:
+                    across.add(distance)
+        assert across == {1, 2, 3}
+
+
+def test_margins_catch_a_write_near_a_start():
+    case = vectors.holdoff(2)
+    case.writes = [(case.start(2) - 10, pue.STEP, vectors.STEP_LATER)]
+    engine = case.play()
+    assert any('near the write' in problem for problem in vectors.check_margins(case, engine))
