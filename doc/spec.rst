@@ -213,8 +213,10 @@ Initialization
 After every core reset an initialization sweep writes every macro word in 128 cycles, all banks
 at once: accumulators and residuals to zero and the model to identity (a = 16384, b = 0). During
 it ``ready`` stays low, gradient beats are ignored, no pass starts, and the AXI slave accepts no
-address. ``STATUS.INIT_DONE`` rises when it ends, at most 160 cycles after ``rst_n`` is sampled
-high.
+address. ``STATUS.INIT_DONE`` rises when it ends, at the edge 131 cycles after the edge that
+first samples ``rst_n`` high (edge R + 131 for release edge R). A gradient beat sampled at that
+edge is the first that can be accepted, so a block can start there, and a beat sampled one edge
+earlier is ignored.
 
 The drain writes zero behind each accumulator read, so an accumulator is clear when accumulation
 resumes.
@@ -323,11 +325,15 @@ margin. A reset of one domain alone acts as follows:
   holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the sweep ends. It
   takes ``rst_n`` through a third synchronizer in the ``axi_clk`` domain, which drives only these
   ready signals, so they drop as soon as the reset is asserted; the end of the sweep reaches it
-  through a timed register from the ``clk`` domain. A transfer that had already been handed to the core waits and completes after the
+  through a timed register from the ``clk`` domain. An address held valid from the release is
+  accepted at the second rising ``axi_clk`` edge after the ``clk`` edge at which ``INIT_DONE``
+  rises (edge R + 135 when R + 131 is an ``axi_clk`` edge). A transfer that had already been handed to the core waits and completes after the
   sweep, so a write lands in the reset register file and a read returns reset values.
 - AXI reset alone: the slave drops any transfer it holds, without a response, and takes no new
-  address until the core has lowered its acknowledge. The core completes a request that it had
-  already seen. The register file and the datapath are not affected.
+  address until the core has lowered its acknowledge. With the core idle, an address held valid
+  from the release is accepted at the third rising ``axi_clk`` edge after the one that first
+  samples ``axi_rst_n`` high. The core completes a request that it had already seen. The
+  register file and the datapath are not affected.
 
 No port accepts a transfer while the logic behind it is in reset. Gradient beats are ignored
 during the core reset and the sweep, and the AXI slave accepts no address during either reset.
@@ -354,3 +360,80 @@ of parity b mod 2. An accumulator word spans the two macros of its lane (bits 63
 
 A single-port macro never sees a read and a write in one cycle. The bench asserts this on every
 single-port macro.
+
+Floorplan
+---------
+
+The die holds the eight partitions in two rows of four, with the spine between the rows and a
+strip along the west edge. The south row (carriers 0 to 3, west to east) is placed R0 and the
+north row (carriers 4 to 7) MX, so that every partition's pin edge faces the spine. The spine
+carries the adder tree, the broadcast and monitor pipelines, the settings registers of each
+column and the clock trunk. The west strip holds the two model macros, model update, projection,
+sequencer, registers, AXI slave and reset synchronizers, next to the west pins. Carrier k's
+gradient and tap buses run north and south over the partitions on M6 and M7 and drop onto the
+partition's pins at the spine.
+
+Outline
+~~~~~~~
+
+We derive the outline from the narrow revision first, from the first synthesis's areas. A
+partition has 3,613 um2 of cells after synthesis, about 3,950 um2 once its flops are swapped for
+scan flops and taps are added, and 2,568 um2 of macros (four fakeregfile_128x64 of 8.36 x 33.6 um
+and four fakeram7_128x64 of 16.72 x 21.6 um). Placement repair adds about 1.5%, so a placed
+partition holds about 6,560 um2.
+
+- At 56% after placement the narrow partition needs 12,325 um2 of core. With rows of 0.54 um,
+  widths in steps of 0.432 um (the common grid of the site and the M5 tracks) and a 0.54 um core
+  margin, it is 117.936 x 106.92 um, with 12,368 um2 of core.
+- The top's logic (24,798 cells, about 4,000 um2 placed) lives in the strip and the spine. With
+  a 7 um spine and a 20.7 um strip its free area was 75% full before repair, so the spine is
+  11.88 um (within the 12 um limit) and the strip 30.24 um.
+- Narrow die: 30.24 + 4 x 117.936 + 3 x 1.296 + 1.296 = 507.168 um wide, and
+  1.08 + 106.92 + 11.88 + 106.92 + 1.08 = 227.88 um tall, about 2.2:1.
+- Base die: the east edge lies 9% of the width further east, 507.168 / 0.91 = 557.33, so
+  557.712 um. The base partition is 120.096 um wide (12,597 um2 of core, about 52% placed), and
+  the three channels are 11.664 um, which leaves a 12.096 um east margin.
+- The keep-out is centred at 35% of the base width and half the height (195.2 um, 113.9 um) in
+  both revisions, so it covers the spine over column 1 and reaches 9.06 um into the two column-1
+  partitions. Every partition master carries a placement and routing blockage on M1 to M5 at that
+  x along its spine edge, with no pin facing it, and the top blocks every layer over the keep-out.
+
+Utilization
+~~~~~~~~~~~
+
+=================  ===============  =================  =========================
+Revision           Partition        Top level          Specification
+=================  ===============  =================  =========================
+base, placed       48.53% (1)       45.96%             52% and 50% at the start
+narrow, placed     53.01%           50.38%             at most 56%, and 55%
+=================  ===============  =================  =========================
+
+(1) With the earlier base width of 128.736 um. The top counts every cell and macro of both levels
+over the top's core. The top-level figures miss the specification's 50% and 55%, because the
+strip and spine had to grow for the top's logic while each partition is held to 56%. Reaching
+55% needs the top's logic at about 19,000 cells, or packed at about 72% in a narrower strip and
+spine. This is open.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+Macros stand in R0, MX, MY or R180 only, so that their horizontal M4 supply stripes meet the
+partition's M5 straps. In a partition the accumulators sit in a band just below the spine-edge
+port strip, each word half's pair facing the other across a logic channel, and the residual banks
+stand in two columns along the side edges facing the middle. Bits 63 to 0 of every word live on
+the west side and bits 127 to 64 on the east side. The top's model macros face east, one on each
+side of the spine.
+
+Partition pins are on M5 at the spine edge at two-track pitch, in data-flow order: settings,
+gradient, clock and reset, drain, broadcast word, taps, status and scan. Top pins on the north
+and south edges (M7) lie over the x span that carrier k's column covers in both revisions, so
+every one is within the western 91% of the base die. West pins (M6) sit at mid-height with the
+clocks and resets in the middle, AXI above and scan below. The monitor pins are at mid-height on
+the east edge (M6).
+
+Power grid
+~~~~~~~~~~
+
+A partition has M1 and M2 rails and M5 straps over cells and macros, with its supply pins on the
+M5 straps. The top adds M6 and M7 straps joined to the partitions' M5. Neither grid enters the
+keep-out. The 3% static drop is shared out as 1.5% a level.

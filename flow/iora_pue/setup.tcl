@@ -15,15 +15,15 @@ set partition_views $root/build/pue_carrier/$variant/views
 # 5,364 um2 free, 75% full before repair, so the spine is 11.88 um (44 rows, under the 12 um
 # limit) and the strip 30.24 um, about 11,000 um2 free.
 # Narrow: 30.24 + 4 x 117.936 + 3 x 1.296 + 1.296 = 507.168 um.
-# Base: 507.168 / 0.91 = 557.33, so 557.712 um (the east edge moves 9.06%), with 3.024 um
-# channels and a 3.456 um east margin.
+# Base: 507.168 / 0.91 = 557.33, so 557.712 um (the east edge moves 9.06%), with 11.664 um
+# channels and a 12.096 um east margin: 30.24 + 4 x 120.096 + 3 x 11.664 + 12.096.
 # Height: 1.08 + 106.92 + 11.88 + 106.92 + 1.08 = 227.88 um (844 rows), 2.23:1 in the narrow die.
 set strip_width 30.24
 set spine_height 11.88
 set die_margin 1.08
 set die_height 227.88
 set die_widths {narrow 507.168 base 557.712}
-set channel_widths {narrow 1.296 base 3.024}
+set channel_widths {narrow 1.296 base 11.664}
 set die_width [dict get $die_widths $variant]
 set channel_width [dict get $channel_widths $variant]
 set base_die_width [dict get $die_widths base]

@@ -22,12 +22,13 @@ set carrier_macro_area 2568.2
 # 2.2:1 (four columns and the strip against two rows and the spine) the partition is about
 # 118 x 107 um: 106.92 um tall (core 105.84) and 117.936 um wide (273 x 0.432, core 116.856),
 # so 12,368 um2 of core, 54.9% at the scan netlist and 55.8% placed.
-# The base die (557.712 um, the narrow die over 0.91) leaves 514.944 um for four partitions
-# after the 30.24 um strip, three 3.024 um channels and a 3.456 um east margin, so 128.736 um
-# (298 x 0.432). Its core is 127.656 x 105.84 (13,511 um2, 50.2% at the scan netlist).
+# The base die (557.712 um, the narrow die over 0.91) keeps the base partition near its 52%
+# start. At the placed area of the narrow revision (6,556 um2) that needs 12,607 um2 of core, so
+# 120.096 um (278 x 0.432, core 119.016 x 105.84, 12,597 um2). Three 11.664 um channels keep
+# within the 12 um limit, and the rest is a 12.096 um east margin.
 set carrier_height 106.92
 set carrier_margin 0.54
-set carrier_widths {narrow 117.936 base 128.736}
+set carrier_widths {narrow 117.936 base 120.096}
 if {![dict exists $carrier_widths $variant]} {
   error "unknown variant $variant"
 }
