@@ -404,11 +404,11 @@ Utilization
 =================  ===============  =================  =========================
 Revision           Partition        Top level          Specification
 =================  ===============  =================  =========================
-base, placed       48.53% (1)       45.96%             52% and 50% at the start
+base, placed       52.04%           45.92%             52% and 50% at the start
 narrow, placed     53.01%           50.38%             at most 56%, and 55%
 =================  ===============  =================  =========================
 
-(1) With the earlier base width of 128.736 um. The top counts every cell and macro of both levels
+The top counts every cell and macro of both levels
 over the top's core. The top-level figures miss the specification's 50% and 55%, because the
 strip and spine had to grow for the top's logic while each partition is held to 56%. Reaching
 55% needs the top's logic at about 19,000 cells, or packed at about 72% in a narrower strip and

@@ -12,8 +12,10 @@ synth-first (pue_carrier)       decf278     synthesis    +256 (1)   0         --
 synth-first (iora_pue)          decf278     synthesis    +208 (1)   0         --      --              --     --
 place-first pue_carrier narrow  519d9e9     placement    +103.7     0         --      0               --     53.01%
 place-first pue_carrier base    519d9e9     placement    +67.7      0         --      0               --     48.53%
+place-base pue_carrier base     84bf815     placement    +115.5     0         --      0               --     52.04%
 place-first iora_pue narrow     519d9e9     placement    +27.2      0         --      49,931          --     50.38%
 place-first iora_pue base       519d9e9     placement    +27.5 (2)  0         --      36,300          --     45.96%
+place-base iora_pue base        84bf815     placement    +29.2      0         --      35,866          --     45.92%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.

@@ -2,22 +2,23 @@ First placement of both levels
 ==============================
 
 Run: ``make place LEVEL=pue_carrier VARIANT=narrow|base THREADS=8`` and
-``make place LEVEL=iora_pue VARIANT=narrow THREADS=8`` on the flow of commit 519d9e9. The top's
-base variant was placed by the same scripts run directly, with partition views from one netlist
-earlier. Figures are from build/<level>/<variant>/reports/5_place.rpt.
+``make place LEVEL=iora_pue VARIANT=narrow THREADS=8`` on the flow of commit 519d9e9, and both
+base variants again with ``make place`` on commit 84bf815 after the base partition was narrowed. Figures are from build/<level>/<variant>/reports/5_place.rpt.
 
 ==================  ======  ==========  ========  ==========  ======================
 Level, variant      Cells   Placed      WNS (ps)  GR overflow WNS at global route (ps)
                             util.
 ==================  ======  ==========  ========  ==========  ======================
 pue_carrier narrow  27,626  53.01%      +103.7    0           +55
-pue_carrier base    27,638  48.53%      +67.7     0           +36
+pue_carrier base    27,595  52.04%      +115.5    0           +82
 iora_pue narrow     31,731  50.38%      +27.2     49,931      -62
-iora_pue base       38,574  45.96%      +27.5     36,300      -113
+iora_pue base       38,515  45.92%      +29.2     35,866      -117
 ==================  ======  ==========  ========  ==========  ======================
 
 The partition meets placed timing with margin in both revisions and routes globally without
-overflow. An earlier narrow partition of 116.208 um placed at 56.01%, over the 56% limit, so it
+overflow. The first base partition was 128.736 um wide and placed at 48.53% (WNS +67.7 ps),
+below its 52% start, so it was narrowed to 120.096 um with 11.664 um channels (commit 84bf815),
+which gave the figures in the table. An earlier narrow partition of 116.208 um placed at 56.01%, over the 56% limit, so it
 was widened to 117.936 um. The top meets placed timing, but its global route overflows, mostly
 on M6 (35,700 of the 49,931 in the narrow die)::
 
@@ -36,8 +37,6 @@ Top-level utilization stays below the specification's 50% (base) and 55% (narrow
 logic is 24,798 cells against a planned 19,000, so the west strip (30.24 um) and the spine
 (11.88 um) were widened to hold it: with a 7 um spine and a 20.7 um strip the top's free area was
 75% full before repair. Each partition is held at 56% at most, so the only room left is the
-top's own area. The base partition is at 48.53%, below its 52% starting figure, since its width
-follows from the base die.
-
+top's own area. 
 Not checked here: hold, clock tree, routing, and every sign-off figure. The layout pictures in
 runs/images were drawn from these databases with ``make picture``.

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source $root/flow/iora_pue/setup.tcl
+source $root/flow/pue_carrier/targets.tcl
+source $root/flow/iora_pue/targets.tcl
 
 # DATABASE
 # The placed database of the level and variant, or another one named in CHECK_DB.
@@ -45,12 +47,12 @@ result outline $die_ok "die [microns [$die dx]] x [microns [$die dy]] um, settin
 
 lassign [core_utilization] used core_area utilization
 if {$level eq "pue_carrier"} {
-  set limit $carrier_utilization_limit
+  lassign $carrier_utilization_band lowest highest
 } else {
-  set limit $top_utilization_limit
+  lassign $top_utilization_band lowest highest
 }
-result utilization [expr {$utilization <= $limit}] \
-  "[format %.2f $utilization]% of [format %.0f $core_area] um2, limit $limit%"
+result utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+  "[format %.2f $utilization]% of [format %.0f $core_area] um2, band $lowest% to $highest%"
 
 # KEEP-OUT
 # The die's keep-out in this level's coordinates: the blockage along the spine edge of the

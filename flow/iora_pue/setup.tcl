@@ -69,7 +69,6 @@ if {$level ne "iora_pue"} {
 # Top logic of 26,298 cells (3,401.7 um2, 3,645 um2 after the scan swap), two model macros
 # (722.3 um2) and eight partitions of about 6,900 um2 placed, 59,570 um2 in all. The core is
 # the die less 1.08 um all round: 113,860 um2 narrow (52.3%) and 125,345 um2 base (47.5%).
-set top_utilization_limit [dict get {narrow 56.0 base 51.0} $variant]
 # The partitions keep 0.54 um of core margin inside their edge, so a halo of 0.54 at the top
 # leaves rows in the narrow channels for repair buffers.
 set macro_halo 0.54

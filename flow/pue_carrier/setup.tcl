@@ -33,7 +33,6 @@ if {![dict exists $carrier_widths $variant]} {
   error "unknown variant $variant"
 }
 set carrier_width [dict get $carrier_widths $variant]
-set carrier_utilization_limit [dict get {narrow 56.0 base 52.0} $variant]
 set outline_width $carrier_width
 set outline_height $carrier_height
 set core_margin $carrier_margin

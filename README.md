@@ -19,14 +19,15 @@ The design is not signed off. RTL, reference model, testbench, constraints and t
 global placement exist at both levels. Clock trees, routing, GDS and every sign-off check that
 needs a routed layout have not been run yet, and are listed in signoff/pending.
 
-Figures below come from commit 519d9e9 (flow and RTL) unless the row names another run. Each
-run is recorded in runs/.
+Placement figures come from the flow of commit 519d9e9 (narrow revision) and 84bf815 (base
+revision), bench, mutant and gate-simulation figures from commit b59846f, and synthesis figures
+from decf278, each with the run that made it. The runs are recorded in runs/.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, placed, partition | 1.0 GHz, WNS -50 ps or better | +103.7 ps narrow, +67.7 ps base | runs/place-first.rst | met at placement |
-| Core clock at SS, placed, top | 1.0 GHz, WNS -50 ps or better | +27.2 ps narrow, +27.5 ps base | runs/place-first.rst | met at placement |
-| Global route of the top | no overflow | 49,931 narrow, 36,300 base (M6) | runs/place-first.rst | open |
+| Core clock at SS, placed, partition | 1.0 GHz, WNS -50 ps or better | +103.7 ps narrow, +115.5 ps base | runs/place-first.rst | met at placement |
+| Core clock at SS, placed, top | 1.0 GHz, WNS -50 ps or better | +27.2 ps narrow, +29.2 ps base | runs/place-first.rst | met at placement |
+| Global route of the top | no overflow | 49,931 narrow, 35,866 base (M6) | runs/place-first.rst | open |
 | Hold at FF, routed timing, IR drop | sign-off | not run | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload (signoff, commit 5eb955f) | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
@@ -34,14 +35,15 @@ run is recorded in runs/.
 | Top size | about 19,000 cells | 24,798 | runs/synth-first.rst | 31% over, open |
 | Whole design | about 211,000 cells | 224,150 | runs/synth-first.rst | 6% over |
 | SLVT share | at most 32% | 13.4% partition, 25.3% top (synthesis) | runs/synth-first.rst | met so far |
-| Top-level utilization | 50% base, 55% narrow | 45.96% base, 50.38% narrow (placed) | runs/place-first.rst | open |
-| Partition utilization | 52% base, at most 56% narrow | 48.53% base, 53.01% narrow (placed) | runs/place-first.rst | narrow met, base open |
-| Channels | at most 12 um | spine 11.88 um, channels 1.296 um narrow | make check-floorplan | met |
+| Top-level utilization | 50% base, 55% narrow | 45.92% base, 50.38% narrow (placed) | runs/place-first.rst | open |
+| Partition utilization | 52% base, at most 56% narrow | 52.04% base, 53.01% narrow (placed) | runs/place-first.rst | met |
+| Channels | at most 12 um | spine 11.88 um, channels 1.296 um narrow and 11.664 um base | make check-floorplan | met |
 | Keep-out | 30 x 30 um at 35% width, half height, empty | no cell, pin or grid shape in it | make check-floorplan | met |
 | Pin edges | per edge, north and south in the western 91% | easternmost at 503.5 um of 507.5 um | make check-floorplan | met |
-| Bench | every run passes on the RTL | 10 of 10 | signoff --only bench | met |
+| Bench | every run passes on the RTL | 12 of 12 at both levels | signoff --only bench (commit b59846f) | met |
+| Gate simulation, partition | every run on the synthesized and placed netlists from random and all-ones starts | 24 of 24 runs pass | signoff --only gatesim (commit b59846f) | met |
 | Coverage | 90% of lines and branches | 100% and 100% partition, 98.7% and 97.8% top | signoff whole run (coverage item) | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 100% control; top 24 of 30 and 95% control | signoff whole run (mutants item) | top open |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 20 of 20 control; top 29 of 30 and 20 of 20 control | signoff --only mutants (commit b59846f) | met |
 
 `LANES` stays at 2: the partition has 24,919 cells with two lanes and 17,402 with one, against a
 planned 24,000. The top is over its plan mainly because of the projection's multipliers and the
@@ -51,8 +53,6 @@ synchronous resets on its datapath registers.
 
 - The top's global route overflows on M6 where the keep-out blocks the spine (runs/place-first.rst).
 - Top-level utilization is below 50% and 55%, since the top's logic is larger than planned.
-- The base partition is below its 52% starting utilization.
-- The top's mutants are 24 of 30 caught, below 26.
 - Everything from the clock tree on: routing, GDS, hand-off views, hold, extraction, power, IR
   drop, DRC and LVS. The equivalence of the placed partition with its synthesized netlist fails
   after the scan swap (signoff/pending).
