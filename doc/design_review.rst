@@ -137,21 +137,25 @@ Second review
        in the same single-port bank.
      - Pass cycle 0 of a pass lies at least 288 cycles after that of the previous pass, past the
        last model, residual and tap write (pass cycle 275).
-     - Model test of the earliest second pass. Macro assertions in every bench run.
+     - Bench run ``holdoff+cut`` (the second pass starts exactly 288 cycles after the first,
+       against the model), the model's test of the earliest second pass, and the macro
+       assertions in every bench run.
    * - 17
      - medium
      - A timeout pass started while a non-member was halfway through a block. With accumulation
        paused in every partition, the second half was dropped and half the bins held one block
        fewer, with no status.
      - Only members pause. A non-member keeps accumulating and counting through the pass.
-     - Model test of a timeout at every beat of a block, and bench run ``timeout``.
+     - Bench run ``holdoff+cut`` (timeouts cutting a non-member's block at beats 1, 64 and 111),
+       bench run ``timeout``, and the model's test of a timeout at every beat of a block.
    * - 18
      - medium
      - Updating only a and b with the gradient left nothing to average, so a term such as
        S_yy alone moved nothing and half the gradient was lost.
      - The update acts on all four entries of the 2x2 model, and the projection averages the
        conjugate pairs.
-     - Model tests of each gradient term alone.
+     - Bench run ``terms+forward`` (each gradient term alone, with S_m = 0) and the model's
+       tests of each term.
    * - 19
      - medium
      - The two clock pins' skew was not budgeted, so a 40 ps late ``axi_clk`` failed hold on a
