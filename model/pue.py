@@ -62,7 +62,7 @@ RESET_VALUES = {
 }
 
 
-# INTEGER HELPERS
+# INTEGER FUNCTIONS
 
 def fits(value, bits):
     return -(1 << (bits - 1)) <= value < (1 << (bits - 1))

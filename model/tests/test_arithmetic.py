@@ -1,7 +1,7 @@
 from model import pue
 
 
-# HELPERS
+# COMMON FUNCTIONS
 
 def test_sat_and_shift():
     assert pue.sat(32768, 16) == 32767

@@ -1,6 +1,6 @@
 from model import pue
 
-# HELPERS
+# COMMON FUNCTIONS
 
 def data(weight):
     # X_x = 8 and E_x = weight, so every beat adds weight to xx.re of both bins
