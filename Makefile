@@ -11,6 +11,11 @@ include flow/lib/synth.mk
 export LEVEL VARIANT THREADS FLOW_HOME
 -include flow/physical.mk
 
+# Own checks beside sign-off.
+include flow/four_state.mk
+include flow/scan_sim.mk
+include flow/signoff.mk
+
 # The test command of the README: model, bench, synthesis, partition placement and early sign-off.
 include flow/ci.mk
 

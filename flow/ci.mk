@@ -12,6 +12,7 @@ ci_model_tests = $(PYTEST) -q model/tests
 ci_vectors = python3 -m model.vectors && git diff --exit-code -- tests/cases && \
   test -z "$$(git status --porcelain -- tests/cases)"
 ci_lock = $(SIGNOFF) lock
+ci_four_state = $(MAKE) --no-print-directory four-state
 ci_bench_pue_carrier = $(SIGNOFF) run signoff/pue_carrier.toml -j $(CI_THREADS) \
   --only lock,design,bench,mutants
 ci_bench_iora_pue = $(SIGNOFF) run signoff/iora_pue.toml -j $(CI_THREADS) \
@@ -25,7 +26,7 @@ ci_early_iora_pue = $(SIGNOFF) run signoff/iora_pue.toml -j $(CI_THREADS) \
   --early $(BUILD)/iora_pue/1_synth.v
 ci_floorplan = $(MAKE) --no-print-directory check-floorplan check-floorplan-broken LEVEL=pue_carrier VARIANT=$(CI_VARIANT)
 
-CI_STEPS := model_tests vectors lock bench_pue_carrier bench_iora_pue synth_pue_carrier \
+CI_STEPS := model_tests vectors lock four_state bench_pue_carrier bench_iora_pue synth_pue_carrier \
   synth_iora_pue place_pue_carrier early_pue_carrier early_iora_pue floorplan
 
 # $(call ci_step,NAME) runs ci_NAME with its output in $(CI_DIR)/NAME.log.

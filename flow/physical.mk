@@ -9,11 +9,14 @@ PHYSICAL_SETTINGS := LEVEL VARIANT FLOW_HOME
 SETUP_FILES := flow/lib/common.tcl flow/pue_carrier/setup.tcl flow/iora_pue/setup.tcl
 SDC_FILES = $(wildcard flow/constraints/$(LEVEL).func.sdc)
 
-# The top reads the partition as a hard macro, through the views of the placed partition.
+# The top reads the partition as a hard macro, through the views of the routed partition.
 ifeq ($(LEVEL),iora_pue)
-LEVEL_INPUTS = $(PARTITION_DIR)/views/pue_carrier.lef $(PARTITION_DIR)/views/pue_carrier_ss.lib
+LEVEL_INPUTS = $(PARTITION_DIR)/views/pue_carrier.lef $(PARTITION_DIR)/views/pue_carrier_ss.lib \
+  $(PARTITION_DIR)/views/pue_carrier_ff.lib
+LEVEL_GDS = $(PARTITION_DIR)/8_final.gds
 else
 LEVEL_INPUTS =
+LEVEL_GDS =
 endif
 
 # $(call run_openroad,SCRIPT,LOG NAME)
@@ -26,12 +29,18 @@ LEVEL=$(LEVEL) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 endef
 
 # STAGES
-.PHONY: floorplan pdn scan place views check-floorplan
+.PHONY: floorplan pdn scan place cts route eco final gds views
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 pdn: $(STAGE_DIR)/3_pdn.odb
 scan: $(STAGE_DIR)/4_scan.odb
 place: $(STAGE_DIR)/5_place.odb
-views: $(PARTITION_DIR)/views/pue_carrier.lef
+cts: $(STAGE_DIR)/6_cts.odb
+route: $(STAGE_DIR)/7_route.odb
+eco: $(STAGE_DIR)/7_eco.odb
+final: $(STAGE_DIR)/8_final.odb
+gds: $(STAGE_DIR)/8_final.gds
+views: $(STAGE_DIR)/views/$(LEVEL).lef $(STAGE_DIR)/views/$(LEVEL)_ss.lib \
+  $(STAGE_DIR)/views/$(LEVEL)_tt.lib $(STAGE_DIR)/views/$(LEVEL)_ff.lib
 
 $(STAGE_DIR)/2_floorplan.odb: $(BUILD)/$(LEVEL)/1_synth.v $(LEVEL_INPUTS) FORCE
 	$(call run_stage,$@,$(BUILD)/$(LEVEL)/1_synth.v $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) \
@@ -50,18 +59,52 @@ $(STAGE_DIR)/5_place.odb: $(STAGE_DIR)/4_scan.odb FORCE
 	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl,$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/place.tcl,5_place))
 
-# PARTITION VIEWS
-# Abstract LEF and SS timing view of the placed partition, which the top reads.
-ifeq ($(LEVEL),pue_carrier)
-$(STAGE_DIR)/views/pue_carrier.lef: $(STAGE_DIR)/5_place.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) flow/pue_carrier/views.tcl,$(PHYSICAL_SETTINGS),\
-	  $(call run_openroad,flow/pue_carrier/views.tcl,views))
-else
-$(PARTITION_DIR)/views/pue_carrier.lef: FORCE
-	$(MAKE) --no-print-directory LEVEL=pue_carrier views
-endif
-$(PARTITION_DIR)/views/pue_carrier_ss.lib: $(PARTITION_DIR)/views/pue_carrier.lef
+$(STAGE_DIR)/6_cts.odb: $(STAGE_DIR)/5_place.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/cts.tcl,$(PHYSICAL_SETTINGS),\
+	  $(call run_openroad,flow/lib/cts.tcl,6_cts))
+
+$(STAGE_DIR)/7_route.odb: $(STAGE_DIR)/6_cts.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/route.tcl,$(PHYSICAL_SETTINGS),\
+	  $(call run_openroad,flow/lib/route.tcl,7_route))
+
+$(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/7_route.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl,$(PHYSICAL_SETTINGS),\
+	  $(call run_openroad,flow/lib/eco.tcl,7_eco))
+
+$(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/7_eco.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/final.tcl,$(PHYSICAL_SETTINGS),\
+	  $(call run_openroad,flow/lib/final.tcl,8_final))
+
+# The DEF, netlist and SPEF are written with the final database.
+$(STAGE_DIR)/8_final.def $(STAGE_DIR)/8_final.spef $(STAGE_DIR)/8_final.v: $(STAGE_DIR)/8_final.odb
 	@test -f $@
+
+$(STAGE_DIR)/8_final.gds: $(STAGE_DIR)/8_final.def $(LEVEL_GDS) FORCE
+	$(call run_stage,$@,$< $(LEVEL_GDS) $(LEVEL_INPUTS) scripts/write_gds.py,$(PHYSICAL_SETTINGS),\
+	  klayout -zz -r scripts/write_gds.py -rd def=$< -rd design=$(LEVEL) -rd out=$@ \
+	    -rd extra_lefs="$(filter %.lef,$(LEVEL_INPUTS))" -rd extra_gds="$(LEVEL_GDS)" \
+	    > $(STAGE_DIR)/logs/8_final_gds.log 2>&1 || { tail -20 $(STAGE_DIR)/logs/8_final_gds.log; exit 1; })
+
+# VIEWS
+# Abstract LEF and a timing view at each corner of a routed level, each corner in a session of
+# its own. The top reads the partition's; a top run makes them first.
+VIEW_DIR = $(STAGE_DIR)/views
+VIEW_INPUTS = $(STAGE_DIR)/8_final.odb $(STAGE_DIR)/8_final.spef $(LEVEL_INPUTS) \
+  $(SETUP_FILES) flow/constraints/$(LEVEL).func.sdc flow/lib/views.tcl
+$(VIEW_DIR)/$(LEVEL)_%.lib: $(STAGE_DIR)/8_final.odb FORCE
+	$(call run_stage,$@,$(VIEW_INPUTS),$(PHYSICAL_SETTINGS),\
+	  export VIEW_CORNER=$* && $(call run_openroad,flow/lib/views.tcl,views_$*))
+$(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/$(LEVEL)_ss.lib
+	@test -f $@
+
+ifeq ($(LEVEL),iora_pue)
+$(PARTITION_DIR)/views/pue_carrier.lef: FORCE
+	$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=$(VARIANT) views
+$(PARTITION_DIR)/views/pue_carrier_%.lib: $(PARTITION_DIR)/views/pue_carrier.lef
+	@test -f $@
+$(PARTITION_DIR)/8_final.gds: FORCE
+	$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=$(VARIANT) gds
+endif
 
 # FLOORPLAN CHECK
 # The check on the placed database, and once on a copy broken by tests/cases, where it must fail.
@@ -101,3 +144,21 @@ picture: place
 	klayout -zz -r scripts/layout_png.py -rd def=$(STAGE_DIR)/5_place.def \
 	  -rd out=runs/images/$(LEVEL)_$(VARIANT)_place.png \
 	  -rd extra_lefs="$(if $(filter iora_pue,$(LEVEL)),$(PARTITION_DIR)/views/pue_carrier.lef)"
+
+# HAND-OFF
+# GDS, abstract, timing views, netlist, parasitics and constraints of one level and variant.
+HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)/$(VARIANT)
+.PHONY: handoff
+handoff: gds views
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(STAGE_DIR)/8_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(STAGE_DIR)/8_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(STAGE_DIR)/8_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_tt.lib \
+	  $(VIEW_DIR)/$(LEVEL)_ff.lib $(HANDOFF_DIR)/
+	for mode in func shift; do \
+	  SDC_MODE=$$mode SDC_OUT=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc $(OPENROAD) -no_init -no_splash -exit \
+	    flow/lib/write_sdc.tcl > $(STAGE_DIR)/logs/handoff_$$mode.log 2>&1 || \
+	    { tail -20 $(STAGE_DIR)/logs/handoff_$$mode.log; exit 1; }; \
+	done
+	@ls $(HANDOFF_DIR)

@@ -6,11 +6,10 @@ related_clocks = [["clk", "axi_clk"]]
 [vars]
 variant = "base"
 
-# The placed database stands in until the routed one exists.
 [files]
 synth = "build/iora_pue/1_synth.v"
-odb = "build/iora_pue/$variant/5_place.odb"
-gds = "build/iora_pue/$variant/6_final.gds"
+odb = "build/iora_pue/$variant/8_final.odb"
+gds = "build/iora_pue/$variant/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +30,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "pue_carrier"
 lef = "build/pue_carrier/$variant/views/pue_carrier.lef"
-gds = "build/pue_carrier/$variant/6_final.gds"
+gds = "build/pue_carrier/$variant/8_final.gds"
 lib = { slow = "build/pue_carrier/$variant/views/pue_carrier_ss.lib", typical = "build/pue_carrier/$variant/views/pue_carrier_tt.lib", fast = "build/pue_carrier/$variant/views/pue_carrier_ff.lib" }
 
 # PORT BUDGETS BEYOND THE LIMITS

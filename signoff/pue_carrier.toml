@@ -5,11 +5,10 @@ design = "designs/pue_carrier.json"
 [vars]
 variant = "base"
 
-# The placed database stands in until the routed one exists.
 [files]
 synth = "build/pue_carrier/1_synth.v"
-odb = "build/pue_carrier/$variant/5_place.odb"
-gds = "build/pue_carrier/$variant/6_final.gds"
+odb = "build/pue_carrier/$variant/8_final.odb"
+gds = "build/pue_carrier/$variant/8_final.gds"
 
 [[mode]]
 name = "func"

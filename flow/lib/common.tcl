@@ -7,6 +7,13 @@ file mkdir $report_dir
 
 set_thread_count $::env(THREADS)
 
+# Failure that stops the flow and names the stage.
+proc flow_error {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+
 # SETTINGS
 source $root/flow/$level/setup.tcl
 
@@ -27,16 +34,28 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# SS corner only, since everything up to placement is judged against setup.
-foreach flavor $vt_flavors {
-  set tag [string map {R RVT L LVT SL SLVT} $flavor]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+# CORNERS
+# Stages up to placement load SS alone, since they are judged against setup. The tree and
+# routing stages set flow_corners to {ss ff} before sourcing this file, so that hold is repaired
+# at FF, and a view stage loads the one corner that it writes.
+if {![info exists flow_corners]} {
+  set flow_corners {ss}
 }
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  set process [string toupper $corner]
+  foreach flavor $vt_flavors {
+    set tag [string map {R RVT L LVT SL SLVT} $flavor]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${process}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${process}_nldm_220123.lib
+  }
+  # The macros have one view, which the SDC derates by 10%.
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # The top reads the placed partition as a hard macro.
@@ -47,7 +66,13 @@ if {$level eq "iora_pue"} {
     }
   }
   read_lef $partition_views/pue_carrier.lef
-  read_liberty $partition_views/pue_carrier_ss.lib
+  foreach corner $flow_corners {
+    set view $partition_views/pue_carrier_${corner}.lib
+    if {![file exists $view]} {
+      flow_error "$view is missing"
+    }
+    read_liberty -corner $corner $view
+  }
 
   # Utilization at the top counts the cells and macros inside each partition, as placed.
   set partition_report $root/build/pue_carrier/$variant/reports/5_place.rpt
@@ -59,12 +84,6 @@ if {$level eq "iora_pue"} {
 # The platform bars the x1p and xp cells for congestion. Scan flops and clock gates are placed
 # by our own scripts only, and DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-
-# Failure that stops the flow and names the stage.
-proc flow_error {message} {
-  puts "FLOW ERROR: $message"
-  exit 1
-}
 
 # Design database of an earlier stage.
 proc load_stage {name} {

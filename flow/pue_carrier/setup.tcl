@@ -87,3 +87,23 @@ set repair_passes 10
 set repair_setup_margin 30
 set detailed_placement_args {}
 set route_estimate_iterations 20
+
+# CLOCK TREE
+# Buffers of the registers' flavor (LVT), with BUFx12f at the root for the trunk.
+set cts_args {-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets}
+
+# HOLD
+# Hold is repaired 10 ps beyond zero at both corners, for flat timing at the top, which reads
+# a block's hold 4 to 6 ps worse than the block alone, and for what routing moves.
+set repair_hold_margin 10
+set max_utilization 70
+
+# ROUTING
+set global_route_adjustment 0.25
+set route_congestion_iterations 50
+set route_setup_margin 10
+set route_end_iteration 64
+# Filler and decap cells of every flavor's row; decaps first, so they take the wide gaps.
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,119 @@
+# ELECTRICAL ECO
+# The routed database is repaired where the flow left electrical misses: the scan enable,
+# which case analysis holds constant in both modes and so hides from repair, and ports that
+# meet logic with no buffer. Touched nets are routed again incrementally.
+set flow_corners {ss ff}
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_route
+set ::clock_tree_built 1
+read_timing
+set scan_stitched 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
+
+# Locations before the edits, so that new and moved cells can be found after them.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Parasitics of the routed wires, as the final stage extracts them, for the repairs below.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/7_eco_before.spef
+file delete -force $design.totCap
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/7_eco_before.spef
+}
+
+remove_fillers
+global_route -start_incremental
+
+# SCAN ENABLE
+# Released from case analysis for the repair only, since its tree must meet slew and
+# capacitance limits even though no mode times it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT BUFFERS
+# A port whose net holds no buffer gets one beside the pin.
+set port_buffer BUFx2_ASAP7_75t_R
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set has_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set has_buffer 1
+    }
+  }
+  if {$has_buffer} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+      -buffer_name eco_port_$name -net_name eco_port_$name
+  } else {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -location $location -buffer_name eco_port_$name -net_name eco_port_$name
+  }
+  incr buffered
+}
+puts "eco: $buffered ports buffered"
+
+# TIMING
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -max_passes $repair_passes
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 40 \
+  -max_utilization $max_utilization
+detailed_placement {*}$detailed_placement_args
+check_placement
+
+# REROUTE
+# Nets on new or moved cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+check_placement
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $route_end_iteration \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+global_connect
+
+write_db $build_dir/7_eco.odb
+stage_report 7_eco "$buffered ports buffered, [dict size $touched] nets routed again; detailed route $violations violations"

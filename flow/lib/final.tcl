@@ -1,0 +1,50 @@
+# FINAL
+# The routed database is extracted with the platform's rules, timed at both corners, and
+# written out as DEF, netlist and SPEF. The GDS is streamed from the DEF by scripts/write_gds.py.
+set flow_corners {ss ff}
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_eco
+set ::clock_tree_built 1
+read_timing
+set scan_stitched 1
+set_propagated_clock [all_clocks]
+global_connect
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/8_final.spef
+file delete -force $design.totCap
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/8_final.spef
+}
+
+# TIMING
+set setup [format %.1f [worst_slack -max]]
+set hold [format %.1f [worst_slack -min]]
+set file [open $report_dir/8_final_timing.rpt w]
+puts $file "setup_ps $setup"
+puts $file "hold_ps $hold"
+puts $file "tns_setup_ps [format %.1f [total_negative_slack -max]]"
+puts $file "tns_hold_ps [format %.1f [total_negative_slack -min]]"
+close $file
+report_checks -path_delay max -group_path_count 10 -format end >> $report_dir/8_final_timing.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/8_final_timing.rpt
+report_checks -path_delay max -fields {slew capacitance fanout} >> $report_dir/8_final_timing.rpt
+report_checks -path_delay min -fields {slew capacitance fanout} >> $report_dir/8_final_timing.rpt
+report_clock_skew >> $report_dir/8_final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/8_final_timing.rpt
+
+# OUTPUTS
+write_db $build_dir/8_final.odb
+write_def $build_dir/8_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/8_final.v
+stage_report 8_final "routed; extracted setup $setup ps, hold $hold ps"
