@@ -118,3 +118,31 @@ every cycle that no macro is asked for a read and a write together, so every run
 checks it. The bench itself checks that no tap or monitor output is valid during a reset or the
 initialization sweep, and that the AXI slave keeps its address ready signals low during either
 reset and the sweep.
+
+Own checks beside sign-off
+--------------------------
+
+Three short checks cover what sign-off does not trace.
+
+- ``make four-state`` runs the top in Icarus from unknown flops and memories. Both resets are
+  held for their minimum lengths, and from the first edge that samples ``rst_n`` high every
+  single-bit output and every AXI response must be known. The run then plays one block per
+  carrier and a pass, twice, and every tap and monitor word under its valid must be known. It
+  takes a few seconds. The same bench built with ``grad_c3_data`` left open, and again with
+  ``axi_rst_n`` left open, must fail on a data and a control output, so both checks are seen to
+  act. Four-state simulation at RTL takes a known branch where an unknown reaches an ``if`` or
+  an array index, so a pass does not show that no internal state is unknown. The gate
+  simulations from random and all-ones starts cover that.
+- ``make scan-sim LEVEL=... VARIANT=...`` traces every chain of the routed netlist from
+  ``scan_in`` to ``scan_out`` (at the top, through the partitions), holds the traced lengths and
+  clocks to the flow's scan_chains.rpt, and then shifts a random pattern through every chain in
+  Verilator with ``scan_en`` high, expecting it back after exactly the chain's length and
+  inverted where the length is odd, since the scan flops have only QN. A copy of the netlist with
+  the scan inputs of two flops at the same depth exchanged must fail. The kit's flop models have
+  no delay, so a flop behind a clock gate would capture a value launched on the same edge; the
+  scan flops are therefore simulated as plain clocked models of the kit's function.
+- ``make flat-timing VARIANT=...`` links the routed top with the routed partition netlist in
+  every copy, reads each level's SPEF, and reports setup and hold at SS and FF, each corner in a
+  session of its own, with the clock's insertion delay at the partitions' registers and at the
+  top's own. Sign-off reads the top with the partition's timing view, and its clock figures count
+  one level's registers only.

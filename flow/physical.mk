@@ -67,8 +67,12 @@ $(STAGE_DIR)/7_route.odb: $(STAGE_DIR)/6_cts.odb FORCE
 	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/route.tcl,$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/route.tcl,7_route))
 
-$(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/7_route.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl,$(PHYSICAL_SETTINGS),\
+$(STAGE_DIR)/7_route.spef: $(STAGE_DIR)/7_route.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
+	  export EXTRACT_STAGE=7_route && $(call run_openroad,flow/lib/extract.tcl,7_route_extract))
+
+$(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/7_route.odb $(STAGE_DIR)/7_route.spef FORCE
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_route.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl,$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/eco.tcl,7_eco))
 
 $(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/7_eco.odb FORCE
@@ -136,13 +140,16 @@ ci-physical:
 	$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=base check-floorplan
 
 # LAYOUT PICTURE
-# A small PNG of the placed database for runs/images, drawn by KLayout from a DEF.
+# A small PNG of a stage's database for runs/images, drawn by KLayout from a DEF, for example
+# make picture LEVEL=pue_carrier VARIANT=base PICTURE_STAGE=8_final.
+PICTURE_STAGE ?= 5_place
+PICTURE_NAME = $(word 2,$(subst _, ,$(PICTURE_STAGE)))
 .PHONY: picture
-picture: place
-	@PICTURE_DB=$(STAGE_DIR)/5_place.odb PICTURE_DEF=$(STAGE_DIR)/5_place.def \
+picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
+	@PICTURE_DB=$(STAGE_DIR)/$(PICTURE_STAGE).odb PICTURE_DEF=$(STAGE_DIR)/picture.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
-	klayout -zz -r scripts/layout_png.py -rd def=$(STAGE_DIR)/5_place.def \
-	  -rd out=runs/images/$(LEVEL)_$(VARIANT)_place.png \
+	klayout -zz -r scripts/layout_png.py -rd def=$(STAGE_DIR)/picture.def \
+	  -rd out=runs/images/$(LEVEL)_$(VARIANT)_$(PICTURE_NAME).png \
 	  -rd extra_lefs="$(if $(filter iora_pue,$(LEVEL)),$(PARTITION_DIR)/views/pue_carrier.lef)"
 
 # HAND-OFF

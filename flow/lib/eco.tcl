@@ -20,13 +20,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
-# Parasitics of the routed wires, as the final stage extracts them, for the repairs below.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/7_eco_before.spef
-file delete -force $design.totCap
+# Parasitics of the routed wires, extracted in a session of their own, since extraction drops
+# the router's patches from the database. The resizer estimates the nets it changes by wire
+# load model, since it can't mix extracted parasitics with its own estimates.
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/7_eco_before.spef
+  read_spef -corner $corner $build_dir/7_route.spef
 }
 
 remove_fillers
@@ -38,6 +36,54 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# TIE CELLS
+# Synthesis ties whole memory masks to one tie cell, whose long net breaks the slew limit, so
+# every load gets a tie cell of its own.
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)x1_ASAP7_75t_\w+$} $master -> kind]} {
+    set cell [get_full_name [lindex [get_lib_cells */$master] 0]]
+    dict set tie_ports $cell/[expr {$kind eq "HI" ? "H" : "L"}] 1
+  }
+}
+foreach port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 0.5 $port
+}
+
+# MEMORY CLOCK PINS
+# A memory clock pin on a register leaf slows that leaf's edges past the clock slew limit, so
+# each memory clock pin moves to the leaf buffer's input net behind a buffer of its own, which
+# keeps it level with the leaf's registers.
+set memory_clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pue_carrier"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name eco_memclk_$memory_clock_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$parent getName] -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net
+    incr memory_clock_buffers
+  }
+}
+puts "eco: $memory_clock_buffers memory clock pins behind buffers of their own"
 
 # PORT BUFFERS
 # A port whose net holds no buffer gets one beside the pin.
@@ -116,4 +162,4 @@ set violations [drt::detailed_route_num_drvs]
 global_connect
 
 write_db $build_dir/7_eco.odb
-stage_report 7_eco "$buffered ports buffered, [dict size $touched] nets routed again; detailed route $violations violations"
+stage_report 7_eco "$memory_clock_buffers memory clock buffers, $buffered ports buffered, [dict size $touched] nets routed again; detailed route $violations violations"

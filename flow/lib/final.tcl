@@ -10,6 +10,20 @@ set scan_stitched 1
 set_propagated_clock [all_clocks]
 global_connect
 
+# OUTPUTS
+# Written before extraction, which drops the router's patches from the database.
+write_db $build_dir/8_final.odb
+write_def $build_dir/8_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/8_final.v
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -35,16 +49,4 @@ report_checks -path_delay min -fields {slew capacitance fanout} >> $report_dir/8
 report_clock_skew >> $report_dir/8_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/8_final_timing.rpt
 
-# OUTPUTS
-write_db $build_dir/8_final.odb
-write_def $build_dir/8_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/8_final.v
 stage_report 8_final "routed; extracted setup $setup ps, hold $hold ps"
