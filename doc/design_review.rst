@@ -27,8 +27,9 @@ First review
        zero, model to identity), with ``ready`` low and beats ignored meanwhile. The drain writes
        zero behind each read.
      - Bench runs ``reset_core`` and ``reset_both`` (reset mid-pass, then a full update against
-       the model). Four-state Icarus run and gate simulation from random and all-ones starts
-       come with the first full layout.
+       the model). ``make four-state`` (no tap or monitor bit unknown after reset). Gate
+       simulation from random and all-ones starts of the partition's routed netlist in its
+       sign-off run; the top's waits for its layout.
    * - 2
      - high
      - A masked carrier was still drained into the sum, and a carrier that stopped sending stalled
@@ -109,7 +110,7 @@ First review
      - low
      - A clock gate closed through reset left the registers behind it unknown.
      - Gate enables forced open during reset.
-     - Four-state Icarus run, with the first full layout.
+     - ``make four-state``, from unknown flops through the minimum reset.
    * - 15
      - medium
      - Eight partition macros did not fit the side edges, and a macro turned by 90 degrees had

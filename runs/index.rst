@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Times are at SS with placement parasitics and ideal
-clocks unless a row says otherwise. Hold, DRC and routed figures wait for the clock tree and
-routing.
+clocks unless a row says otherwise. Routed rows give sign-off's figures: setup at SS, hold at FF,
+both extracted.
 
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 Run                             Commit      Stage        WNS (ps)   TNS (ps)  Hold    Overflow (GR)   DRC    Utilization
@@ -16,8 +16,12 @@ place-base pue_carrier base     84bf815     placement    +115.5     0         --
 place-first iora_pue narrow     519d9e9     placement    +27.2      0         --      49,931          --     50.38%
 place-first iora_pue base       519d9e9     placement    +27.5 (2)  0         --      36,300          --     45.96%
 place-base iora_pue base        84bf815     placement    +29.2      0         --      35,866          --     45.92%
+route-first pue_carrier base    b4dbb1d     routed (3)   +32.6      0         +0.4    0               11134  56.48%
+route-first pue_carrier base    d926af9     routed, ECO  +28.4      0         +4.3    0               0      57.20%
+route-first iora_pue base       d926af9     placement    +30.0      0         --      37,864          --     45.91%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
+(3) The flow of that commit with the final stage reading 7_route, before 7_eco existed.
 
-Records: synth-first.rst, place-first.rst.
+Records: synth-first.rst, place-first.rst, route-first.rst.
