@@ -1,0 +1,43 @@
+Physical flow
+=============
+
+Each level and revision is built by make from its one synthesized netlist, in
+build/<level>/<variant>, as a chain of OpenROAD sessions that each read the previous stage's
+database. A stage runs again only when the content of one of its inputs changes.
+
+=========  ====================  ===============================================================
+Stage      Script                Work
+=========  ====================  ===============================================================
+2          flow/lib/floorplan    outline, rows, macros, pins, keep-out
+3          flow/lib/pdn          supply grid and macro grids
+4          flow/lib/scan         scan flops swapped in, quick placement, chains stitched by place
+5          flow/lib/place        timing-driven placement, repair, legalization
+6          flow/lib/cts          clock tree at SS, setup and hold repair at SS and FF
+7_route    flow/lib/route        global route, repair, fill, detailed route
+7_eco      flow/lib/eco          electrical fixes on the routed database, incremental reroute
+8          flow/lib/final        database, DEF and netlist, then extraction and timing
+GDS        scripts/write_gds.py  KLayout stream from the DEF with the kit's cell layouts
+views      flow/lib/views        abstract and one timing view per corner, each in its own session
+=========  ====================  ===============================================================
+
+Stages up to placement load the SS libraries only. The tree, routing, ECO and final stages load
+SS and FF together, so hold is repaired where it binds. Sign-off times one corner a session and
+is the figure of record. With two corners loaded the port budgets' reference register is chosen
+for both, which makes the flow's port slacks about 80 ps pessimistic at SS.
+
+Notes on the stages:
+
+- The tree is sized against M5's resistance, since its trunks run on M4 and M5. The memory clock
+  pins are taken off before the tree and hung on the nearest register leaf after it, and the
+  ECO then gives each one a buffer of its own on the leaf buffer's input net, so that neither the
+  memories nor the leaf's registers are clocked apart.
+- The global route stops the flow on any overflow, because detailed routing would not converge.
+- The ECO buffers the scan enable, which case analysis holds constant in both modes and so hides
+  from repair, gives each load of a tie cell its own tie cell, and buffers every port whose net
+  holds no buffer. It reads parasitics extracted from the routed database in a session that
+  saves nothing, because extraction drops the router's patches.
+- The final stage writes the database, DEF and netlist before it extracts, for the same reason.
+- The GDS keeps the memory macros as empty cells, since the kit has no layout for them, and
+  sign-off takes them as black boxes by their LEF pins.
+- ``make handoff`` collects the GDS, abstract LEF, SS, TT and FF Liberty, netlist, SPEF and both
+  modes' SDC, written out with the port delays' reference pins resolved.

@@ -12,8 +12,8 @@ shared taps to its tap-write port. The design has 66 SRAM macros and about 224,0
 ![Routed partition, base revision, spine edge at the top with the keep-out notch](runs/images/pue_carrier_base_final.png)
 
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the
-verification plan in doc/verification.rst, the partition's port budgets in doc/budgets.rst, and
-the review table in doc/design_review.rst.
+verification plan in doc/verification.rst, the partition's port budgets in doc/budgets.rst, the
+review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
 
 ## Status
 
