@@ -69,6 +69,17 @@ estimates on the nets it adds, and did not reach its 10 ps margin.
 The timing views are written one corner a session. Their clock tree path is 281 ps at SS,
 208 ps at TT and 168 ps at FF.
 
+Partition, narrow revision
+--------------------------
+
+``make gds LEVEL=pue_carrier VARIANT=narrow THREADS=4`` on the same flow placed at 53.01% and
+routed clean: 71,756 cells with fill, 57.17% after the tree and repair, global route without
+overflow (setup +29.8 ps, hold -2.3 ps there), and no detailed-route violation after 73 minutes
+at 4 threads. Its 7_eco stage buffered 149 ports and gave 12 memory clock pins their own
+buffers, and its incremental global route of the 4,463 touched nets ran single-threaded for
+over 25 minutes without finishing, so it was stopped. The narrow revision has no final database,
+GDS or sign-off run yet.
+
 Top, base revision
 ------------------
 

@@ -20,7 +20,8 @@ review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
 The design is not signed off. The partition is routed in the base revision and its whole
 sign-off run passes (see below). The top is placed, but its global route overflows around the
 keep-out and its clock tree misses hold between the two clocks, so the top has no routed layout,
-GDS or sign-off run yet. The narrow revision has not been routed.
+GDS or sign-off run yet. The narrow partition routes clean, but its ECO stage did not finish, so
+it has no final database or sign-off run yet.
 
 Partition routing and sign-off figures come from the flow of commit d926af9 and the sign-off
 run on it (runs/route-first.rst). Placement figures come from commit 519d9e9 (narrow) and
@@ -35,6 +36,7 @@ figures from decf278, each with the run that made it. The runs are recorded in r
 | Clock slew, partition | at most 60 ps at TT | 24.2 ps | runs/route-first.rst | met |
 | DRC and LVS, partition | clean | 0 violations, every wire in the GDS | runs/route-first.rst | met |
 | Static IR drop, partition | at most 1.5% | 0.51% | runs/route-first.rst | met |
+| Partition routing, narrow | no overflow, no violation | GR overflow 0, 0 detailed-route violations; ECO not finished | runs/route-first.rst | open |
 | Core clock at SS, placed, top | 1.0 GHz, WNS -50 ps or better | +30.0 ps base | runs/route-first.rst | met at placement |
 | Global route of the top | no overflow | 37,864 base (M6, around the keep-out) | runs/route-first.rst | open |
 | Top clock tree | hold met between clk and axi_clk | -815 ps | runs/route-first.rst | open |
@@ -72,7 +74,9 @@ signoff/pending lists every open item with its figure. In short:
   delay chain, to 945 ps, while axi_clk stays at 73 ps, so crossings miss hold.
 - Top-level utilization is below 50% and 55%, since the top's logic is larger than planned.
 - The top's routing, GDS, hand-off views and sign-off, flat timing across the levels and the
-  top's scan shift simulation wait for the two items above. The narrow revision is not routed.
+  top's scan shift simulation wait for the two items above.
+- The narrow partition's ECO stage: its incremental global route ran over 25 minutes without
+  finishing.
 
 ## Tools
 
