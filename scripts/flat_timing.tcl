@@ -71,15 +71,7 @@ foreach level {partition top} {
   set low($level) 1e9
   set high($level) -1e9
 }
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-    continue
-  }
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} {
-    continue
-  }
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} {
     continue

@@ -3,7 +3,8 @@
 # which case analysis holds constant in both modes and so hides from repair; tie cells with
 # long nets; memory clock pins that slow a register leaf; ports that meet logic with no
 # buffer; and setup and hold on the extracted wires. The nets of new and moved cells are routed
-# again incrementally.
+# again incrementally, or every net again from a new global route where the level asks for it
+# (eco_reroute full) or the incremental global route ends in congestion.
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
 load_stage 7_route
@@ -31,8 +32,18 @@ foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/7_route.spef
 }
 
+# How the ECO's nets are routed again: incremental, or full (every signal and clock net from
+# a new global route). A level's hook may choose.
+if {![info exists eco_reroute]} {
+  set eco_reroute incremental
+}
+if {![info exists route_critical_nets]} {
+  set route_critical_nets 0
+}
 remove_fillers
-global_route -start_incremental
+if {$eco_reroute eq "incremental"} {
+  global_route -start_incremental
+}
 
 # SCAN ENABLE
 # Released from case analysis for the repair only, since its tree must meet slew and
@@ -156,8 +167,43 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
-  -congestion_report_file $report_dir/congestion_eco.rpt
+
+# A full reroute: every signal and clock net loses its wires and gets a new global route with
+# the routing stage's settings, which must end without overflow.
+proc eco_full_global_route {} {
+  global block report_dir route_congestion_iterations route_critical_nets
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco: full reroute, the wires of $freed nets taken out"
+  set messages $report_dir/global_route_eco.log
+  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
+    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_eco.rpt"
+  set overflow unknown
+  set file [open $messages]
+  foreach line [split [read $file] "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+  }
+  close $file
+  if {$overflow ne "0"} {
+    flow_error "the ECO's global route ends with overflow $overflow"
+  }
+}
+if {$eco_reroute eq "full"} {
+  eco_full_global_route
+} elseif {[catch {global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
+    -congestion_report_file $report_dir/congestion_eco.rpt} message]} {
+  if {![string match *GRT-0232* $message]} {
+    flow_error "the ECO's incremental global route: $message"
+  }
+  puts "eco: the incremental global route ends in congestion ($message); every net is routed again"
+  set eco_reroute full
+  eco_full_global_route
+}
 
 set fill_cells {}
 foreach flavor {R L SL} {
@@ -232,4 +278,4 @@ global_connect
 
 level_hook eco_end
 write_db $build_dir/7_eco.odb
-stage_report 7_eco "$memory_clock_buffers memory clock buffers, $buffered ports buffered, [dict size $touched] nets routed again; detailed route $violations violations"
+stage_report 7_eco "$memory_clock_buffers memory clock buffers, $buffered ports buffered, [dict size $touched] nets touched, $eco_reroute reroute; detailed route $violations violations"

@@ -18,8 +18,13 @@ level_hook route_start
 # GLOBAL ROUTE
 # A route that ends with overflow stops the flow: detailed routing would not converge.
 set messages $report_dir/global_route.log
+# A level's hook may give the nets of the worst slack the first claim on the tracks
+# (route_critical_nets, a percentage of the nets).
+if {![info exists route_critical_nets]} {
+  set route_critical_nets 0
+}
 tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
-  -congestion_report_file $report_dir/congestion.rpt"
+  -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion.rpt"
 set route_overflow unknown
 set file [open $messages]
 foreach line [split [read $file] "\n"] {

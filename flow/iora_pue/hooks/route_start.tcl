@@ -18,3 +18,8 @@ for {set column 0} {$column < 4} {incr column} {
 # the routes move, took setup from -57 to -546 ps: legalizing the hold buffers in the full spine
 # moved the side loads of the column adders 27 um away.)
 set route_repair 0
+# The model update's logic spreads some 100 um along the crowded spine: at the last global
+# route its nets to the matrix registers detoured over the partitions (a 59 um net
+# with 71 um of M7 and 100 um of M6, 32 fF), and setup fell from +4 ps after the tree to -290
+# ps. The nets of the worst slack get the first claim on the spine's tracks.
+set route_critical_nets 10
