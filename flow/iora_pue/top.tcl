@@ -22,10 +22,13 @@ set macro_masters {fakeregfile_128x64 fakeram7_128x64 pue_carrier}
 # revisions, so each column's pins share the span that its partition covers in both. West and
 # east pins stand on M6, the monitor stream at mid-height so that it leaves the spine straight.
 set top_pin_layers {north M7 south M7 west M6 east M6}
+# Pins are of the layers' minimum width: the deck allows no width that is an even multiple of
+# it (M6.W.3, M7.W.3), and pins of 0.064 um broke that rule 2,198 times in run
+# iora_pue-baseroute.
 set vertical_pin_pitch 0.128
 set horizontal_pin_pitch 0.128
-set pin_width_m7 0.064
-set pin_width_m6 0.064
+set pin_width_m7 0.032
+set pin_width_m6 0.032
 set pin_depth 0.64
 set pin_span_clearance 2.16
 
@@ -59,6 +62,12 @@ set upper_strap_width 0.288
 set upper_strap_spacing 0.096
 set upper_strap_pitch 10.8
 set upper_strap_offset 1.0
+
+# CLOCK TREE
+# A sink cluster no wider than the keep-out (30 um): clusters of the stock diameter straddled
+# it, and their leaf buffers, which can't stand in it, stood at one end of a 70 um net, with
+# 113 ps of clock slew at TT on 90 pins (run iora_pue-baseroute).
+lappend cts_args -sink_clustering_max_diameter 25
 
 # SCAN
 # Chains 0 to 31 run through the partitions and are joined in the RTL. The top's own flops
