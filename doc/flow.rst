@@ -14,7 +14,7 @@ Stage      Script                Work
 5          flow/lib/place        timing-driven placement, repair, legalization
 6          flow/lib/cts          clock tree at SS, setup and hold repair at SS and FF
 7_route    flow/lib/route        global route, repair, fill, detailed route
-7_eco      flow/lib/eco          electrical fixes on the routed database, incremental reroute
+7_eco      flow/lib/eco          electrical fixes and repair on the routed database, reroute
 8          flow/lib/final        database, DEF and netlist, then extraction and timing
 GDS        scripts/write_gds.py  KLayout stream from the DEF with the kit's cell layouts
 views      flow/lib/views        abstract and one timing view per corner, each in its own session
@@ -36,6 +36,11 @@ Notes on the stages:
   from repair, gives each load of a tie cell its own tie cell, and buffers every port whose net
   holds no buffer. It reads parasitics extracted from the routed database in a session that
   saves nothing, because extraction drops the router's patches.
+- After the ECO's edits the nets of new and moved cells are routed again incrementally. Where the
+  incremental global route ends in congestion (GRT-0232), or the level asks for it, every signal
+  and clock net loses its wires and is routed again from a new global route with the routing
+  stage's settings. The incremental route sees every untouched net's detailed wires as fixed,
+  and on the narrow partition (4,463 nets touched) it stopped in congestion after 20 rounds.
 - The final stage writes the database, DEF and netlist before it extracts, for the same reason.
 - The GDS keeps the memory macros as empty cells, since the kit has no layout for them, and
   sign-off takes them as black boxes by their LEF pins.
@@ -55,8 +60,15 @@ their inputs, so a change there leaves the partition's stages as they are.
   track segments. flow/bin/partition-lef gives the top's flow a copy of the abstract whose M5
   obstruction is cut to a 1.08 um band along the spine edge, where the pins are, and the top's
   floorplan blocks the rest of each partition's M5 with a routing obstruction of its own. M5
-  stays closed to the top over the whole partition, and M6 keeps its tracks. The GDS and
-  sign-off read the partition's own abstract.
+  stays closed to the top over the whole partition, and M6 keeps its tracks. Sign-off's macro
+  check is given this abstract, as the one the layout was made with, and the GDS merges the
+  partition's own layout.
+- Pins are of the minimum width, 0.032 um on M6 and M7, since the deck allows no width that is
+  an even multiple of it (M6.W.3, M7.W.3).
+- Keep-out. The 30 um keep-out cuts the spine at column 1, and every wire that crosses it goes
+  round over the partitions on M6 and M7. The tree's sink clusters are held to 25 um across, so
+  that no leaf spans the gap, and the global route gives the nets of the worst 10% of slack the
+  first claim on tracks.
 - North and south pins. Each stands as near as the two-track spacing allows to the x of the
   base partition's pin that it drops onto, so that the gradient and tap buses run straight
   down over the partitions on M7. The narrow revision reads the same base positions, so the
@@ -71,3 +83,6 @@ their inputs, so a change there leaves the partition's stages as they are.
   partition view's clock tree path. Arrivals are read at SS with M5 clock wires.
 - The resizer counts the partitions into its utilization, so the top's limit is 99%; the
   rows' own fill is held by detailed placement.
+- Repair on global routes is left out at the top, since the resizer's route updates after each
+  buffer ran for over 15 minutes. The ECO repairs on extracted wires and then routes every net
+  again, since its incremental route of 5,924 nets ran 45 minutes without finishing.

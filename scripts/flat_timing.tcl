@@ -46,6 +46,46 @@ if {$copies != 8} {
   fail "found $copies partition copies, not 8"
 }
 
+# A net with loads but no parasitics would be timed as an ideal wire. Drivers without loads
+# (the tree's dummy loads, unread inputs) have no parasitics and are not counted.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no parasitic annotation summary: $annotation"
+}
+set listed 0
+set bare {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  incr listed
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] == 0} {
+    fail "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {[llength $net] == 0} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 0} {
+    lappend bare $name
+  }
+}
+if {$listed != $unannotated} {
+  fail "read $listed of $unannotated unannotated drivers"
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] drivers with loads have no parasitics: [lrange $bare 0 9]"
+}
+puts "parasitics: $unannotated drivers unannotated, none with a load"
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/iora_pue.func.sdc

@@ -27,9 +27,12 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The top is laid out with the partition's abstract whose M5 obstruction is cut to the pin
+# band, and blocks the rest of M5 over each partition itself (flow/bin/partition-lef), so that
+# abstract is the one the layout was made with.
 [[macro]]
 name = "pue_carrier"
-lef = "build/pue_carrier/$variant/views/pue_carrier.lef"
+lef = "build/iora_pue/$variant/partition/pue_carrier.lef"
 gds = "build/pue_carrier/$variant/8_final.gds"
 lib = { slow = "build/pue_carrier/$variant/views/pue_carrier_ss.lib", typical = "build/pue_carrier/$variant/views/pue_carrier_tt.lib", fast = "build/pue_carrier/$variant/views/pue_carrier_ff.lib" }
 
