@@ -15,6 +15,7 @@ Stage      Script                Work
 6          flow/lib/cts          clock tree at SS, setup and hold repair at SS and FF
 7_route    flow/lib/route        global route, repair, fill, detailed route
 7_eco      flow/lib/eco          electrical fixes and repair on the routed database, reroute
+7_fix      flow/lib/fix          last repair on the ECO's extracted wires, incremental reroute
 8          flow/lib/final        database, DEF and netlist, then extraction and timing
 GDS        scripts/write_gds.py  KLayout stream from the DEF with the kit's cell layouts
 views      flow/lib/views        abstract and one timing view per corner, each in its own session
@@ -41,6 +42,9 @@ Notes on the stages:
   and clock net loses its wires and is routed again from a new global route with the routing
   stage's settings. The incremental route sees every untouched net's detailed wires as fixed,
   and on the narrow partition (4,463 nets touched) it stopped in congestion after 20 rounds.
+- The fix stage repairs what the ECO's reroute left, on parasitics extracted from the ECO's
+  database: hold, setup and slew, and each clock leaf whose slowest register pin passes 60 ps at
+  SS is sized up one step. Only the nets of new, moved and resized cells are routed again.
 - The final stage writes the database, DEF and netlist before it extracts, for the same reason.
 - The GDS keeps the memory macros as empty cells, since the kit has no layout for them, and
   sign-off takes them as black boxes by their LEF pins.

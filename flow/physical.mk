@@ -41,7 +41,7 @@ LEVEL=$(LEVEL) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 endef
 
 # STAGES
-.PHONY: floorplan pdn scan place cts route eco final gds views
+.PHONY: floorplan pdn scan place cts route eco fix final gds views
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 pdn: $(STAGE_DIR)/3_pdn.odb
 scan: $(STAGE_DIR)/4_scan.odb
@@ -49,6 +49,7 @@ place: $(STAGE_DIR)/5_place.odb
 cts: $(STAGE_DIR)/6_cts.odb
 route: $(STAGE_DIR)/7_route.odb
 eco: $(STAGE_DIR)/7_eco.odb
+fix: $(STAGE_DIR)/7_fix.odb
 final: $(STAGE_DIR)/8_final.odb
 gds: $(STAGE_DIR)/8_final.gds
 views: $(STAGE_DIR)/views/$(LEVEL).lef $(STAGE_DIR)/views/$(LEVEL)_ss.lib \
@@ -89,7 +90,15 @@ $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/7_route.odb $(STAGE_DIR)/7_route.spef FORCE
 	$(call run_stage,$@,$< $(STAGE_DIR)/7_route.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl $(call hooks,eco route),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/eco.tcl,7_eco))
 
-$(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/7_eco.odb FORCE
+$(STAGE_DIR)/7_eco.spef: $(STAGE_DIR)/7_eco.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
+	  export EXTRACT_STAGE=7_eco && $(call run_openroad,flow/lib/extract.tcl,7_eco_extract))
+
+$(STAGE_DIR)/7_fix.odb: $(STAGE_DIR)/7_eco.odb $(STAGE_DIR)/7_eco.spef FORCE
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_eco.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix),$(PHYSICAL_SETTINGS),\
+	  $(call run_openroad,flow/lib/fix.tcl,7_fix))
+
+$(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/7_fix.odb FORCE
 	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/final.tcl $(call hooks,final),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/final.tcl,8_final))
 

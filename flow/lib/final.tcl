@@ -3,7 +3,7 @@
 # written out as DEF, netlist and SPEF. The GDS is streamed from the DEF by scripts/write_gds.py.
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
-load_stage 7_eco
+load_stage 7_fix
 set ::clock_tree_built 1
 read_timing
 set scan_stitched 1

@@ -1,0 +1,131 @@
+# LAST FIXES
+# Repair of what the ECO's reroute left, on parasitics extracted from the ECO's database: hold
+# and setup, slew on signal nets, and clock leaves whose slew passes the limit. Only the nets of
+# new, moved and resized cells are routed again.
+set flow_corners {ss ff}
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_eco
+set ::clock_tree_built 1
+read_timing
+set scan_stitched 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
+level_hook fix_start
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+remove_fillers
+global_route -start_incremental
+
+# CLOCK LEAVES
+# A leaf buffer whose slowest register pin passes 60 ps at SS is sized up one step. Slew at SS
+# exceeds slew at TT, where the limit is judged, so a leaf that passes here passes there.
+set clock_slew_limit_ps 60.0
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_slew_limit_ps} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+    dict set leaves $name $slew
+  }
+}
+set resized_leaves 0
+dict for {name slew} $leaves {
+  set cell [get_cells $name]
+  set size [lsearch $clock_sizes [get_property $cell ref_name]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    puts [format "fix: %s at %.1f ps can't be sized up" $name $slew]
+    continue
+  }
+  set bigger [lindex $clock_sizes [expr {$size + 1}]]
+  puts [format "fix: %s at %.1f ps, %s to %s" $name $slew [get_property $cell ref_name] $bigger]
+  replace_cell $cell $bigger
+  incr resized_leaves
+}
+
+# SLEW AND TIMING
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -max_passes $repair_passes
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 40 \
+  -max_utilization $max_utilization
+detailed_placement {*}$detailed_placement_args
+check_placement
+
+# REROUTE
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "fix: $resized_leaves clock leaves sized up, [dict size $touched] nets routed again"
+# The incremental route takes every other net's detailed wires as fixed, and on the narrow
+# partition it stopped in congestion (GRT-0232) on 1,135 nets. It may end with congestion here,
+# since the detailed route clears the few nets left over or stops the flow.
+global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/congestion_fix.rpt
+
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+check_placement
+
+# DETAILED ROUTE
+# As in the ECO, a round whose violations remain frees the wires of their nets and routes again.
+detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set violations [drt::detailed_route_num_drvs]
+for {set round 2} {$violations > 0 && $round <= 4} {incr round} {
+  set file [open $report_dir/7_fix_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  foreach entry $names {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "fix: $violations violations, their nets routed again"
+  detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
+if {$violations > 0} {
+  flow_error "the fix stage's detailed route ends with $violations violations"
+}
+global_connect
+
+write_db $build_dir/7_fix.odb
+stage_report 7_fix "$resized_leaves clock leaves sized up, [dict size $touched] nets routed again; detailed route $violations violations"
