@@ -21,11 +21,16 @@ route-first pue_carrier base    d926af9     routed, ECO  +28.4      0         +4
 route-first iora_pue base       d926af9     placement    +30.0      0         --      37,864          --     45.91%
 route-second pue_carrier base   8ac603d     routed, ECO  +28.4      0         +4.3    0               0      57.20%
 route-second iora_pue base      ea8674e     routed (4)   -356.9     --        -42.6   0               2198   86.09% (5)
+route-third pue_carrier narrow  3b00c0c     routed, ECO  +29.5      0         -5.4    0               0      58.05%
+route-third pue_carrier base    (6)         fix stage    +58.6      0         +8.5    0               0      57.21%
+route-third iora_pue base       (7)         global rt.   -456.1     --        -97.5   0               --     45.95%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
 (3) The flow of that commit with the final stage reading 7_route, before 7_eco existed.
 (4) The routed database before the ECO, signed off as variant baseroute. (5) Sign-off's figure,
-which counts the partitions' area.
+which counts the partitions' area. (6) ca2969e, the fix stage on the ECO database of 8ac603d.
+(7) Pins of minimum width, 25 um sink clusters, critical nets first; detailed route stopped.
+Flow estimate at global route.
 
-Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst.
+Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst.

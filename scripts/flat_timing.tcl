@@ -63,13 +63,13 @@ foreach line [split $annotation "\n"] {
   }
   incr listed
   set object [get_pins -quiet $name]
-  if {[llength $object] == 0} {
-    set object [get_ports -quiet $name]
-  }
-  if {[llength $object] == 0} {
+  if {[llength $object] > 0} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $object]
   if {[llength $net] == 0} {
     continue
   }
