@@ -17,36 +17,41 @@ review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
 
 ## Status
 
-The design is not signed off. The base partition, laid out again on the current flow, passes its
-whole sign-off run. The top is routed (global route without overflow, detailed route without
-violations), but its ECO's incremental route did not finish, so its first whole sign-off run was
-made on the routed database before the ECO and fails (see below). The narrow partition routes
-clean, but its ECO's incremental route stops on congestion. RTL freeze is declared at commit
-63ac204 (doc/spec.rst), and the sign-off coverage check runs in CI.
+The design is not signed off. The base partition, taken through the new fix stage, passes its
+whole sign-off run (setup +58.6 ps, hold +8.5 ps). The narrow partition is routed clean after a
+full reroute in its ECO, and its first whole sign-off run fails on small hold and slew misses
+that the fix stage is there to repair; the fix stage's run on it had not finished. The top's one
+whole sign-off run is on its first routed database before the ECO and fails. A second route of
+the top, with the pin and clock-tree fixes that run called for, did not converge in detailed
+routing. Flat timing now runs, on the routed top before its ECO. RTL freeze is declared at
+commit 63ac204 (doc/spec.rst), and the sign-off coverage check runs in CI.
 
-Partition and top routing and sign-off figures come from the flow of commits f102554 to 8ac603d
-and the sign-off runs on them (runs/route-second.rst); the top's figures are from run
-``iora_pue-baseroute`` on its routed database before the ECO. Placement figures come from commit
-519d9e9 (narrow) and 84bf815 (base), bench, mutant and gate-simulation figures from commit
-b59846f, coverage from 33a49a3, and synthesis figures from decf278, each with the run that made
-it. The runs are recorded in runs/.
+The partition figures come from commit ca2969e (base, fix stage on the ECO database of 8ac603d)
+and 3b00c0c (narrow) with their sign-off runs (runs/route-third.rst). The top's routed figures
+come from run ``iora_pue-baseroute`` on the routed database of ea8674e before the ECO
+(runs/route-second.rst), its second route from 5831576 (runs/route-third.rst), and flat timing
+from ce28ef1 on that same database. Placement figures come from commit 519d9e9 (narrow) and
+84bf815 (base), bench, mutant and gate-simulation figures from commit b59846f, coverage from
+33a49a3, and synthesis figures from decf278, each with the run that made it. The runs are
+recorded in runs/.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, every check (27) | runs/route-second.rst | met |
-| Core clock at SS, routed, partition | 1.0 GHz | setup +28.4 ps (sign-off, extracted) | runs/route-second.rst | met |
-| Hold at FF, routed, partition | no negative slack | +4.3 ps | runs/route-second.rst | met, thin for flat timing |
-| Clock slew, partition | at most 60 ps at TT | 24.2 ps | runs/route-second.rst | met |
-| DRC and LVS, partition | clean | 0 violations, every wire in the GDS | runs/route-second.rst | met |
-| Static IR drop, partition | at most 1.5% | 0.51% | runs/route-second.rst | met |
-| Partition routing, narrow | no overflow, no violation | 0 detailed-route violations; ECO's incremental route stops on congestion | runs/route-second.rst | open |
+| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, every check (27) | runs/route-third.rst | met |
+| Core clock at SS, routed, partition | 1.0 GHz | setup +58.6 ps base, +29.5 ps narrow (sign-off, extracted) | runs/route-third.rst | met |
+| Hold at FF, routed, partition | no negative slack | +8.5 ps base; -5.4 ps narrow before the fix stage | runs/route-third.rst | met base, open narrow |
+| Clock slew, partition | at most 60 ps at TT | 24.2 ps base; 101.5 ps on one pin narrow | runs/route-third.rst | met base, open narrow |
+| DRC and LVS, partition | clean | 0 violations, every wire in the GDS (base and narrow) | runs/route-third.rst | met |
+| Static IR drop, partition | at most 1.5% | 0.51% base, 0.70% narrow | runs/route-third.rst | met |
+| Partition sign-off, narrow | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (hold, clock slew, slew on 12 pins, record) | runs/route-third.rst | open |
 | Core clock at SS, placed, top | 1.0 GHz, WNS -50 ps or better | +30.0 ps base | runs/route-first.rst | met at placement |
-| Global route of the top | no overflow | 0, and 0 detailed-route violations | runs/route-second.rst | met |
+| Global route of the top | no overflow | 0 in both routes; detailed route 0 violations in the first, the second stopped | runs/route-second.rst, runs/route-third.rst | met in the first route |
 | Top sign-off, base | SIGNOFF PASS | SIGNOFF FAIL, 19 passed, 10 failed (before the ECO) | runs/route-second.rst | open |
 | Core clock at SS, routed, top | 1.0 GHz | setup -356.9 ps before the ECO (ECO reached -58.4 ps) | runs/route-second.rst | open |
 | Hold at FF, routed, top | no negative slack | -42.6 ps before the ECO | runs/route-second.rst | open |
-| Top clock tree | hold met between clk and axi_clk | partition pins 1.9 ps apart, registers at their mean plus the partition's tree; 118 ps skew, 113 ps slew on 90 pins | runs/route-second.rst | open |
-| Top ECO, final database, flat timing | sign-off | ECO's incremental route not finished; flat timing script stops | runs/route-second.rst | open |
+| Top clock tree | hold met between clk and axi_clk | partition pins 1.9 ps apart; 118 ps skew, 113 ps slew on 90 pins (clusters across the keep-out, fixed in the flow) | runs/route-second.rst | open |
+| Flat timing, routed top | no negative slack | SS setup -356.9 ps, hold -38.4 ps; FF hold -42.6 ps; 131.6 ps skew across the levels | runs/route-third.rst | open |
+| Top ECO and final database | sign-off | not built: the second route did not converge | runs/route-third.rst | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
 | Partition size | about 24,000 cells | 24,886 logic cells | runs/route-first.rst | met |
@@ -73,16 +78,18 @@ synchronous resets on its datapath registers.
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top's ECO: the incremental global route of its 5,924 rerouted nets did not finish in 45
-  minutes, and the narrow partition's stopped on congestion. The next step is to route the
-  touched nets without the other nets' detailed wires as the only room, or to reroute in full.
-- The top's sign-off run before the ECO fails slack, electrical (unbuffered scan enable),
-  clocks (slew on the padded leaves), grid (supplies of the trunk buffers, fixed in the flow),
-  structure (now allowed with reasons), macros (the cut abstract), rtl (65 registers to examine),
-  drc (M6.W.3 and M7.W.3 at the die edges), ir and levels.
-- Flat timing: scripts/flat_timing.tcl stops on a property OpenSTA does not have.
+- The top's setup: the 30 um keep-out cuts the spine, and the model update's logic stands on both
+  sides of it, so its nets go round over the partitions (a 59 um net with 171 um of guides). The
+  next step is to hold that logic on one side, or to plan buffered crossings before placement.
+- The top's second route did not converge in detailed routing (71 violations on one thread for
+  57 minutes), so the top has no ECO, fix stage, final database or sign-off on the current flow.
+- The top's sign-off run before the ECO fails slack, electrical (unbuffered scan enable), clocks,
+  grid, structure, macros, rtl, drc, ir and levels; clocks, grid, structure, macros and drc
+  have fixes in the flow or configuration that have not run yet.
+- rtl: synthesis keeps unread register bits that scan then makes live; the fix in the synthesis
+  script changes both netlists and waits for the next full rebuild.
+- The narrow partition's fix stage and sign-off, and the narrow top.
 - Top-level utilization is below 50% and 55%, since the top's logic is larger than planned.
-- The narrow top is not built.
 
 ## Tools
 
@@ -107,7 +114,7 @@ Other targets:
 
     make synth                                    # both levels, build/<level>/1_synth.v
     make place LEVEL=pue_carrier VARIANT=narrow    # floorplan, grid, scan, placement
-    make gds LEVEL=pue_carrier VARIANT=base        # tree, routing, ECO, final database and GDS
+    make gds LEVEL=pue_carrier VARIANT=base        # tree, routing, ECO, fix, final database, GDS
     make views LEVEL=... VARIANT=...               # abstract and SS, TT and FF timing views
     make handoff LEVEL=... VARIANT=...             # build/handoff/<level>/<variant>
     make place LEVEL=iora_pue VARIANT=base         # the partition's views, then the top
