@@ -44,8 +44,14 @@ Fix stage                  base             narrow
 clock leaves sized up      8                9
 hold buffers               15               115
 nets routed again          155              1,135
-detailed route             0 violations     see below
+detailed route             0 violations     stopped
 =========================  ===============  ===============
+
+On the narrow partition the fix stage's detailed route did not converge: its 64 iterations
+went from 4,723 violations to 46, and the first round that freed their nets' wires rose to 1,440
+and was at 111 after 13 iterations when it was stopped. The incremental global route had ended
+with congestion there, and the router could not clear the regions it left crowded. The narrow
+partition has no final database on the current flow; its one sign-off run stands.
 
 The base partition was taken through the fix stage from its ECO database of 8ac603d (the routing
 and ECO stages kept with ``make -o``, since their later changes leave a partition's commands as
@@ -150,5 +156,6 @@ Not run or unchecked
 --------------------
 
 - The top's ECO with the full reroute, its fix stage, final database, GDS and sign-off.
+- The narrow partition's fix stage (stopped, see above), final database and second sign-off run.
 - The narrow top.
 - Flat timing on a top after its ECO.

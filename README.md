@@ -20,7 +20,8 @@ review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
 The design is not signed off. The base partition, taken through the new fix stage, passes its
 whole sign-off run (setup +58.6 ps, hold +8.5 ps). The narrow partition is routed clean after a
 full reroute in its ECO, and its first whole sign-off run fails on small hold and slew misses
-that the fix stage is there to repair; the fix stage's run on it had not finished. The top's one
+that the fix stage is there to repair; the fix stage's detailed route on it did not converge
+(46 violations after 64 iterations) and was stopped. The top's one
 whole sign-off run is on its first routed database before the ECO and fails. A second route of
 the top, with the pin and clock-tree fixes that run called for, did not converge in detailed
 routing. Flat timing now runs, on the routed top before its ECO. RTL freeze is declared at
