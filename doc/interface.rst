@@ -129,6 +129,8 @@ Register map
 ------------
 
 The AXI4-Lite slave decodes address bits 11:2, and byte strobes apply to every writable field.
+No writable field lies above bit 19, so write data bits 31:20 and the strobe of byte 3 are
+not read.
 An address not in the table reads zero and answers SLVERR, and a write to it is dropped with
 SLVERR. A write to a read-only register answers OKAY and changes nothing. Reserved bits read zero. Every register resets with ``rst_n``, not with ``axi_rst_n``.
 

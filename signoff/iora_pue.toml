@@ -119,3 +119,8 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable field lies above bit 19 (doc/interface.rst, Register map), so write data bits 31 to 20 and the strobe of byte 3 are not stored"

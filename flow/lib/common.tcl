@@ -263,3 +263,36 @@ proc stage_report {stage overflow} {
   close $file
   puts [exec cat $path]
 }
+
+# FULL REROUTE
+# Every signal and clock net loses its wires and gets a new global route with the routing
+# stage's settings, which must end without overflow. The ECO and the fix stage fall back to it
+# where their incremental global route ends in congestion (GRT-0232): that route takes every
+# untouched net's detailed wires as fixed, and the narrow partition's detailed route did not
+# converge after one that was let end congested. TAG names its log and congestion report.
+proc full_global_route {tag} {
+  global block report_dir route_congestion_iterations route_critical_nets
+  if {![info exists route_critical_nets]} {
+    set route_critical_nets 0
+  }
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "$tag: full reroute, the wires of $freed nets taken out"
+  set messages $report_dir/global_route_$tag.log
+  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
+    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"
+  set overflow unknown
+  set file [open $messages]
+  foreach line [split [read $file] "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+  }
+  close $file
+  if {$overflow ne "0"} {
+    flow_error "the $tag stage's global route ends with overflow $overflow"
+  }
+}

@@ -37,9 +37,6 @@ foreach corner $flow_corners {
 if {![info exists eco_reroute]} {
   set eco_reroute incremental
 }
-if {![info exists route_critical_nets]} {
-  set route_critical_nets 0
-}
 remove_fillers
 if {$eco_reroute eq "incremental"} {
   global_route -start_incremental
@@ -168,33 +165,8 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-# A full reroute: every signal and clock net loses its wires and gets a new global route with
-# the routing stage's settings, which must end without overflow.
-proc eco_full_global_route {} {
-  global block report_dir route_congestion_iterations route_critical_nets
-  set freed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  puts "eco: full reroute, the wires of $freed nets taken out"
-  set messages $report_dir/global_route_eco.log
-  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
-    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_eco.rpt"
-  set overflow unknown
-  set file [open $messages]
-  foreach line [split [read $file] "\n"] {
-    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
-  }
-  close $file
-  if {$overflow ne "0"} {
-    flow_error "the ECO's global route ends with overflow $overflow"
-  }
-}
 if {$eco_reroute eq "full"} {
-  eco_full_global_route
+  full_global_route eco
 } elseif {[catch {global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
     -congestion_report_file $report_dir/congestion_eco.rpt} message]} {
   if {![string match *GRT-0232* $message]} {
@@ -202,7 +174,7 @@ if {$eco_reroute eq "full"} {
   }
   puts "eco: the incremental global route ends in congestion ($message); every net is routed again"
   set eco_reroute full
-  eco_full_global_route
+  full_global_route eco
 }
 
 set fill_cells {}

@@ -22,8 +22,15 @@ foreach inst [$block getInsts] {
 foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/7_eco.spef
 }
+# How the touched nets are routed again: incremental, or full (every net from a new global
+# route). A level's hook may choose.
+if {![info exists fix_reroute]} {
+  set fix_reroute incremental
+}
 remove_fillers
-global_route -start_incremental
+if {$fix_reroute eq "incremental"} {
+  global_route -start_incremental
+}
 
 # CLOCK LEAVES
 # A leaf buffer whose slowest register pin passes 60 ps at SS is sized up one step. Slew at SS
@@ -89,11 +96,21 @@ dict for {name net} $touched {
   }
 }
 puts "fix: $resized_leaves clock leaves sized up, [dict size $touched] nets routed again"
-# The incremental route takes every other net's detailed wires as fixed, and on the narrow
-# partition it stopped in congestion (GRT-0232) on 1,135 nets. It may end with congestion here,
-# since the detailed route clears the few nets left over or stops the flow.
-global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
-  -congestion_report_file $report_dir/congestion_fix.rpt
+# The incremental route takes every other net's detailed wires as fixed. Where it ends in
+# congestion (GRT-0232), or the level asks for it (fix_reroute full), every net is routed again
+# from a new global route: on the narrow partition an incremental route let end congested left
+# a detailed route that did not converge (46 violations after 64 iterations, 111 a round later).
+if {$fix_reroute eq "full"} {
+  full_global_route fix
+} elseif {[catch {global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
+    -congestion_report_file $report_dir/congestion_fix.rpt} message]} {
+  if {![string match *GRT-0232* $message]} {
+    flow_error "the fix stage's incremental global route: $message"
+  }
+  puts "fix: the incremental global route ends in congestion ($message); every net is routed again"
+  set fix_reroute full
+  full_global_route fix
+}
 
 set fill_cells {}
 foreach flavor {R L SL} {
@@ -128,4 +145,4 @@ if {$violations > 0} {
 global_connect
 
 write_db $build_dir/7_fix.odb
-stage_report 7_fix "$resized_leaves clock leaves sized up, [dict size $touched] nets routed again; detailed route $violations violations"
+stage_report 7_fix "$resized_leaves clock leaves sized up, [dict size $touched] nets touched, $fix_reroute reroute; detailed route $violations violations"

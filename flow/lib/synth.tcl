@@ -93,6 +93,11 @@ opt -purge
 
 # REGISTER NAMES
 # Flops are named after the RTL signal they drive, one bit each, so equivalence matches them by name.
+# The keep that protected the register copies is dropped first, so that this opt_clean sweeps
+# the flops whose readers synthesis has removed since (request_data[31:20] and request_strobe[3]
+# at the top, u_combiner.combined in the partition). Kept, they had no reader in the netlist
+# and got one from the scan chains, which sign-off's rtl check finds as registers the RTL lacks.
+setattr -unset keep t:\$_*DFF* t:\$_DLATCH*
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_*DLATCH* t:\$_SR*
 opt_clean
