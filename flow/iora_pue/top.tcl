@@ -94,3 +94,13 @@ set max_utilization 99
 set detailed_placement_args {-max_displacement {150 150}}
 # The spine stays congested in the estimate, and each extra round costs about half a minute.
 set route_estimate_iterations 5
+
+# DETAILED ROUTE
+# Passes end before the router's fourth iteration, and what is left is routed again in rounds
+# of three iterations, which route only the freed nets (detailed_route_rounds in
+# flow/lib/common.tcl): the fourth iteration of the second route worked on one box over long
+# nets' guides for 57 minutes on one thread and did not end.
+set route_end_iteration 3
+set route_round_iteration 2
+set route_rounds 8
+set route_repair_rounds 8

@@ -296,3 +296,39 @@ proc full_global_route {tag} {
     flow_error "the $tag stage's global route ends with overflow $overflow"
   }
 }
+
+# DETAILED ROUTE IN ROUNDS
+# The router's first pass ends after route_end_iteration iterations. Each later round takes
+# out the wires of the nets in the violations that are left and routes them again with
+# route_round_iteration iterations, at most ROUNDS rounds in all. A rerun's first three
+# iterations (0 to 2) route only the nets without wires, around every other net's wires. From
+# the fourth on, once 100 violations or fewer are left, the router works on boxes around the
+# guides of each violation's nets, and at the top one such box over long nets ran single-
+# threaded for 57 minutes without an end (run of the top's second route,
+# runs/route-third.rst); the top therefore stops its passes before that iteration.
+# Returns the count of violations left.
+proc detailed_route_rounds {drc_report rounds} {
+  global block route_end_iteration route_round_iteration
+  if {![info exists route_round_iteration]} {
+    set route_round_iteration $route_end_iteration
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  for {set round 2} {$violations > 0 && $round <= $rounds} {incr round} {
+    set file [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    set freed 0
+    foreach entry $names {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    puts "detailed route: $violations violations; the wires of their $freed nets routed again (round $round)"
+    detailed_route -output_drc $drc_report -droute_end_iter $route_round_iteration -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+  }
+  return $violations
+}

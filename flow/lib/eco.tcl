@@ -193,12 +193,14 @@ check_placement
 # of every violation then lose their wires too and are routed again, at most three times; a
 # route that stays dirty stops the flow.
 proc eco_detailed_route {round} {
-  global block report_dir route_end_iteration
+  global block report_dir route_end_iteration route_round_iteration
+  set iterations [expr {$round == 1 || ![info exists route_round_iteration] ?
+    $route_end_iteration : $route_round_iteration}]
   set freed 0
   for {set attempt 1} {1} {incr attempt} {
     set drt_log $report_dir/7_eco_drt_${round}_$attempt.log
     if {![catch {tee -file $drt_log "detailed_route -output_drc $report_dir/7_eco_drc.rpt \
-        -droute_end_iter $route_end_iteration -verbose 1"} message]} {
+        -droute_end_iter $iterations -verbose 1"} message]} {
       break
     }
     set file [open $drt_log]
@@ -228,7 +230,10 @@ proc eco_detailed_route {round} {
   return [drt::detailed_route_num_drvs]
 }
 set violations [eco_detailed_route 1]
-for {set round 2} {$violations > 0 && $round <= 4} {incr round} {
+if {![info exists route_repair_rounds]} {
+  set route_repair_rounds 4
+}
+for {set round 2} {$violations > 0 && $round <= $route_repair_rounds} {incr round} {
   set file [open $report_dir/7_eco_drc.rpt]
   set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
   close $file

@@ -123,22 +123,10 @@ check_placement
 
 # DETAILED ROUTE
 # As in the ECO, a round whose violations remain frees the wires of their nets and routes again.
-detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set violations [drt::detailed_route_num_drvs]
-for {set round 2} {$violations > 0 && $round <= 4} {incr round} {
-  set file [open $report_dir/7_fix_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-  close $file
-  foreach entry $names {
-    set net [$block findNet [string range $entry 4 end]]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "fix: $violations violations, their nets routed again"
-  detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  set violations [drt::detailed_route_num_drvs]
+if {![info exists route_repair_rounds]} {
+  set route_repair_rounds 4
 }
+set violations [detailed_route_rounds $report_dir/7_fix_drc.rpt $route_repair_rounds]
 if {$violations > 0} {
   flow_error "the fix stage's detailed route ends with $violations violations"
 }

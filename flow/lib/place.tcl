@@ -19,6 +19,8 @@ foreach line [split [read $file] "\n"] {
   regexp {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $line -> placement_overflow
 }
 close $file
+# A level's own step after global placement (flow/LEVEL/hooks/place_global.tcl).
+level_hook place_global
 estimate_parasitics -placement
 puts "global placement: overflow $placement_overflow"
 report_worst_slack -max

@@ -72,9 +72,12 @@ filler_placement $fill_cells
 check_placement
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
+# A level may route in rounds (route_rounds, see detailed_route_rounds); the partition routes
+# in one pass of route_end_iteration iterations.
+if {![info exists route_rounds]} {
+  set route_rounds 1
+}
+set violations [detailed_route_rounds $report_dir/7_route_drc.rpt $route_rounds]
 check_antennas -report_file $report_dir/7_antenna.rpt
 global_connect
 
