@@ -307,12 +307,49 @@ proc full_global_route {tag} {
 # threaded for 57 minutes without an end (run of the top's second route,
 # runs/route-third.rst); the top therefore stops its passes before that iteration.
 # Returns the count of violations left.
+# A pin of an untouched cell can lose every access point once new cells stand beside it
+# (DRT-1231, the narrow partition's fix stage): the wires of every net on that cell are then
+# taken out too and the pass runs again, at most five times.
+proc detailed_route_pass {drc_report iterations} {
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    # The router names the pin in its log, not in the error that it returns.
+    set log [file rootname $drc_report]_$attempt.log
+    if {![catch {tee -file $log "detailed_route -output_drc $drc_report -droute_end_iter $iterations \
+        -verbose 1"} message]} {
+      return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      flow_error "detailed route: $message"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      flow_error "detailed route: $message (no instance $inst_name)"
+    }
+    set freed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    puts "detailed route: no access point on $pin_name; $freed nets of its cell routed again"
+  }
+}
 proc detailed_route_rounds {drc_report rounds} {
   global block route_end_iteration route_round_iteration
   if {![info exists route_round_iteration]} {
     set route_round_iteration $route_end_iteration
   }
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route_pass $drc_report $route_end_iteration
   set violations [drt::detailed_route_num_drvs]
   for {set round 2} {$violations > 0 && $round <= $rounds} {incr round} {
     set file [open $drc_report]
@@ -327,7 +364,7 @@ proc detailed_route_rounds {drc_report rounds} {
       }
     }
     puts "detailed route: $violations violations; the wires of their $freed nets routed again (round $round)"
-    detailed_route -output_drc $drc_report -droute_end_iter $route_round_iteration -verbose 1
+    detailed_route_pass $drc_report $route_round_iteration
     set violations [drt::detailed_route_num_drvs]
   }
   return $violations
