@@ -311,7 +311,7 @@ proc full_global_route {tag} {
 # (DRT-1231, the narrow partition's fix stage): the wires of every net on that cell are then
 # taken out too and the pass runs again, at most five times.
 proc detailed_route_pass {drc_report iterations} {
-  global block
+  set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     # The router names the pin in its log, not in the error that it returns.
     set log [file rootname $drc_report]_$attempt.log
@@ -345,7 +345,8 @@ proc detailed_route_pass {drc_report iterations} {
   }
 }
 proc detailed_route_rounds {drc_report rounds} {
-  global block route_end_iteration route_round_iteration
+  global route_end_iteration route_round_iteration
+  set block [ord::get_db_block]
   if {![info exists route_round_iteration]} {
     set route_round_iteration $route_end_iteration
   }

@@ -68,7 +68,9 @@ dict for {name slew} $leaves {
 }
 
 # SLEW AND TIMING
-repair_design
+# Slew is repaired 10% inside the limit: on the ECO's wires the base partition's sign-off run
+# still found 6 to 15 pins at 322 to 332 ps (limit 320 ps), the most at FF.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -max_passes $repair_passes
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 40 \
   -max_utilization $max_utilization
