@@ -42,9 +42,17 @@ Notes on the stages:
   and clock net loses its wires and is routed again from a new global route with the routing
   stage's settings. The incremental route sees every untouched net's detailed wires as fixed,
   and on the narrow partition (4,463 nets touched) it stopped in congestion after 20 rounds.
+- The partition's ECO routes every net again in any case (flow/pue_carrier/hooks/eco_start.tcl):
+  on the base partition, after the synthesis that drops unread flops, the incremental detailed
+  route left 763 violations that four rounds of freeing their nets did not move.
 - The fix stage repairs what the ECO's reroute left, on parasitics extracted from the ECO's
-  database: hold, setup and slew, and each clock leaf whose slowest register pin passes 60 ps at
-  SS is sized up one step. Only the nets of new, moved and resized cells are routed again.
+  database: hold, setup and slew (10% inside the limit), and each clock leaf whose slowest
+  register pin passes 60 ps at SS is sized up one step. Only the nets of new, moved and resized
+  cells are routed again, or every net where that incremental global route ends in congestion.
+- Detailed routing runs in rounds where a stage asks for it (detailed_route_rounds in
+  flow/lib/common.tcl): after the first pass, the nets of the violations left lose their wires
+  and are routed again. A pin without access point (DRT-1231) frees the nets of its cell and the
+  pass runs again.
 - The final stage writes the database, DEF and netlist before it extracts, for the same reason.
 - The GDS keeps the memory macros as empty cells, since the kit has no layout for them, and
   sign-off takes them as black boxes by their LEF pins.
@@ -73,6 +81,19 @@ their inputs, so a change there leaves the partition's stages as they are.
   round over the partitions on M6 and M7. The tree's sink clusters are held to 25 um across, so
   that no leaf spans the gap, and the global route gives the nets of the worst 10% of slack the
   first claim on tracks.
+- West logic. After the free global placement and its legalization, the registers of the model
+  update, projection, sequencer, register file and AXI slave, with the logic that feeds only
+  them, are placed again in the strip and the spine west of the keep-out
+  (flow/iora_pue/hooks/place_global.tcl): spread over that area in the order of their x, the
+  other cells fixed, the spine east of it and every channel blocked, and the placer started from
+  there, timing driven. The blockages go before repair and legalization. Placed freely, the
+  model update's logic had stood on both sides of the keep-out. OpenROAD's regions did not
+  serve (runs/route-fourth.rst).
+- Detailed routing stops its first pass before the router's fourth iteration and routes what
+  is left in rounds of three iterations, which route only the freed nets: from the fourth
+  iteration on, with 100 violations or fewer, the router works on boxes around the guides of
+  each violation's nets, and at the top one such box over long nets ran on one thread for 57
+  minutes without an end.
 - North and south pins. Each stands as near as the two-track spacing allows to the x of the
   base partition's pin that it drops onto, so that the gradient and tap buses run straight
   down over the partitions on M7. The narrow revision reads the same base positions, so the
