@@ -24,6 +24,8 @@ route-second iora_pue base      ea8674e     routed (4)   -356.9     --        -4
 route-third pue_carrier narrow  3b00c0c     routed, ECO  +29.5      0         -5.4    0               0      58.05%
 route-third pue_carrier base    (6)         fix stage    +58.6      0         +8.5    0               0      57.21%
 route-third iora_pue base       (7)         global rt.   -456.1     --        -97.5   0               --     45.95%
+route-fourth pue_carrier base   bb1c6cc     fix stage    +6.8       0         +1.2    0               0      56.88%
+route-fourth iora_pue base      (8)         global rt.   -120.2     --        -55.3   0               --     45.75%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -31,6 +33,8 @@ route-third iora_pue base       (7)         global rt.   -456.1     --        -9
 (4) The routed database before the ECO, signed off as variant baseroute. (5) Sign-off's figure,
 which counts the partitions' area. (6) ca2969e, the fix stage on the ECO database of 8ac603d.
 (7) Pins of minimum width, 25 um sink clusters, critical nets first; detailed route stopped.
-Flow estimate at global route.
+Flow estimate at global route. (8) Trial of 44d692a in a build folder of its own with the
+partition views of the previous netlist; flow estimate at global route.
 
-Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst.
+Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
+route-fourth.rst.

@@ -49,8 +49,32 @@ Base partition, first whole sign-off run on the new netlist (before the slew mar
     SIGNOFF FAIL pue_carrier-base (not signed off): 26 passed; failed: electrical
 
 Setup was +2.8 ps at SS and hold +1.3 ps at FF (against +58.6 and +8.5 ps on the previous
-netlist with the incremental ECO); DRC, LVS, IR and the rest passed. The fix stage now repairs
-slew 10% inside the limit.
+netlist with the incremental ECO); DRC, LVS, IR and the rest passed. The fix stage then got
+``repair_design -slew_margin 10`` (bb1c6cc), and the run was repeated on the new fix stage:
+
+================================  ==================  =======================  =======================
+Base partition, sign-off          previous netlist    new netlist (0523cd0)    new netlist (bb1c6cc)
+================================  ==================  =======================  =======================
+verdict                           PASS, 27            FAIL, 26 passed          FAIL, 26 passed
+setup at SS                       +58.6 ps            +2.8 ps                  +6.8 ps
+hold at FF                        +8.5 ps             +1.3 ps                  +1.2 ps
+slew over 320 ps (SS / FF)        none                7 / 15 pins              7 / 15 pins, 332.4 ps
+clock slew                        24.2 ps             --                       17.8 ps
+utilization                       57.21%              --                       56.88%
+static IR drop                    0.51%               --                       0.51%
+power                             74.5 mW             74.35 mW                 74.35 mW
+================================  ==================  =======================  =======================
+
+The pins over the limit are the far loads of one net, net2047 (a BUFx10 with 58 loads). The
+flow's own timing on the final database finds the same 332 ps there, so the fix stage's
+repair_design does not judge that net against 320 ps: the margin changed nothing. An explicit
+limit in the fix stage is the next step. The record row in runs/signoff.csv is this failing
+run's.
+
+The narrow partition's fix stage (bb1c6cc) met DRT-1231 on u_residual.delay[0][848]_reg/SE,
+freed that cell's nets and routed again to 42 violations; the rounds that freed their nets
+went to 153 and back to 42. It had not finished when this pass ended, so the narrow partition has no final
+database or sign-off run on the new netlist.
 
 The top's west logic
 --------------------

@@ -16,15 +16,15 @@ iora_pue-baseroute,timed_endpoints,19210
 iora_pue-baseroute,wire_length_um,674308
 pue_carrier-base,bench_loop_cycles,20
 pue_carrier-base,bench_pass_cycles,256
-pue_carrier-base,cell_area_um2,4590.5
+pue_carrier-base,cell_area_um2,4548.81
 pue_carrier-base,core_area_um2,12596.7
 pue_carrier-base,die_area_um2,12840.7
 pue_carrier-base,excepted_endpoints,0
 pue_carrier-base,exceptions,2
-pue_carrier-base,hold_slack_ns,0.008474
+pue_carrier-base,hold_slack_ns,0.001188
 pue_carrier-base,period_ns,1
-pue_carrier-base,power_mw,74.4815
-pue_carrier-base,setup_slack_ns,0.058577
-pue_carrier-base,synth_cells,26260
-pue_carrier-base,timed_endpoints,20484
-pue_carrier-base,wire_length_um,174535
+pue_carrier-base,power_mw,74.3501
+pue_carrier-base,setup_slack_ns,0.006786
+pue_carrier-base,synth_cells,26222
+pue_carrier-base,timed_endpoints,20356
+pue_carrier-base,wire_length_um,176648

@@ -17,42 +17,46 @@ review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
 
 ## Status
 
-The design is not signed off. The base partition, taken through the new fix stage, passes its
-whole sign-off run (setup +58.6 ps, hold +8.5 ps). The narrow partition is routed clean after a
-full reroute in its ECO, and its first whole sign-off run fails on small hold and slew misses
-that the fix stage is there to repair; the fix stage's detailed route on it did not converge
-(46 violations after 64 iterations) and was stopped. The top's one
-whole sign-off run is on its first routed database before the ECO and fails. A second route of
-the top, with the pin and clock-tree fixes that run called for, did not converge in detailed
-routing. Flat timing now runs, on the routed top before its ECO. RTL freeze is declared at
-commit 63ac204 (doc/spec.rst), and the sign-off coverage check runs in CI.
+The design is not signed off. Both levels were rebuilt from a synthesis that drops register bits
+nobody reads (the cause of the top's rtl failure). On the new netlist the base partition's whole
+sign-off run passes every check but one: 7 to 15 pins at up to 332 ps of slew against 320 ps
+(setup +6.8 ps, hold +1.2 ps). The partition's ECO now routes every net again, which ended clean
+on both revisions; the narrow partition's fix stage did not finish in this pass. The top's
+setup cause, the model update's logic on both sides of the keep-out, is fixed in placement: a
+trial of the current top flow reached -120.2 ps at global route against -290 and -456 ps
+before, with no overflow, and its detailed route now works in rounds; the top has no ECO, final
+database or sign-off on the current flow. Its one whole sign-off run is on its first routed
+database before the ECO and fails. RTL freeze is declared at commit 63ac204 (doc/spec.rst), and
+the sign-off coverage check runs in CI.
 
-The partition figures come from commit ca2969e (base, fix stage on the ECO database of 8ac603d)
-and 3b00c0c (narrow) with their sign-off runs (runs/route-third.rst). The top's routed figures
-come from run ``iora_pue-baseroute`` on the routed database of ea8674e before the ECO
-(runs/route-second.rst), its second route from 5831576 (runs/route-third.rst), and flat timing
-from ce28ef1 on that same database. Placement figures come from commit 519d9e9 (narrow) and
-84bf815 (base), bench, mutant and gate-simulation figures from commit b59846f, coverage from
-33a49a3, and synthesis figures from decf278, each with the run that made it. The runs are
-recorded in runs/.
+The base partition's figures come from commit bb1c6cc with sign-off run pue_carrier-base
+(runs/route-fourth.rst); its earlier SIGNOFF PASS on the previous netlist came from ca2969e
+(runs/route-third.rst). The narrow partition's sign-off figures come from 3b00c0c on the
+previous netlist (runs/route-third.rst). The top's routed figures come from run
+``iora_pue-baseroute`` on the routed database of ea8674e before the ECO (runs/route-second.rst),
+its second route from 5831576 (runs/route-third.rst), the trial of the current top flow from
+44d692a to bb1c6cc (runs/route-fourth.rst), and flat timing from ce28ef1 on the database of
+ea8674e. Placement figures come from commit 519d9e9 (narrow) and 84bf815 (base), bench, mutant
+and gate-simulation figures from commit b59846f, coverage from 33a49a3, and synthesis figures
+from decf278, each with the run that made it. The runs are recorded in runs/.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, every check (27) | runs/route-third.rst | met |
-| Core clock at SS, routed, partition | 1.0 GHz | setup +58.6 ps base, +29.5 ps narrow (sign-off, extracted) | runs/route-third.rst | met |
-| Hold at FF, routed, partition | no negative slack | +8.5 ps base; -5.4 ps narrow before the fix stage | runs/route-third.rst | met base, open narrow |
-| Clock slew, partition | at most 60 ps at TT | 24.2 ps base; 101.5 ps on one pin narrow | runs/route-third.rst | met base, open narrow |
+| Partition sign-off, base | SIGNOFF PASS | SIGNOFF FAIL, 26 of 27 passed (electrical: slew) on the new netlist; SIGNOFF PASS on the previous one | runs/route-fourth.rst, runs/route-third.rst | open |
+| Core clock at SS, routed, partition | 1.0 GHz | setup +6.8 ps base (new netlist), +29.5 ps narrow (previous netlist) (sign-off, extracted) | runs/route-fourth.rst, runs/route-third.rst | met |
+| Hold at FF, routed, partition | no negative slack | +1.2 ps base (new netlist); -5.4 ps narrow before the fix stage | runs/route-fourth.rst, runs/route-third.rst | met base, open narrow |
+| Clock slew, partition | at most 60 ps at TT | 17.8 ps base (new netlist); 101.5 ps on one pin narrow | runs/route-fourth.rst, runs/route-third.rst | met base, open narrow |
 | DRC and LVS, partition | clean | 0 violations, every wire in the GDS (base and narrow) | runs/route-third.rst | met |
-| Static IR drop, partition | at most 1.5% | 0.51% base, 0.70% narrow | runs/route-third.rst | met |
+| Static IR drop, partition | at most 1.5% | 0.51% base, 0.70% narrow | runs/route-fourth.rst, runs/route-third.rst | met |
 | Partition sign-off, narrow | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (hold, clock slew, slew on 12 pins, record) | runs/route-third.rst | open |
 | Core clock at SS, placed, top | 1.0 GHz, WNS -50 ps or better | +30.0 ps base | runs/route-first.rst | met at placement |
-| Global route of the top | no overflow | 0 in both routes; detailed route 0 violations in the first, the second stopped | runs/route-second.rst, runs/route-third.rst | met in the first route |
+| Global route of the top | no overflow | 0 in every route; detailed route 0 violations in the first, the second stopped | runs/route-second.rst, runs/route-third.rst, runs/route-fourth.rst | met in the first route |
 | Top sign-off, base | SIGNOFF PASS | SIGNOFF FAIL, 19 passed, 10 failed (before the ECO) | runs/route-second.rst | open |
 | Core clock at SS, routed, top | 1.0 GHz | setup -356.9 ps before the ECO (ECO reached -58.4 ps) | runs/route-second.rst | open |
 | Hold at FF, routed, top | no negative slack | -42.6 ps before the ECO | runs/route-second.rst | open |
 | Top clock tree | hold met between clk and axi_clk | partition pins 1.9 ps apart; 118 ps skew, 113 ps slew on 90 pins (clusters across the keep-out, fixed in the flow) | runs/route-second.rst | open |
 | Flat timing, routed top | no negative slack | SS setup -356.9 ps, hold -38.4 ps; FF hold -42.6 ps; 131.6 ps skew across the levels | runs/route-third.rst | open |
-| Top ECO and final database | sign-off | not built: the second route did not converge | runs/route-third.rst | open |
+| Top ECO and final database | sign-off | not built on the current flow; trial at global route -120.2 ps setup, -55.3 ps hold | runs/route-fourth.rst | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
 | Partition size | about 24,000 cells | 24,886 logic cells | runs/route-first.rst | met |
@@ -79,17 +83,16 @@ synchronous resets on its datapath registers.
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top's setup: the 30 um keep-out cuts the spine, and the model update's logic stands on both
-  sides of it, so its nets go round over the partitions (a 59 um net with 171 um of guides). The
-  next step is to hold that logic on one side, or to plan buffered crossings before placement.
-- The top's second route did not converge in detailed routing (71 violations on one thread for
-  57 minutes), so the top has no ECO, fix stage, final database or sign-off on the current flow.
-- The top's sign-off run before the ECO fails slack, electrical (unbuffered scan enable), clocks,
-  grid, structure, macros, rtl, drc, ir and levels; clocks, grid, structure, macros and drc
-  have fixes in the flow or configuration that have not run yet.
-- rtl: synthesis keeps unread register bits that scan then makes live; the fix in the synthesis
-  script changes both netlists and waits for the next full rebuild.
-- The narrow partition's fix stage and sign-off, and the narrow top.
+- Base partition, new netlist: slew at the far loads of one 58-load net (up to 332 ps against
+  320 ps). The fix stage's repair does not see the 320 ps limit; an explicit limit there is the
+  next step.
+- The narrow partition's fix stage (its rounds moved between 42 and 153 violations), final
+  database and sign-off on the new netlist, and the narrow top.
+- The top on the current flow (west logic placement, detailed routing in rounds): routing,
+  ECO, fix stage, final database, sign-off, flat timing and the scan shift simulation. Its one
+  sign-off run before the ECO fails slack, electrical, clocks, grid, structure, macros, rtl,
+  drc, ir and levels; each has a fix in the flow or configuration that has not yet run on a
+  routed top.
 - Top-level utilization is below 50% and 55%, since the top's logic is larger than planned.
 
 ## Tools
