@@ -133,6 +133,8 @@ global route setup       -290.0 ps             -456.1 ps             -120.2 ps
 global route hold        --                    -97.5 ps              -55.3 ps
 =======================  ====================  ====================  ====================
 
+runs/images/iora_pue_base_place_trial.png is the trial's placed top (scripts/layout_png.py).
+
 At global route the worst paths are spread: u_model_update.shifted_sum (-120.2 ps, the long
 way from the adder tree's last sum), matrix (-81.2 ps), the monitor (-75.2 ps).
 
