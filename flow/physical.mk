@@ -71,7 +71,7 @@ $(STAGE_DIR)/4_scan.odb: $(STAGE_DIR)/3_pdn.odb FORCE
 	  $(call run_openroad,flow/lib/scan.tcl,4_scan))
 
 $(STAGE_DIR)/5_place.odb: $(STAGE_DIR)/4_scan.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl $(call hooks,place),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl $(call hooks,place route_start),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/place.tcl,5_place))
 
 $(STAGE_DIR)/6_cts.odb: $(STAGE_DIR)/5_place.odb FORCE

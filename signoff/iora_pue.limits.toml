@@ -71,3 +71,7 @@ max = 22
 [[goal]]
 figure = "bench_pass_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 116500

@@ -25,3 +25,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+
+[[goal]]
+figure = "die_area_um2"
+max = 12900

@@ -9,20 +9,18 @@ if {$level eq "iora_pue"} {
 # ARRANGEMENT
 # Two rows of four partitions with the spine between them, and the west strip for the model
 # macros and the top's logic. Steps of 0.432 um keep every partition on the site and M5 grid.
-# The top's 26,298 cells (3,650 um2 with scan, about 4,000 um2 placed) live in the strip and
-# the spine only, since the channels are at most 3 um. A 7 um spine and a 20.7 um strip left
-# 5,364 um2 free, 75% full before repair, so the spine is 11.88 um (44 rows, under the 12 um
-# limit) and the strip 30.24 um, about 11,000 um2 free.
-# Narrow: 30.24 + 4 x 117.936 + 3 x 1.296 + 1.296 = 507.168 um.
-# Base: 507.168 / 0.91 = 557.33, so 557.712 um (the east edge moves 9.06%), with 11.664 um
-# channels and a 12.096 um east margin: 30.24 + 4 x 120.096 + 3 x 11.664 + 12.096.
-# Height: 1.08 + 106.92 + 11.88 + 106.92 + 1.08 = 227.88 um (844 rows), 2.23:1 in the narrow die.
-set strip_width 30.24
-set spine_height 11.88
+# The base die holds the whole design at 50% within the die area ceiling, and the narrow die is
+# 0.91 of its width. The narrow partitions at 56% then leave the strip and the spine, which are
+# derived in doc/spec.rst (Floorplan).
+# Narrow: 24.624 + 4 x 109.728 + 3 x 0.432 + 1.458 = 466.290 um.
+# Base: 24.624 + 4 x 117.504 + 3 x 4.320 + 4.806 = 512.406 um.
+# Height: 1.08 + 109.08 + 7.02 + 109.08 + 1.08 = 227.34 um (842 rows).
+set strip_width 24.624
+set spine_height 7.02
 set die_margin 1.08
-set die_height 227.88
-set die_widths {narrow 507.168 base 557.712}
-set channel_widths {narrow 1.296 base 11.664}
+set die_height 227.34
+set die_widths {narrow 466.29 base 512.406}
+set channel_widths {narrow 0.432 base 4.32}
 set die_width [dict get $die_widths $variant]
 set channel_width [dict get $channel_widths $variant]
 set base_die_width [dict get $die_widths base]
@@ -43,7 +41,7 @@ proc column_x {column} {
 
 # KEEP-OUT
 # 30 x 30 um at 35% of the base die width and half height. The narrow revision keeps it at the
-# same die position. It reaches 9.06 um into the column-1 partitions beside the spine.
+# same die position. It reaches 11.49 um into the column-1 partitions beside the spine.
 set keepout_size 30.0
 set keepout_center_x [expr {0.35 * $base_die_width}]
 set keepout_center_y [expr {$die_height / 2.0}]

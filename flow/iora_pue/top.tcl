@@ -92,8 +92,6 @@ set max_utilization 99
 # Repair buffers on nets that cross a partition land over it, where there are no rows, and the
 # nearest row can be a partition's length away.
 set detailed_placement_args {-max_displacement {150 150}}
-# The spine stays congested in the estimate, and each extra round costs about half a minute.
-set route_estimate_iterations 5
 
 # DETAILED ROUTE
 # Passes end before the router's fourth iteration, and what is left is routed again in rounds

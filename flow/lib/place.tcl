@@ -52,9 +52,17 @@ foreach net {VDD VSS} {
 
 # ROUTABILITY ESTIMATE
 # A global route that may stay congested, for its overflow and a first look at wire delays.
-# Its routes are not kept, and the reported slack is that of the placement estimate.
+# Its routes are not kept, and the reported slack is that of the placement estimate. It reads
+# the routing stage's layer settings, the level's own included, and runs as many congestion
+# rounds, so that its overflow is the one the routing stage will meet.
+set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
+level_hook route_start
+if {![info exists route_critical_nets]} {
+  set route_critical_nets 0
+}
 set messages $report_dir/global_route_estimate.log
-tee -file $messages "global_route -allow_congestion -congestion_iterations $route_estimate_iterations -verbose"
+tee -file $messages "global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
+  -critical_nets_percentage $route_critical_nets -verbose"
 set route_overflow unknown
 set file [open $messages]
 foreach line [split [read $file] "\n"] {

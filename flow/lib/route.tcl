@@ -36,6 +36,12 @@ if {$route_overflow ne "0"} {
 }
 estimate_parasitics -global_routing
 puts "global route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+# The worst paths in full, with both clock paths and every stage, before any repair.
+set paths $report_dir/7_grt_paths_full.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $paths
 
 # REPAIR ON GLOBAL ROUTES
 # Cells that repair adds or resizes are legalized and their nets routed again incrementally.

@@ -15,19 +15,13 @@ if {[info exists ::env(NETLIST)]} {
 # OUTLINE
 # Heights are whole row pairs (0.54 um) and widths whole multiples of 0.432 um, the common grid
 # of the placement site (0.054) and the M5 tracks (0.048), so that every copy lands on track.
-# The core is the die less 0.54 um all round.
-# The narrow revision sets the size, and it must hold 56% after placement repair, which adds
-# about 1.5% (6,902 um2 on the first run). That needs 12,325 um2 of core. With the top die at
-# 2.2:1 (four columns and the strip against two rows and the spine) the partition is about
-# 118 x 107 um: 106.92 um tall (core 105.84) and 117.936 um wide (273 x 0.432, core 116.856),
-# so 12,368 um2 of core, 54.9% at the scan netlist and 55.8% placed.
-# The base die (557.712 um, the narrow die over 0.91) keeps the base partition near its 52%
-# start. At the placed area of the narrow revision (6,556 um2) that needs 12,607 um2 of core, so
-# 120.096 um (278 x 0.432, core 119.016 x 105.84, 12,597 um2). Three 11.664 um channels keep
-# within the 12 um limit, and the rest is a 12.096 um east margin.
-set carrier_height 106.92
+# The core is the die less 0.54 um all round. The height follows from the top's die and spine
+# (flow/iora_pue/setup.tcl). The placed partition holds about 6,545 um2 of cells, taps and
+# macros, so the widths give 52.0% in the base revision and 55.8% in the narrow one, under its
+# 56% ceiling. The derivation is in doc/spec.rst (Floorplan).
+set carrier_height 109.08
 set carrier_margin 0.54
-set carrier_widths {narrow 117.936 base 120.096}
+set carrier_widths {narrow 109.728 base 117.504}
 if {![dict exists $carrier_widths $variant]} {
   error "unknown variant $variant"
 }
@@ -38,7 +32,7 @@ set core_margin $carrier_margin
 
 # MACROS
 # Accumulators stand below the port strip at the spine edge, residuals along the far edge.
-# The port strip is deeper than the keep-out blockage (9.06 um) plus a halo.
+# The port strip is deeper than the keep-out blockage (11.49 um) plus a halo.
 set macro_halo 1.08
 set port_strip_depth 14.04
 
@@ -85,7 +79,6 @@ set place_density 0.62
 set repair_passes 10
 set repair_setup_margin 30
 set detailed_placement_args {}
-set route_estimate_iterations 20
 
 # CLOCK TREE
 # Buffers of the registers' flavor (LVT), with BUFx12f at the root for the trunk.
