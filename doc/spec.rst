@@ -376,27 +376,41 @@ partition's pins at the spine.
 Outline
 ~~~~~~~
 
-We derive the outline from the narrow revision first, from the first synthesis's areas. A
-partition has 3,613 um2 of cells after synthesis, about 3,950 um2 once its flops are swapped for
-scan flops and taps are added, and 2,568 um2 of macros (four fakeregfile_128x64 of 8.36 x 33.6 um
-and four fakeram7_128x64 of 16.72 x 21.6 um). Placement repair adds about 1.5%, so a placed
-partition holds about 6,560 um2.
+We derive the outline from the base revision's 50% and check it in the narrow revision. The
+areas are those measured at placement in the first full pass (runs/route-fifth.rst, synthesis of
+e524576). Utilization at both levels is taken over the full core, blockages included, and counts
+cells, taps and macros.
 
-- At 56% after placement the narrow partition needs 12,325 um2 of core. With rows of 0.54 um,
-  widths in steps of 0.432 um (the common grid of the site and the M5 tracks) and a 0.54 um core
-  margin, it is 117.936 x 106.92 um, with 12,368 um2 of core.
-- The top's logic (24,798 cells, about 4,000 um2 placed) lives in the strip and the spine. With
-  a 7 um spine and a 20.7 um strip its free area was 75% full before repair, so the spine is
-  11.88 um (within the 12 um limit) and the strip 30.24 um.
-- Narrow die: 30.24 + 4 x 117.936 + 3 x 1.296 + 1.296 = 507.168 um wide, and
-  1.08 + 106.92 + 11.88 + 106.92 + 1.08 = 227.88 um tall, about 2.2:1.
-- Base die: the east edge lies 9% of the width further east, 507.168 / 0.91 = 557.33, so
-  557.712 um. The base partition is 120.096 um wide (12,597 um2 of core, about 52% placed), and
-  the three channels are 11.664 um, which leaves a 12.096 um east margin.
-- The keep-out is centred at 35% of the base width and half the height (195.2 um, 113.9 um) in
-  both revisions, so it covers the spine over column 1 and reaches 9.06 um into the two column-1
+- A placed partition holds 6,542.5 um2 (base) and 6,545.5 um2 (narrow) of cells, taps and
+  macros. The top's own share is 5,026 um2, of which 722.3 um2 are its two model macros, so the
+  whole design is about 57,370 um2.
+- Base core at 50%: 57,370 / 0.50 = 114,740 um2. The die-area ceiling of 116,500 um2 allows a
+  base die of 512.406 x 227.34 um (116,490 um2, 2.25:1) with a core of 114,897 um2 inside the
+  1.08 um die margin. The narrow die is 0.91 of that width, 466.290 um (2.05:1), so the east edge
+  moves west by 9.00% of the base width.
+- The narrow revision fixes the rest. Its core is 104,513 um2, and eight partitions at 56% take
+  about 95,750 um2 of it with their margins. That leaves about 8,760 um2 for the strip, the spine
+  and the channels, which must hold the top's 5,026 um2.
+- With rows of 0.54 um and widths in steps of 0.432 um (the common grid of the site and the M5
+  tracks), a 7.02 um spine (26 rows) leaves partitions 109.08 um tall. The narrow partition is
+  109.728 um wide (55.78% of its 11,734 um2 core), with 0.432 um channels. The strip is then
+  24.624 um including the die margin, wide enough for the 16.72 um model macros, and a 1.458 um
+  east margin remains.
+- The base partition is 117.504 um wide (52.03% of 12,574 um2 of core, 12,817 um2 of die under
+  its 12,900 um2 ceiling). The three base channels are 4.32 um and the east margin is 4.806 um.
+- Height: 1.08 + 109.08 + 7.02 + 109.08 + 1.08 = 227.34 um (842 rows).
+- The keep-out is centred at 35% of the base width and half the height (179.34 um, 113.67 um) in
+  both revisions. It covers the spine over column 1 and reaches 11.49 um into the two column-1
   partitions. Every partition master carries a placement and routing blockage on M1 to M5 at that
   x along its spine edge, with no pin facing it, and the top blocks every layer over the keep-out.
+  The port strip below the partition's pins is 18.0 um deep, so a 6.5 um band stays free
+  between the blockage and the accumulators. In the narrow partition the blockage stands over
+  the middle accumulator pair, and that band is the only east-west way there, since M5 runs
+  north-south.
+
+The floorplan check (scripts/check_floorplan.tcl) holds the placed design to the ratio of the base
+die (2.1 to 2.3), the east edge's step between the revisions (8.9% to 9.1%) and the utilization
+bands below.
 
 Utilization
 ~~~~~~~~~~~
@@ -404,15 +418,12 @@ Utilization
 =================  ===============  =================  =========================
 Revision           Partition        Top level          Specification
 =================  ===============  =================  =========================
-base, placed       52.04%           45.92%             52% and 50% at the start
-narrow, placed     53.01%           50.38%             at most 56%, and 55%
+base, placed       52.05%           not yet placed     52% and 50% at the start
+narrow, placed     not yet placed   not yet placed     at most 56%, and 55%
 =================  ===============  =================  =========================
 
-The top counts every cell and macro of both levels
-over the top's core. The top-level figures miss the specification's 50% and 55%, because the
-strip and spine had to grow for the top's logic while each partition is held to 56%. Reaching
-55% needs the top's logic at about 19,000 cells, or packed at about 72% in a narrower strip and
-spine. This is open.
+The bands of the floorplan check are 51% to 53% and 49% to 51% in the base revision, and 51% to
+56% and 54% to 56% in the narrow one.
 
 Macros and pins
 ~~~~~~~~~~~~~~~

@@ -32,9 +32,12 @@ set core_margin $carrier_margin
 
 # MACROS
 # Accumulators stand below the port strip at the spine edge, residuals along the far edge.
-# The port strip is deeper than the keep-out blockage (11.49 um) plus a halo.
+# The port strip is 6.5 um deeper than the keep-out blockage (11.49 um). In the narrow
+# revision the blockage stands over the middle accumulator pair, and with M5 the only layer
+# above them the gap between the two is the one east-west way there. A 2.55 um gap left 7,429
+# of overflow at the placement's global route, all of it in that band.
 set macro_halo 1.08
-set port_strip_depth 14.04
+set port_strip_depth 18.0
 
 # PINS
 # Signal pins go on M5 at the spine edge (north in the master), two tracks apart, in the order
