@@ -138,6 +138,8 @@ endif
 
 # FLOORPLAN CHECK
 # The check on the placed database, and once on a copy broken by tests/cases, where it must fail.
+# The top is also checked on a copy with a square die, which must fail the step, and in the base
+# revision the ratio, since the narrow die's ratio is only reported.
 .PHONY: check-floorplan-broken
 check-floorplan: place
 	@LEVEL=$(LEVEL) VARIANT=$(VARIANT) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
@@ -156,6 +158,20 @@ check-floorplan-broken: place
 	@grep -q '^CHECK pins FAIL' $(STAGE_DIR)/reports/check_floorplan_broken.rpt
 	@grep -q '^CHECK keepout_empty FAIL' $(STAGE_DIR)/reports/check_floorplan_broken.rpt
 	@echo "check_floorplan failed on the broken database, as it must"
+ifeq ($(LEVEL),iora_pue)
+	@LEVEL=$(LEVEL) VARIANT=$(VARIANT) $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/check_floorplan_resized.tcl > $(STAGE_DIR)/logs/resized.log 2>&1
+	@if LEVEL=$(LEVEL) VARIANT=$(VARIANT) THREADS=$(THREADS) CHECK_DB=$(STAGE_DIR)/resized.odb \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(STAGE_DIR)/reports/check_floorplan_resized.rpt 2>&1; then \
+	  echo "check_floorplan passed a resized die"; exit 1; fi
+	@grep -E '^CHECK (outline|ratio|step) ' $(STAGE_DIR)/reports/check_floorplan_resized.rpt
+	@grep -q '^CHECK step FAIL' $(STAGE_DIR)/reports/check_floorplan_resized.rpt
+ifeq ($(VARIANT),base)
+	@grep -q '^CHECK ratio FAIL' $(STAGE_DIR)/reports/check_floorplan_resized.rpt
+endif
+	@echo "check_floorplan failed on the resized die, as it must"
+endif
 
 # CI
 # The partition through placement in both revisions, each held to the floorplan check, and the

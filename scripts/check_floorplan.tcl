@@ -54,6 +54,55 @@ if {$level eq "pue_carrier"} {
 result utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
   "[format %.2f $utilization]% of [format %.0f $core_area] um2, band $lowest% to $highest%"
 
+# RATIO AND EAST EDGE
+# The base die is about 2.2:1. The narrow die is the base with its east edge moved west by 9% of
+# the base width, on the same origin and height. The other revision's placed database, or the
+# one named in CHECK_OTHER_DB, is read into a second database beside this one.
+proc die_microns {block} {
+  set box [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box dy]] {expr {double($value) / $units}}]
+}
+
+if {$level eq "pue_carrier"} {
+  puts "CHECK ratio and step not held at pue_carrier, whose outline follows the top's"
+} else {
+  set ratio [expr {[$die dy] > 0 ? double([$die dx]) / [$die dy] : 0.0}]
+  set shape "[format %.3f $ratio]:1, die [microns [$die dx]] x [microns [$die dy]] um"
+  if {$variant eq "base"} {
+    lassign {2.1 2.3} lowest highest
+    result ratio [expr {$ratio >= $lowest && $ratio <= $highest}] "$shape, band $lowest to $highest"
+  } else {
+    puts "CHECK ratio INFO $shape, held in the base revision only"
+  }
+
+  set other_variant [dict get {base narrow narrow base} $variant]
+  set other_database $root/build/iora_pue/$other_variant/5_place.odb
+  if {[info exists ::env(CHECK_OTHER_DB)]} {
+    set other_database $::env(CHECK_OTHER_DB)
+  }
+  set other_db [odb::dbDatabase_create]
+  if {![file exists $other_database]} {
+    result step 0 "the $other_variant database $other_database is missing"
+  } elseif {[catch {odb::read_db $other_db $other_database} message] || [$other_db getChip] eq "NULL"} {
+    result step 0 "the $other_variant database $other_database cannot be read: $message"
+  } else {
+    set dies [dict create $variant [die_microns $block] $other_variant [die_microns [[$other_db getChip] getBlock]]]
+    lassign [dict get $dies base] base_x0 base_y0 base_x1 base_height
+    lassign [dict get $dies narrow] narrow_x0 narrow_y0 narrow_x1 narrow_height
+    set base_width [expr {$base_x1 - $base_x0}]
+    set step [expr {$base_width > 0 ? 100.0 * ($base_x1 - $narrow_x1) / $base_width : 0.0}]
+    lassign {8.9 9.1} lowest highest
+    set same_origin [expr {abs($base_x0 - $narrow_x0) < 0.001 && abs($base_y0 - $narrow_y0) < 0.001}]
+    set same_height [expr {abs($base_height - $narrow_height) < 0.001}]
+    result step [expr {$step >= $lowest && $step <= $highest && $same_origin && $same_height}] \
+      [format "east edge %.3f um in base and %.3f um in narrow, %.2f%% of the base width, band %s%% to %s%%, origins (%.3f, %.3f) and (%.3f, %.3f), heights %.3f and %.3f um, %s from %s" \
+        $base_x1 $narrow_x1 $step $lowest $highest $base_x0 $base_y0 $narrow_x0 $narrow_y0 \
+        $base_height $narrow_height $other_variant $other_database]
+  }
+  odb::dbDatabase_destroy $other_db
+}
+
 # KEEP-OUT
 # The die's keep-out in this level's coordinates: the blockage along the spine edge of the
 # partition master, or the keep-out itself at the top.
