@@ -4,10 +4,6 @@
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
 load_stage 7_fix
-set ::clock_tree_built 1
-read_timing
-set scan_stitched 1
-set_propagated_clock [all_clocks]
 global_connect
 
 # OUTPUTS
@@ -30,16 +26,33 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/8_final.spef
 file delete -force $design.totCap
+
+# TIMING
+# The SDC is read on the extracted wires. Its port delays count from the register nearest the
+# mean clock arrival as the timer sees it at that moment. Read before the SPEF, it took a
+# register 11.7 ps early at SS, and input paths read that much kinder than in sign-off
+# (runs/correlation.rst). The SPEF is read again after the SDC, as sign-off does, because a load
+# set after the SPEF is timed wrongly until it is read again.
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/8_final.spef
+}
+set ::clock_tree_built 1
+read_timing
+set scan_stitched 1
+set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/8_final.spef
 }
 
-# TIMING
 set setup [format %.1f [worst_slack -max]]
 set hold [format %.1f [worst_slack -min]]
 set file [open $report_dir/8_final_timing.rpt w]
 puts $file "setup_ps $setup"
 puts $file "hold_ps $hold"
+foreach corner $flow_corners {
+  puts $file "setup_${corner}_ps [format %.1f [worst_slack -scene $corner -max]]"
+  puts $file "hold_${corner}_ps [format %.1f [worst_slack -scene $corner -min]]"
+}
 puts $file "tns_setup_ps [format %.1f [total_negative_slack -max]]"
 puts $file "tns_hold_ps [format %.1f [total_negative_slack -min]]"
 close $file
