@@ -8,10 +8,6 @@
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
 load_stage 7_route
-set ::clock_tree_built 1
-read_timing
-set scan_stitched 1
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -28,6 +24,16 @@ foreach inst [$block getInsts] {
 # Parasitics of the routed wires, extracted in a session of their own, since extraction drops
 # the router's patches from the database. The resizer estimates the nets it changes by wire
 # load model, since it can't mix extracted parasitics with its own estimates.
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+# The SDC comes after the SPEF, because its port delays count from the register nearest the
+# mean clock arrival on the wires that the timer holds when it is read (runs/correlation.rst).
+# The SPEF is read once more, so that the SDC's output loads are timed.
+set ::clock_tree_built 1
+read_timing
+set scan_stitched 1
+set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/7_route.spef
 }

@@ -5,10 +5,6 @@
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
 load_stage 7_eco
-set ::clock_tree_built 1
-read_timing
-set scan_stitched 1
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -19,6 +15,16 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+# The SDC comes after the SPEF, because its port delays count from the register nearest the
+# mean clock arrival on the wires that the timer holds when it is read (runs/correlation.rst).
+# The SPEF is read once more, so that the SDC's output loads are timed.
+set ::clock_tree_built 1
+read_timing
+set scan_stitched 1
+set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/7_eco.spef
 }
