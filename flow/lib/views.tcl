@@ -21,6 +21,8 @@ foreach line [split [read $sdc_source] "\n"] {
 }
 close $sdc_source
 close $sdc_view
+# SDC between two reads of the SPEF, as in the final stage (runs/correlation.rst).
+read_spef $build_dir/8_final.spef
 set ::clock_tree_built 1
 read_sdc $view_dir/${level}_views.sdc
 set_propagated_clock [all_clocks]
