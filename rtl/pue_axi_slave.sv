@@ -71,21 +71,22 @@ module pue_axi_slave (
 
   // HANDSHAKES
   // The AXI input and output delays leave no time for a path from a valid to a ready either.
-  // A read that arrives with a write is therefore taken and held until the write has been
-  // answered.
+  // A read that arrives with a write address is therefore taken and held until the write has
+  // been answered.
+  // Write data is taken only after its address. A master may send write data and then wait for
+  // a read response before it sends the address, and data held here would block that read.
   always_comb begin
     slave_open = axi_rst_n && core_reset_n && core_open;
     busy = request || s_axi_bvalid || s_axi_rvalid;
-    idle = !address_held && !data_held && !read_held && !busy;
-    s_axi_awready = slave_open && !address_held && !busy && (idle || data_held);
-    s_axi_wready = slave_open && !data_held && !busy && (idle || address_held);
+    idle = !address_held && !read_held && !busy;
+    s_axi_awready = slave_open && idle;
+    s_axi_wready = slave_open && address_held && !data_held && !busy;
     s_axi_arready = slave_open && idle;
     write_address_taken = s_axi_awvalid && s_axi_awready;
     write_data_taken = s_axi_wvalid && s_axi_wready;
     read_address_taken = s_axi_arvalid && s_axi_arready;
-    write_complete = (address_held || write_address_taken) && (data_held || write_data_taken);
-    read_pending = (read_held || read_address_taken) && !address_held && !write_address_taken
-                   && !data_held && !write_data_taken;
+    write_complete = address_held && (data_held || write_data_taken);
+    read_pending = (read_held || read_address_taken) && !address_held && !write_address_taken;
     request_free = !busy && !acknowledge;
   end
 
@@ -143,7 +144,7 @@ module pue_axi_slave (
       end else if (request_free && write_complete) begin
         request <= 1'b1;
         request_write <= 1'b1;
-        request_address <= write_address_taken ? s_axi_awaddr[11:2] : write_address;
+        request_address <= write_address;
       end else if (request_free && read_pending) begin
         request <= 1'b1;
         request_write <= 1'b0;
