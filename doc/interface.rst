@@ -165,8 +165,15 @@ Where requests meet
 ==============================================  ===================================================
 Requests                                        Outcome
 ==============================================  ===================================================
-write and read valid in the same ``axi_clk``    the write is carried out first, and the read
-cycle                                           returns the value after the write
+write address and read address taken in the     the write is carried out first, and the read
+same ``axi_clk`` cycle                          returns the value after the write
+write data valid before its address, and a      the data is not taken, the read is answered first
+read                                            with the value before the write, and the write
+                                                address is taken after the read
+read address valid while the slave holds a      the read waits until the write has been answered
+write address
+write address valid while the slave holds a     the write waits until the read has been answered
+read
 write to a W1C register in the cycle that a     the event wins, and the bit stays set
 status event sets the same bit
 write to a step setting during a pass           takes effect at the next pass
@@ -177,23 +184,39 @@ block start sampled in the cycle that a pass    see the specification: a member 
 starts, or during the pass                      non-member counts it; pass cycle 256 and later are
                                                 accumulated by every partition
 all enabled ready and timeout in one cycle      one pass, with every ready enabled carrier a member
-AXI access while the core is in reset or        address handshakes are held off (ready low) until
-initializing                                    the sweep ends
+AXI access while the core is in reset or        ``s_axi_awready``, ``s_axi_wready`` and
+initializing                                    ``s_axi_arready`` stay low until the sweep ends
 ==============================================  ===================================================
 
 AXI transfers
 ~~~~~~~~~~~~~
 
-The slave takes one transfer at a time. A write needs both address and data, which may arrive in
-either order or together, and answers on the write response channel after the register file has
-taken the data. A read answers with the register value. Both reach the ``clk`` domain through a
-four-phase request and acknowledge on levels, timed as synchronous paths, so a transfer takes a
-few ``axi_clk`` cycles and its length does not depend on traffic in the core. The slave keeps
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while it holds a transfer.
+The slave takes one transfer at a time. A write answers on the write response channel after the
+register file has taken its data, and a read answers with the register value. Both reach the
+``clk`` domain through a four-phase request and acknowledge on levels, timed as synchronous
+paths, so a transfer takes a few ``axi_clk`` cycles and its length does not depend on traffic in
+the core.
 
-The ready signals come from ``axi_clk`` registers only. They are high while the slave is idle,
-so a read that is taken in the same cycle as a write address or write data waits until the write
-has been answered. A master must therefore not hold back a write address until a read has been
-answered once it has sent the write data, or the two wait for each other. The earliest response
-comes two ``axi_clk`` cycles after the address handshake, and back-to-back transfers take three
-``axi_clk`` cycles each.
+The ready signals come from ``axi_clk`` registers only, because the port budgets leave no time
+for a path from a valid to a ready. ``s_axi_awready`` and ``s_axi_arready`` are high while the
+slave is idle. ``s_axi_wready`` is high only while the slave holds a write address and no data,
+so the slave waits for the write address before it takes write data. Write data that arrives
+first stays on the bus with ``s_axi_wready`` low, and the slave remains free to take and answer
+a read in the meantime.
+
+Transfers are carried out in the order of their address handshakes. A write address and a read
+address taken in the same cycle are both held, and the write goes first. A read that is held
+behind a write address waits for the write's data and response, so a master must send the data
+of a write address it has sent without waiting for a read response.
+
+With a master that is always ready and an idle core, the handshakes are spaced as follows.
+
+===============================================  ==================
+Interval                                         ``axi_clk`` cycles
+===============================================  ==================
+write address handshake to write data handshake  1
+write data handshake to ``s_axi_bvalid``         2
+read address handshake to ``s_axi_rvalid``       2
+back-to-back writes, each                        4
+back-to-back reads, each                         3
+===============================================  ==================
