@@ -54,10 +54,13 @@ set west_south_groups {scan_en scan_in* scan_out*}
 # POWER
 set grid_top_layer M7
 set grid_pin_layer M7
+# The straps' via pads on M3 land on its track grid (pitch 0.036 um), so that a signal wire on
+# the next track keeps its spacing: 21 of the 107 violations after the top's first detailed
+# route were M3 wires 3 to 15 nm from an off-grid pad.
 set strap_width 0.12
-set strap_spacing 0.072
+set strap_spacing 0.096
 set strap_pitch 5.4
-set strap_offset 0.3
+set strap_offset 0.297
 set upper_strap_width 0.288
 set upper_strap_spacing 0.096
 set upper_strap_pitch 10.8

@@ -340,3 +340,12 @@ foreach name $west_names {
   incr moved
 }
 puts "west logic: $moved cells put back into the area after their placement"
+
+# SCAN ENABLE
+# The scan enable gets its buffer tree here, before the tree and routing, rather than in the
+# ECO: left whole (3,319 pins), it held 12 of the 107 violations after the top's first
+# detailed route. Case analysis hides it from repair, so it is lifted for this step only.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
