@@ -101,7 +101,14 @@ module iora_pue (
   // RESETS
   logic                 core_reset_sync_n;
   logic                 core_reset_stage_n;
-  logic                 core_reset_n;         // top logic, two stages after the synchronizer
+  logic                 core_reset_sequencer_n;   // unit resets, two stages after the synchronizer
+  logic                 core_reset_model_n;
+  logic                 core_reset_projection_n;
+  logic                 core_reset_gate_n;
+  logic                 core_reset_regs_n;
+  logic                 spine_reset_n;
+  logic                 broadcast_reset_n;
+  logic                 monitor_reset_n;
   logic [3:0]           column_reset_n;       // partitions, one stage here and one inside
   logic                 axi_reset_n;
   logic                 core_reset_axi_n;     // gates the AXI ready signals only
@@ -167,7 +174,7 @@ module iora_pue (
   logic [3:0][63:0]     broadcast_data;
 
   // RESET PIPELINE
-  // The partitions add one register stage behind their rst_n pin, so the top's own logic takes
+  // The partitions add one register stage behind their rst_n pin, so every unit of the top takes
   // its reset two stages after the synchronizer and both leave reset on the same edge.
   pue_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -177,8 +184,24 @@ module iora_pue (
 
   always_ff @(posedge clk) begin
     core_reset_stage_n <= core_reset_sync_n;
-    core_reset_n <= core_reset_stage_n;
     column_reset_n <= {4{core_reset_sync_n}};
+  end
+
+  // UNIT RESETS
+  // One register per unit, so that each can be placed beside its loads. The copies are equal
+  // on purpose, and synthesis keeps them apart (SYNTH_KEEP_REGISTERS). The top's placement puts
+  // registers named core_reset_* in the west strip, so only the west units' copies carry that
+  // prefix and the spine's, broadcast's and monitor's are placed freely. The adder tree has no
+  // reset.
+  always_ff @(posedge clk) begin
+    core_reset_sequencer_n <= core_reset_stage_n;
+    core_reset_model_n <= core_reset_stage_n;
+    core_reset_projection_n <= core_reset_stage_n;
+    core_reset_gate_n <= core_reset_stage_n;
+    core_reset_regs_n <= core_reset_stage_n;
+    spine_reset_n <= core_reset_stage_n;
+    broadcast_reset_n <= core_reset_stage_n;
+    monitor_reset_n <= core_reset_stage_n;
   end
 
   pue_reset_sync u_axi_reset_sync (
@@ -442,7 +465,7 @@ module iora_pue (
 
   // SPINE CONTROL
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!spine_reset_n) begin
       ready_seen <= 8'd0;
       error_short <= 8'd0;
       error_long <= 8'd0;
@@ -470,7 +493,7 @@ module iora_pue (
   // SEQUENCER
   pue_sequencer u_sequencer (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (core_reset_sequencer_n),
     .init_done   (init_done),
     .ready       (ready_seen),
     .cfg_enable  (cfg_enable),
@@ -486,7 +509,6 @@ module iora_pue (
   // ADDER TREE
   pue_adder_tree u_adder_tree (
     .clk         (clk),
-    .rst_n       (core_reset_n),
     .drain_data  (drain_data),
     .drain_valid (drain_valid),
     .sum         (sum)
@@ -494,8 +516,8 @@ module iora_pue (
 
   // PIPELINE CLOCK GATE
   // The model update and projection only run in a pass. The gate is held open during reset so
-  // that their synchronous reset acts.
-  assign pipeline_enable = pass_active || !core_reset_n;
+  // that their synchronous reset acts, by a reset copy that leaves reset on their edge.
+  assign pipeline_enable = pass_active || !core_reset_gate_n;
 
   pue_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -508,7 +530,7 @@ module iora_pue (
   pue_model_update u_model_update (
     .clk             (clk),
     .pipeline_clk    (pipeline_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (core_reset_model_n),
     .pass_start      (pass_start),
     .cfg_model_shift (cfg_model_shift),
     .read_valid      (read_valid),
@@ -526,7 +548,7 @@ module iora_pue (
   // PROJECTION
   pue_projection u_projection (
     .clk          (pipeline_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_projection_n),
     .matrix_valid (matrix_valid),
     .matrix_bin   (matrix_bin),
     .matrix       (matrix),
@@ -539,7 +561,7 @@ module iora_pue (
   // BROADCAST
   pue_broadcast u_broadcast (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (broadcast_reset_n),
     .result_valid (result_valid),
     .result_bin   (result_bin),
     .result       (result),
@@ -551,7 +573,7 @@ module iora_pue (
   // MONITOR
   pue_monitor u_monitor (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (monitor_reset_n),
     .result_valid (result_valid),
     .result_bin   (result_bin),
     .result       (result),
@@ -595,7 +617,7 @@ module iora_pue (
 
   pue_axi_regs u_axi_regs (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (core_reset_regs_n),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

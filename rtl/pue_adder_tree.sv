@@ -1,7 +1,6 @@
 // Eight-way sum of the drained gradient words, one register per level of the tree.
 module pue_adder_tree (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic [7:0][127:0] drain_data,
   input  logic [7:0]        drain_valid,
   output logic [7:0][18:0]  sum             // eight terms in gradient word order, at b + 5
@@ -19,48 +18,30 @@ module pue_adder_tree (
   end
 
   // COLUMN SUMS
+  // No level of the tree is reset. An invalid drain adds zero, so every level is clear three
+  // edges after the drains fall, and the model update reads the sum only under its valid bits.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int column = 0; column < 4; column++) begin
-        for (int term = 0; term < 8; term++) begin
-          column_sum[column][term] <= 17'sd0;
-        end
-      end
-    end else begin
-      for (int column = 0; column < 4; column++) begin
-        for (int term = 0; term < 8; term++) begin
-          column_sum[column][term] <= 17'(signed'(drain_word[column][16*term +: 16]))
-                                    + 17'(signed'(drain_word[column + 4][16*term +: 16]));
-        end
+    for (int column = 0; column < 4; column++) begin
+      for (int term = 0; term < 8; term++) begin
+        column_sum[column][term] <= 17'(signed'(drain_word[column][16*term +: 16]))
+                                  + 17'(signed'(drain_word[column + 4][16*term +: 16]));
       end
     end
   end
 
   // COLUMN-PAIR SUMS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        for (int term = 0; term < 8; term++) begin
-          pair_sum[pair][term] <= 18'sd0;
-        end
-      end
-    end else begin
-      for (int pair = 0; pair < 2; pair++) begin
-        for (int term = 0; term < 8; term++) begin
-          pair_sum[pair][term] <= 18'(column_sum[2*pair][term]) + 18'(column_sum[2*pair + 1][term]);
-        end
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int term = 0; term < 8; term++) begin
+        pair_sum[pair][term] <= 18'(column_sum[2*pair][term]) + 18'(column_sum[2*pair + 1][term]);
       end
     end
   end
 
   // HALVES IN THE WEST STRIP
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum <= '0;
-    end else begin
-      for (int term = 0; term < 8; term++) begin
-        sum[term] <= 19'(pair_sum[0][term]) + 19'(pair_sum[1][term]);
-      end
+    for (int term = 0; term < 8; term++) begin
+      sum[term] <= 19'(pair_sum[0][term]) + 19'(pair_sum[1][term]);
     end
   end
 

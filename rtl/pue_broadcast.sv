@@ -15,31 +15,37 @@ module pue_broadcast (
   logic [63:0] west_data;
 
   // WEST STRIP REGISTER
-  // The word is cleared between passes, so the broadcast bus stays quiet.
+  // The word is cleared between passes, so the broadcast bus stays quiet. Only the valid bits
+  // are reset. result_valid is low from the first reset edge, so bin and word are clear two edges
+  // later, long before the partitions leave reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_valid <= 1'b0;
-      west_bin <= 8'd0;
-      west_data <= 64'd0;
     end else begin
       west_valid <= result_valid;
-      west_bin <= result_valid ? result_bin : 8'd0;
-      west_data <= result_valid ? result : 64'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    west_bin <= result_valid ? result_bin : 8'd0;
+    west_data <= result_valid ? result : 64'd0;
   end
 
   // COLUMN REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_valid <= 4'd0;
-      column_bin <= '0;
-      column_data <= '0;
     end else begin
       for (int column = 0; column < 4; column++) begin
         column_valid[column] <= west_valid;
-        column_bin[column] <= west_bin;
-        column_data[column] <= west_data;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      column_bin[column] <= west_bin;
+      column_data[column] <= west_data;
     end
   end
 

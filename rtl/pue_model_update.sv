@@ -55,10 +55,9 @@ module pue_model_update (
   end
 
   // STEP LATCH
+  // No reset, since every pass start loads it before the pass reads its first bin.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      model_shift <= 4'd0;
-    end else if (pass_start) begin
+    if (pass_start) begin
       model_shift <= cfg_model_shift;
     end
   end
@@ -121,37 +120,36 @@ module pue_model_update (
     end
   end
 
-  // READ DATA
+  // VALID PIPELINE
   always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       read_stage_valid <= 1'b0;
-      read_stage_bin <= 8'd0;
       word_valid <= 1'b0;
-      word_bin <= 8'd0;
-      model_word <= 64'd0;
+      shift_valid <= 1'b0;
+      matrix_valid <= 1'b0;
     end else begin
       read_stage_valid <= read_valid;
-      read_stage_bin <= read_bin;
       word_valid <= read_stage_valid;
-      word_bin <= read_stage_bin;
-      model_word <= macro_read_data[read_stage_bin[0]];
+      shift_valid <= word_valid;
+      matrix_valid <= shift_valid;
     end
+  end
+
+  // READ DATA
+  // The bins and words below carry no reset. Each is read only under its valid bit and loaded
+  // again for every bin of a pass.
+  always_ff @(posedge pipeline_clk) begin
+    read_stage_bin <= read_bin;
+    word_bin <= read_stage_bin;
+    model_word <= macro_read_data[read_stage_bin[0]];
   end
 
   // SCALED GRADIENT
   always_ff @(posedge pipeline_clk) begin
-    if (!rst_n) begin
-      shift_valid <= 1'b0;
-      shift_bin <= 8'd0;
-      shift_word <= 64'd0;
-      shifted_sum <= '0;
-    end else begin
-      shift_valid <= word_valid;
-      shift_bin <= word_bin;
-      shift_word <= model_word;
-      for (int term = 0; term < 8; term++) begin
-        shifted_sum[term] <= signed'(sum[term]) >>> model_shift;
-      end
+    shift_bin <= word_bin;
+    shift_word <= model_word;
+    for (int term = 0; term < 8; term++) begin
+      shifted_sum[term] <= signed'(sum[term]) >>> model_shift;
     end
   end
 
@@ -168,16 +166,9 @@ module pue_model_update (
   end
 
   always_ff @(posedge pipeline_clk) begin
-    if (!rst_n) begin
-      matrix_valid <= 1'b0;
-      matrix_bin <= 8'd0;
-      matrix <= '0;
-    end else begin
-      matrix_valid <= shift_valid;
-      matrix_bin <= shift_bin;
-      for (int term = 0; term < 8; term++) begin
-        matrix[term] <= entry[term] - 20'(signed'(shifted_sum[term]));
-      end
+    matrix_bin <= shift_bin;
+    for (int term = 0; term < 8; term++) begin
+      matrix[term] <= entry[term] - 20'(signed'(shifted_sum[term]));
     end
   end
 

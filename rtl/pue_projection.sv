@@ -50,19 +50,21 @@ module pue_projection (
     end
   endfunction
 
-  // VALID AND BIN
+  // VALID
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      for (int stage = 0; stage < STAGES; stage++) begin
-        bin[stage] <= 8'd0;
-      end
     end else begin
       valid <= {valid[STAGES-2:0], matrix_valid};
-      bin[0] <= matrix_bin;
-      for (int stage = 1; stage < STAGES; stage++) begin
-        bin[stage] <= bin[stage-1];
-      end
+    end
+  end
+
+  // BIN
+  // From here to the result the registers carry no reset. Each is read only under its valid bit.
+  always_ff @(posedge clk) begin
+    bin[0] <= matrix_bin;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      bin[stage] <= bin[stage-1];
     end
   end
 
@@ -75,31 +77,17 @@ module pue_projection (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int part = 0; part < 4; part++) begin
-        component[part] <= 16'sd0;
-      end
-    end else begin
-      for (int part = 0; part < 4; part++) begin
-        component[part] <= saturate16(32'(average_sum[part] >>> 1));
-      end
+    for (int part = 0; part < 4; part++) begin
+      component[part] <= saturate16(32'(average_sum[part] >>> 1));
     end
   end
 
   // SQUARES
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int part = 0; part < 4; part++) begin
-        square_high[part] <= 24'sd0;
-        square_low[part] <= 25'sd0;
-        square_component[part] <= 16'sd0;
-      end
-    end else begin
-      for (int part = 0; part < 4; part++) begin
-        square_high[part] <= 24'(component[part]) * 24'(signed'(component[part][15:8]));
-        square_low[part] <= 25'(component[part]) * 25'(signed'({1'b0, component[part][7:0]}));
-        square_component[part] <= component[part];
-      end
+    for (int part = 0; part < 4; part++) begin
+      square_high[part] <= 24'(component[part]) * 24'(signed'(component[part][15:8]));
+      square_low[part] <= 25'(component[part]) * 25'(signed'({1'b0, component[part][7:0]}));
+      square_component[part] <= component[part];
     end
   end
 
@@ -112,16 +100,9 @@ module pue_projection (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      norm <= 33'd0;
-      for (int part = 0; part < 4; part++) begin
-        norm_component[part] <= 16'sd0;
-      end
-    end else begin
-      norm <= norm_sum[32:0];
-      for (int part = 0; part < 4; part++) begin
-        norm_component[part] <= square_component[part];
-      end
+    norm <= norm_sum[32:0];
+    for (int part = 0; part < 4; part++) begin
+      norm_component[part] <= square_component[part];
     end
   end
 
@@ -133,72 +114,53 @@ module pue_projection (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scale_shifted < 20'sd0) begin
       scale <= 15'd0;
-      scale_identity <= 1'b0;
-      for (int part = 0; part < 4; part++) begin
-        scale_component[part] <= 16'sd0;
-      end
+    end else if (scale_shifted > 20'sd32767) begin
+      scale <= 15'h7FFF;
     end else begin
-      if (scale_shifted < 20'sd0) begin
-        scale <= 15'd0;
-      end else if (scale_shifted > 20'sd32767) begin
-        scale <= 15'h7FFF;
-      end else begin
-        scale <= scale_shifted[14:0];
-      end
-      scale_identity <= norm < NORM_FLOOR;
-      for (int part = 0; part < 4; part++) begin
-        scale_component[part] <= norm_component[part];
-      end
+      scale <= scale_shifted[14:0];
+    end
+    scale_identity <= norm < NORM_FLOOR;
+    for (int part = 0; part < 4; part++) begin
+      scale_component[part] <= norm_component[part];
     end
   end
 
   // SCALING
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      partial_identity <= 1'b0;
-      for (int part = 0; part < 4; part++) begin
-        product_high[part] <= 24'sd0;
-        product_low[part] <= 25'sd0;
-      end
-    end else begin
-      partial_identity <= scale_identity;
-      for (int part = 0; part < 4; part++) begin
-        product_high[part] <= 24'(scale_component[part]) * 24'(signed'({1'b0, scale[14:8]}));
-        product_low[part] <= 25'(scale_component[part]) * 25'(signed'({1'b0, scale[7:0]}));
-      end
+    partial_identity <= scale_identity;
+    for (int part = 0; part < 4; part++) begin
+      product_high[part] <= 24'(scale_component[part]) * 24'(signed'({1'b0, scale[14:8]}));
+      product_low[part] <= 25'(scale_component[part]) * 25'(signed'({1'b0, scale[7:0]}));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_identity <= 1'b0;
-      for (int part = 0; part < 4; part++) begin
-        product[part] <= 32'sd0;
-      end
-    end else begin
-      product_identity <= partial_identity;
-      for (int part = 0; part < 4; part++) begin
-        product[part] <= (32'(product_high[part]) <<< 8) + 32'(product_low[part]) + ROUNDING;
-      end
+    product_identity <= partial_identity;
+    for (int part = 0; part < 4; part++) begin
+      product[part] <= (32'(product_high[part]) <<< 8) + 32'(product_low[part]) + ROUNDING;
     end
   end
 
   // RESULT
   always_ff @(posedge clk) begin
+    if (product_identity) begin
+      result <= {48'd0, ONE};
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        result[16*part +: 16] <= saturate16(product[part] >>> 14);
+      end
+    end
+  end
+
+  // FAULT
+  // The fault is status for the register file and keeps its reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result <= 64'd0;
       fault <= 1'b0;
     end else begin
       fault <= valid[STAGES-2] && product_identity;
-      if (product_identity) begin
-        result <= {48'd0, ONE};
-      end else begin
-        for (int part = 0; part < 4; part++) begin
-          result[16*part +: 16] <= saturate16(product[part] >>> 14);
-        end
-      end
     end
   end
 
