@@ -284,9 +284,9 @@ loads at b + 14. The first broadcast register, the model write (sampled by the m
 and the monitor pipeline all take that result. The broadcast reaches the partition's input
 register at b + 17, and the partition's tap register loads at b + 19.
 
-The core reset reaches every flop through the synchronizer and two register stages: one in the
-spine and one inside the partition next to its ``rst_n`` pin. The top's own logic uses a
-matching two-stage copy.
+The core reset reaches every partition through the synchronizer and two register stages, one in
+the spine and one inside the partition next to its ``rst_n`` pin. Each unit of the top takes its
+own copy at the same depth (Reset distribution).
 
 The workload run of the bench prints ``FIGURE loop_cycles N`` (first tap-write sample minus
 pass cycle 0) and ``FIGURE pass_cycles N`` (first edge at which a block start is accumulated
@@ -304,9 +304,10 @@ within 20 ps of ``clk`` at the pins, and the constraints add this skew to the un
 the two clocks, on top of 30 ps for setup and 8 ps for hold.
 
 Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their own
-domain (asynchronous assertion, synchronous release). Every other flop resets synchronously from
-the synchronizer's output. The core reset reaches the top's logic and every partition through the
-same number of register stages, so they enter and leave reset on the same edge.
+domain (asynchronous assertion, synchronous release). Every other flop that has a reset takes it
+synchronously from the synchronizer's output. The core reset reaches the top's logic and every
+partition through the same number of register stages, so they enter and leave reset on the same
+edge.
 
 ==============  =====================================================  ==========================
 Reset           Clears                                                 Minimum length
@@ -341,6 +342,92 @@ during the core reset and the sweep, and the AXI slave accepts no address during
 In ``shift`` mode both clocks run at 100 MHz from the tester with ``scan_en`` high. Chains never
 mix clock domains: four per partition, three core chains and one AXI chain at the top, 36 at the
 top pins. Synchronizer flops are not on chains. Clock gates take ``scan_en`` on their test enable.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset leaves its synchronizer on two branches of equal depth. The partitions take
+``column_reset_n``, one register per column, and register it once more next to their ``rst_n``
+pin. The top's units take a register each, fed from one stage register, so no reset net has to
+cross the die in a cycle and the placer can put each copy beside its unit. Depth counts the
+register stages after the synchronizer.
+
+=============================  =====  ==========================================================
+Register                       Depth  Loads
+=============================  =====  ==========================================================
+``core_reset_sync_n``          0      output of ``u_core_reset_sync``
+``column_reset_n[k]``          1      ``rst_n`` of partitions k and k + 4
+``core_reset_stage_n``         1      the eight unit registers below
+``core_reset_sequencer_n``     2      ``pue_sequencer``, 67 flops
+``core_reset_model_n``         2      ``pue_model_update``, 13 flops
+``core_reset_projection_n``    2      ``pue_projection``, 8 flops
+``core_reset_gate_n``          2      enable of the pipeline clock gate
+``core_reset_regs_n``          2      ``pue_axi_regs``, 138 flops
+``spine_reset_n``              2      spine control registers, 96 flops
+``broadcast_reset_n``          2      ``pue_broadcast``, 5 flops
+``monitor_reset_n``            2      ``pue_monitor``, 74 flops
+=============================  =====  ==========================================================
+
+The flop counts are those of the synthesized netlist. The adder tree has no reset and so no
+copy. For release edge R the unit registers and the partitions' inner stage rise together at
+edge R + 3, and ``INIT_DONE`` still rises at R + 131. The clock gate of the model update and
+projection is held open while ``core_reset_gate_n`` is low. That copy sits at their depth, so
+the gated clock runs on every edge at which they sample their reset.
+
+The copies have the same next state, and flat synthesis would merge them into one register.
+``SYNTH_KEEP_REGISTERS`` (on by default) splits every flop to single bits and keeps it through
+the optimization, and the netlist holds each copy with the loads above. Note that this does not
+cover an array that synthesis reads as a memory, since its flops appear only later. The
+monitor's ``data`` is one, and its first two stages are merged with the broadcast's west and
+column 0 registers, as they were before.
+
+The top's placement puts registers named ``core_reset_*`` in the west strip, so the copies of
+the west units carry that prefix. Those of the spine, the broadcast and the monitor, whose loads
+run along the spine, are placed freely.
+
+Only registers that carry state or reach a pin keep their reset: valid bits, counters, state
+machines, status, settings, every register at a control pin of a partition, and every register
+at an output port of the top. The register file, the sequencer and the spine control registers
+keep theirs in full. The registers below have none.
+
+====================  =======================================  ===================================
+Unit                  Registers (bits in the RTL)              Why no reset is needed
+====================  =======================================  ===================================
+``pue_adder_tree``    ``column_sum``, ``pair_sum``, ``sum``    An invalid drain adds zero, so the
+                      (984)                                    tree is clear three edges after
+                                                               the drains fall. The model update
+                                                               reads ``sum`` only under its valid
+                                                               bits.
+``pue_model_update``  bins, ``model_word``, ``shift_word``,    Each is read only under its valid
+                      ``shifted_sum``, ``matrix`` (472)        bit and loaded for every bin of a
+                                                               pass.
+``pue_model_update``  ``model_shift`` (4)                      Every pass start loads it before
+                                                               the pass reads its first bin.
+``pue_projection``    ``bin`` and every data stage up to       Read only under ``valid``. The
+                      ``result`` (947)                         model write, the broadcast and the
+                                                               monitor take ``result`` only with
+                                                               ``result_valid``, and ``fault``
+                                                               (reset) takes the identity flag
+                                                               only with ``valid``.
+``pue_broadcast``     ``west_bin``, ``west_data``,             They load zero while
+                      ``column_bin``, ``column_data`` (360)    ``result_valid`` is low, which it
+                                                               is from the first reset edge, so
+                                                               the bus is quiet long before the
+                                                               partitions leave reset. The
+                                                               partitions read the word and bin
+                                                               only with ``shared_valid``.
+``pue_monitor``       ``data`` stages 0 to 3 (256)             They load zero from the second
+                                                               reset edge and are clear before
+                                                               ``mon_data`` (reset) leaves reset,
+                                                               so the port is quiet after reset.
+====================  =======================================  ===================================
+
+This is an RTL change after the freeze, made for the placed top's timing report. At the tree
+stage the worst paths started at ``core_reset_n_reg``, the one register behind the synchronous
+reset of every unit of the top, with 767 ps of reset fan-out to the model update's ``matrix``
+registers, and at global route ``matrix[74]`` was the worst endpoint at -180.1 ps
+(runs/route-fifth.rst). The synthesized top went from 24,764 to 22,628 cells without buffers and
+ties, and from 1,500 to 1,143 buffers.
 
 Memories
 --------
@@ -452,11 +539,15 @@ keep-out. The 3% static drop is shared out as 1.5% a level.
 RTL freeze
 ----------
 
-The RTL and the macro models are frozen as of commit 63ac204, the last change to rtl/. From here
-an RTL change needs a reason from a report, a review finding or a failing test, named in its
-commit. At the freeze the benches cover 100% of the partition's lines (266) and branches (84),
+The RTL and the macro models are frozen as of commit 63ac204. From here an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit. The one change
+since is the top's reset distribution (Reset distribution), made for the placed top's timing
+report. At the freeze the benches cover 100% of the partition's lines (266) and branches (84),
 and 99.7% of the top's lines (749 of 751) and 99.3% of its branches (267 of 269); the points
 left uncovered are the upper clamp of the projection's scale (rtl/pue_projection.sv, lines 145
 and 146) and the timeout counter holding at its limit (rtl/pue_sequencer.sv, line 60), as the
-sign-off coverage check found at both levels on commit 33a49a3. Known and left as it is: the AXI
+sign-off coverage check found at both levels on commit 33a49a3. With the reset change, which
+removes the reset branches of the datapath registers, the top's benches cover 701 of 703 lines
+and 246 of 248 branches, and the same two points are left (rtl/pue_projection.sv, lines 119 and
+120, and rtl/pue_sequencer.sv, line 60). Known and left as it is: the AXI
 slave serves a read that arrives with a write after the write (doc/interface.rst).
