@@ -174,3 +174,94 @@ Second review
      - The outline is derived from the measured areas at 50% (base) and 55% (narrow).
      - Floorplan section of the specification, and the utilization check on both placed
        databases.
+
+Review after the first full pass
+--------------------------------
+
+After the first full pass (both partitions signed off, the top routed globally) the outline and
+the core reset distribution were reviewed again, and the routed design was read for faults.
+Rows 21 to 24 are the review's findings on the revised plan; rows 25 to 30 are faults of the
+laid-out design that changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 21
+     - high
+     - Narrow partitions at 56% of a 106.92 um tall core are about 111.5 um wide. Four of them
+       leave about 15.5 um of the narrow die for the strip, the channels and the margin, too
+       little for the 16.72 um model macros.
+     - Utilization over the full core at both levels. The spine narrows to 7.02 um, the
+       partitions grow to 109.08 um tall, and the strip is 24.624 um. Both masters are laid out
+       again with a keep-out blockage 11.49 um deep.
+     - Outline derivation in the specification (Floorplan). Placement of both partitions at
+       52.05% and 55.79% (runs/outline.rst).
+   * - 22
+     - medium
+     - The top's logic was said to fit the strip and the spine west of the keep-out at 45 to
+       50%. Those regions hold about 5,700 to 6,100 um2, so the top's cells would sit at 70 to
+       76% there.
+     - The top's area is split by unit from the placed netlist, and the strip's units are
+       held against its free area.
+     - Area table by unit in the specification (Floorplan); placement of the top on the new
+       outline (runs/outline.rst).
+   * - 23
+     - medium
+     - A die-area ceiling alone passes a square die, a base built at the narrow outline, and a
+       partition at 50.7%.
+     - The floorplan check holds the base die's ratio (2.1 to 2.3), the east edge's step
+       between the revisions (8.9% to 9.1%) and the utilization bands.
+     - ``make check-floorplan`` and ``check-floorplan-broken`` (a square copy of the top fails
+       ratio and step).
+   * - 24
+     - medium
+     - A 767 ps reset fan-out leaves about +45 ps in a 1 ns period, so it cannot alone explain
+       the -180 ps at global route, whose start points were not read.
+     - The global-route worst paths are read in full before and after the reset change.
+     - runs/reset.rst (launch and capture clocks and every stage, before and after).
+   * - 25
+     - high
+     - One register drove the synchronous reset of every top register through nine buffers and
+       two gates, and every datapath register carried it: the top's worst paths at global route
+       started at that register (matrix[74] at -180.1 ps).
+     - One reset register per unit at the same depth, and no reset on datapath registers used
+       only under a valid bit.
+     - runs/reset.rst; four-state simulation; bench.
+   * - 26
+     - medium
+     - A master that sent write data, then a read, and waited for the read before sending the
+       write address waited forever, since the slave took the data and then held the read.
+     - The slave takes write data only after its address.
+     - Bench case ``axi_order`` (doc/verification.rst).
+   * - 27
+     - high
+     - The flow's final timing read the base partition 11.7 ps better than sign-off, because the
+       SDC's port budgets were bound to a register chosen before the extracted wires were read.
+     - The ECO, fix and final stages and the views read the SDC between two reads of the SPEF.
+     - runs/correlation.rst.
+   * - 28
+     - medium
+     - The place stage's congestion estimate of the top ran five rounds without the top's layer
+       settings and read 31,034 overflow where the routing stage read 0.
+     - The estimate reads the routing stage's settings and rounds.
+     - runs/outline.rst (top placement, global route 0 at both stages).
+   * - 29
+     - medium
+     - In the narrow partition the keep-out blockage stands over the middle accumulator pair. With
+       a 14.04 um port strip the band between them was 2.55 um, the only east-west way there, and
+       global routing overflowed (7,429) and then stopped (GRT-0229).
+     - An 18.0 um port strip, so the band is 6.5 um.
+     - runs/outline.rst (narrow partition placed with no overflow).
+   * - 30
+     - medium
+     - The top's first detailed route left 107 violations: M3 wires beside the straps' off-grid
+       via pads and the unbuffered scan enable among them.
+     - The top's M5 straps put their M3 pads on the track grid, and the scan enable is buffered
+       at placement.
+     - runs/route-sixth.rst.
