@@ -105,7 +105,7 @@ foreach x $column_xs {
   incr column
 }
 
-# Pads ahead of the earlier columns' taps, one at a time, until the pins are matched.
+# Pads ahead of the earlier columns' taps, whole ones first and then a trim of their sizes.
 proc column_arrival {column} {
   set sum 0.0
   set pins [dict get $::columns [lindex [dict get $::taps $column] 1]]
@@ -135,8 +135,11 @@ proc column_arrivals {} {
   }
   return $arrivals
 }
-# One pad on the earliest column gives the pad's delay; each column then gets the pads that its
-# lag calls for, and single pads close what is left.
+proc pin_spread {arrivals} {
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+# One pad on the earliest column gives the pad's delay, and each column then gets the whole
+# pads that its lag calls for.
 set arrivals [column_arrivals]
 puts [format "clock tree: partition pins %s ps before pads" [lmap a $arrivals {format %.1f $a}]]
 set first [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
@@ -153,16 +156,67 @@ foreach column {0 1 2 3} {
     add_pad $column
   }
 }
-for {set round 0} {$round < 8} {incr round} {
-  set arrivals [column_arrivals]
-  set early [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
-  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  puts [format "clock tree: partition pins %s ps, spread %.1f ps, pads %.1f ps each" \
-    [lmap a $arrivals {format %.1f $a}] $spread $pad_delay]
-  if {$spread <= $column_match_ps} {
-    break
+set arrivals [column_arrivals]
+set spread [pin_spread $arrivals]
+puts [format "clock tree: partition pins %s ps, spread %.1f ps, pads %.1f ps each" \
+  [lmap a $arrivals {format %.1f $a}] $spread $pad_delay]
+
+# PAD TRIM
+# Whole pads leave a column up to one pad early (16.9 ps on the narrow top). Where the match is
+# missed, the last two pads of each early column are tried in every pair of the sizes below,
+# and the pair that brings the column nearest the latest one is kept. Driving the next pad or
+# the tap, these sizes are 1 to 15 ps slower than BUFx12f, so a pair of them covers a whole pad
+# in steps of a picosecond or two. All of them are L cells, like the rest of the trunk.
+# A trial reads the timer on the parasitics of the whole pads, which puts a column up to 0.8 ps
+# early, so the pins are estimated again after each pass, and at most three passes are made.
+set trim_masters [lmap size {12f 6f 4f 16f 10 12 5 8 24 4} {
+  [ord::get_db] findMaster BUFx${size}_ASAP7_75t_L
+}]
+proc trim_column {column target} {
+  lassign [dict get $::taps $column] tap x pads
+  set trimmed {}
+  for {set k [expr {max(0, $pads - 2)}]} {$k < $pads} {incr k} {
+    lappend trimmed [$::block findInst clkpad_c${column}_$k]
   }
-  add_pad $early
+  set choices [list {}]
+  foreach pad $trimmed {
+    set longer {}
+    foreach choice $choices {
+      foreach master $::trim_masters {
+        lappend longer [concat $choice [list $master]]
+      }
+    }
+    set choices $longer
+  }
+  set best {}
+  set best_error 1e9
+  foreach choice $choices {
+    foreach pad $trimmed master $choice {
+      $pad swapMaster $master
+    }
+    set error [expr {abs([column_arrival $column] - $target)}]
+    if {$error < $best_error} {
+      set best $choice
+      set best_error $error
+    }
+  }
+  foreach pad $trimmed master $best {
+    $pad swapMaster $master
+  }
+  return [lmap master $best {$master getName}]
+}
+for {set pass 1} {$pass <= 3 && $spread > $column_match_ps} {incr pass} {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  foreach column {0 1 2 3} {
+    if {[lindex $arrivals $column] < $latest && [lindex [dict get $taps $column] 2] > 0} {
+      set sizes [trim_column $column $latest]
+      puts "clock tree: column $column last pads [join $sizes { }]"
+    }
+  }
+  set arrivals [column_arrivals]
+  set spread [pin_spread $arrivals]
+  puts [format "clock tree: partition pins %s ps, spread %.1f ps after trim pass %d" \
+    [lmap a $arrivals {format %.1f $a}] $spread $pass]
 }
 if {$spread > $column_match_ps} {
   flow_error [format "partition clock pins still %.1f ps apart" $spread]
