@@ -26,6 +26,21 @@ The clocks are ``clk`` (core, 1.0 ns) and ``axi_clk`` (AXI4-Lite, 2.0 ns). The r
 ``rst_n`` and ``axi_rst_n``. The modes are ``func`` and ``shift``. The two layout revisions are
 the variants ``base`` and ``narrow``, built from one synthesized netlist.
 
+The planned size of each level is its size after synthesis, counted without buffers and tie
+cells. The top's plan of about 19,000 cells did not hold once its projection and model update
+were written. Its measured size after the reset change (synthesis of commit 0de320c) is its
+planned size now.
+
+============  ==============================  ======
+Level         Cells                           Flops
+============  ==============================  ======
+partition     24,853                          4,662
+top           22,666                          3,322
+whole design  221,490 (8 x 24,853 + 22,666)   40,618
+============  ==============================  ======
+
+The whole design is 5% above the specification's figure of about 211,000 cells.
+
 Normal operation
 ----------------
 
