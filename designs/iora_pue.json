@@ -66,7 +66,7 @@
       "+test=timeout",
       "+test=blockerr",
       "+test=edge256",
-      "+test=fullscale",
+      "+test=fullscale+saturation",
       "+test=holdoff+cut",
       "+test=terms+forward"
     ]

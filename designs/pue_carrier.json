@@ -55,7 +55,7 @@
       "+test=timeout",
       "+test=blockerr",
       "+test=edge256",
-      "+test=fullscale",
+      "+test=fullscale+saturation",
       "+test=holdoff+cut",
       "+test=terms+forward"
     ]

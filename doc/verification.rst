@@ -56,11 +56,17 @@ workload       all eight carriers, N = 2, four passes, blocks back to back, each
 disabled       carrier 3 disabled and still sending, N = 2, two passes
 timeout        N = 4, carrier 5 stops after three blocks; the timeout starts the pass without it;
                carrier 5 then sends its fourth block, counted, and joins the next pass
-blockerr       a short block on carrier 1, a long block on carrier 2, a repeated bin on carrier 4
+blockerr       a short block on carrier 1, a long block on carrier 2, a repeated bin on carrier 4;
+               carrier 7 sends 28 valid beats without a start before its first block, which must
+               set no status bit, since no block has ended at its 128th beat since the reset
 edge256        N = 1; after the first pass the even carriers start a block in pass cycle 256
                (counted) and the odd carriers in pass cycle 255 (ignored, followed by a counted
                block), and after the second pass the other way round
 fullscale      N = 8, every input at full scale, so the accumulators saturate
+saturation     N = 8, S_r = 0, S_m = 3; the xy term alone, large and with a negative imaginary
+               part, on every carrier for two passes, so the imaginary parts of the xy residual
+               and of the shared b grow positive and tap xy's imaginary part saturates at +2047
+               (in 1918 of 2048 tap words of the first pass and in all of the second)
 holdoff        N = 1, ``TIMEOUT`` = 40; the timeout starts a pass without carrier 7, which is seen
                ready 20 cycles after the decision and starts the second pass exactly 288 cycles
                after the first; ``STEP`` is written in pass cycle 100 of the first pass, which
@@ -85,29 +91,32 @@ Bench runs
 
 At most twelve runs, under 40 seconds together in Verilator, each with a watchdog.
 
-=============  ===================================================================================
-Run            What it shows
-=============  ===================================================================================
-workload       sustained traffic over four passes against the model; prints the loop and pass
-               figures and gives the activity for power
-reset_core     core reset alone in mid-traffic and mid-pass, a gradient beat and an AXI access in
-               the first cycle after it ends, then the workload again against the model
-reset_axi      AXI reset alone in mid-traffic and in each cycle of an AXI-to-core write and read,
-               an AXI access in the first cycle after it ends
-reset_both     both resets together at their minimum length from a random start, then the workload
-regs           the register map: reset values, read and write, byte strobes, W1C, SLVERR, write
-               and read together; after a last core reset, a block start on every carrier one
-               edge before the first edge that can accept it (ignored) and a block from that
-               edge, whose pass must start exactly on time with no ``ERR_SHORT``
-disabled       the disabled set
-timeout        the timeout set
-blockerr       the blockerr set and its status bits
-edge256        the edge256 set
-fullscale      the fullscale set
-holdoff+cut    the holdoff set, then the cut set after a core reset; also checks the 288 cycles
-               between the first two passes of holdoff
-terms+forward  the terms set, then the forward set after a core reset
-=============  ===================================================================================
+====================  ============================================================================
+Run                   What it shows
+====================  ============================================================================
+workload              sustained traffic over four passes against the model; prints the loop and
+                      pass figures and gives the activity for power
+reset_core            core reset alone in mid-traffic and mid-pass, a gradient beat and an AXI
+                      access in the first cycle after it ends, then the workload again against the
+                      model
+reset_axi             AXI reset alone in mid-traffic and in each cycle of an AXI-to-core write and
+                      read, an AXI access in the first cycle after it ends
+reset_both            both resets together at their minimum length from a random start, then the
+                      workload
+regs                  the register map: reset values, read and write, byte strobes, W1C, SLVERR,
+                      write and read together; after a last core reset, a block start on every
+                      carrier one edge before the first edge that can accept it (ignored) and a
+                      block from that edge, whose pass must start exactly on time with no
+                      ``ERR_SHORT``
+disabled              the disabled set
+timeout               the timeout set
+blockerr              the blockerr set and its status bits
+edge256               the edge256 set
+fullscale+saturation  the fullscale set, then the saturation set after a core reset
+holdoff+cut           the holdoff set, then the cut set after a core reset; also checks the 288
+                      cycles between the first two passes of holdoff
+terms+forward         the terms set, then the forward set after a core reset
+====================  ============================================================================
 
 Every run that plays a set checks that the first register write after the reset is accepted at
 exactly the edge that the specification gives for the end of the sweep. The reset_axi run checks
@@ -118,6 +127,92 @@ every cycle that no macro is asked for a read and a write together, so every run
 checks it. The bench itself checks that no tap or monitor output is valid during a reset or the
 initialization sweep, and that the AXI slave keeps its address ready signals low during either
 reset and the sweep.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check runs the bench at both levels. A survivor either gets a test that
+catches it or an argument here that no input sequence at the ports can show it.
+
+=====  ======  ===========================================================  =======================
+Level  Number  Mutant                                                       Answer
+=====  ======  ===========================================================  =======================
+part   1       ``pue_tap_combiner.sv:67``, ``combined[70]`` stuck at 1 in    saturation set
+               ``!scaled[13]``, so the positive rail of tap xy's
+               imaginary part reads 0 instead of +2047
+part   13      ``pue_carrier_ctrl.sv:124``, the next value of               stray beats in blockerr
+               ``long_armed`` stuck at 1 outside reset
+top    12      ``pue_clock_gate.sv:10``, ``scan_en`` inverted at the SE      equivalent, see below
+               pin of ``u_carrier4.u_pass_gate``
+=====  ======  ===========================================================  =======================
+
+Tap saturation
+~~~~~~~~~~~~~~
+
+No earlier set drove a tap to its positive rail through the imaginary part of a tap that carries
+``b.im``. The fullscale set saturates the accumulators, but its beats give real gradients only.
+The saturation set drives the xy term alone with a large negative imaginary gradient at
+``S_r = 0``, so the xy residual's imaginary part saturates at +32767 in the first pass and the
+projection turns ``b.im`` positive. Their sum is above 32767, and tap xy's imaginary part must
+read +2047. With the mutant the same taps read 0, and the bench's tap compare fails.
+
+Long block before the first block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``long_armed`` is cleared by reset and by a block start, and set when a block reaches its 128th
+beat. With its next value stuck at 1 it is set from the first cycle after reset, which shows only
+when valid beats without a start arrive after the sweep and before any block has started. The
+specification ignores such beats and sets ``ERR_LONG`` only after a block that ended at its 128th
+beat. Carrier 7 in the blockerr set now sends 28 such beats before its first block, and the check
+of ``ERR_LONG`` (0x04) at the end of the set fails on 0x84.
+
+Pass gate test enable at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts the SE pin of the pass clock gate of partition 4. With ``scan_en`` low the
+gate is always open, and with ``scan_en`` high it follows ``pass_enable``. The cell passes an edge
+when ENA or SE is high in the low phase before it, so in both the design and the mutant the gate
+is open in every cycle in which ``pass_enable`` is high, whatever ``scan_en`` does. The two can
+differ only in edges taken while ``pass_enable`` is low, that is outside reset and outside the
+partition's own pass (pass cycles 0 to 273, where ``pass_active`` is high).
+
+The registers on ``pass_clk`` are the gradient delay line, ``step``, ``current``, ``leak`` and
+``residual`` in ``pue_residual``. None has a reset, and each loads from the stage before it or
+from ``clk`` registers, with no path from a register back to itself. Their values leave the block
+by two routes only:
+
+- the residual write-back, which writes ``residual`` to the banks only when ``residual_valid`` is
+  high, while the sweep writes zero instead;
+- the tap combiner, which adds ``residual`` to the broadcast word every cycle but drives
+  ``tap_data`` with the sum only when the registered ``shared_valid`` is high and with zero
+  otherwise.
+
+Both valid signals follow the residual reads of pass cycles 15 to 270, so both uses fall inside
+the pass, the last at pass cycle 273. A value used there has passed through at most 15 stages (13
+in the delay line, then ``step`` and ``residual``), each loaded at an edge of the same pass, so it
+does not depend on what the registers held when the pass began. An edge outside the pass only
+changes values that are overwritten before they are used.
+
+The broadcast never reaches the partition outside its pass. The partitions and the top leave
+reset on the same edge and end their 128-cycle sweeps on the same edge. A pass needs at least one
+ready partition, which needs a counted block of 128 beats after the sweep, so ``pass_start``
+never reaches a partition that is still in its sweep, and every partition starts every pass. The
+combiner's own check asserts that each broadcast word arrives together with the residual of its
+bin, and the 288-cycle hold-off keeps passes apart. No input sequence at the ports of ``iora_pue`` can therefore show the mutant,
+in ``func`` or with ``scan_en`` high or toggling. The RTL ties ``scan_out`` low, and the chains that
+could show it exist only in the netlist.
+
+At the partition's own ports the inputs are free, so a broadcast word can arrive outside a pass
+and put whatever ``residual`` holds on ``tap_data``. The argument rests on the top's timing and
+covers the top's draw only.
+
+The same reasoning holds for the SE pin of the top's pipeline gate (``u_pipeline_gate``). Its
+registers in ``pue_model_update`` and ``pue_projection`` form a pipeline that carries its own valid
+bits, fed by ``read_valid``, which is high only inside the pass and has left the pipeline about 18
+cycles before ``pass_active`` falls. Extra edges outside the pass clock zeros into the valid bits and
+change only data that every consumer masks: the broadcast and the monitor take ``result`` only
+under ``result_valid``, the model write-back writes only under ``result_valid``, and ``fault`` is
+gated by ``valid[5]``.
 
 Own checks beside sign-off
 --------------------------

@@ -58,6 +58,7 @@ class Source:
         self.full_scale = full_scale
         self.term = None                # (error, spectrum) polarizations of a lone term
         self.wide = False               # error independent of the input, over the full range
+        self.rail = False               # xy term alone, driving its imaginary part to the rail
         a = CHANNEL_A
         b = CHANNEL_B
         channel = [[(a[0] - SCALE, a[1]), (-b[0], b[1])],
@@ -96,6 +97,8 @@ class Source:
             return self.term_spectrum() | self.term_spectrum() << 64
         if self.wide:
             return self.rng.getrandbits(128)
+        if self.rail:
+            return rail_spectrum(self.rng) | rail_spectrum(self.rng) << 64
         return self.spectrum() | self.spectrum() << 64
 
     def send(self, beats, cycle, indices, start=True, gaps=None):
@@ -276,6 +279,12 @@ def blockerr(lanes):
             cycle = source.blocks(beats, cycle, needed - 1, 'random')
             cycle = source.send(beats, cycle, block_order(rng, 'random')[:90])
             source.send(beats, cycle, [7])
+        elif carrier == 7:
+            # Beats without a start before the first block are ignored and set no status bit.
+            # They draw on a generator of their own, so the other carriers' data stay the same.
+            stray = Source(carrier, random.Random(21))
+            stray.send(beats, 0, block_order(stray.rng, 'random')[:cycle], start=False)
+            source.blocks(beats, cycle, needed, 'random')
         else:
             source.blocks(beats, cycle, needed, 'random')
 
@@ -318,6 +327,27 @@ def fullscale(lanes):
 
     # carrier 0 alone, so the smaller sum drives the norm below 0.5
     sources[0].blocks(case.beats, case.cycle0(2) + pue.RESUME_CYCLE, needed)
+    return case
+
+
+# xy term alone, large and with a negative imaginary part
+def rail_spectrum(rng):
+    x_y = (rng.randint(-128, -96), rng.randint(-128, -96))
+    e_x = (rng.randint(-128, -96), rng.randint(96, 127))
+    return pue.join_bin(ZERO, x_y, e_x, ZERO)
+
+
+def saturation(lanes):
+    rng = random.Random(22)
+    case = Case('saturation', lanes, [(pue.BLOCKS, 7), (pue.STEP, 3 << 16)])
+    needed = case.needed(8)
+    sources = [Source(carrier, rng) for carrier in range(pue.CARRIERS)]
+    for source in sources:
+        source.rail = True
+        source.blocks(case.beats, 2 * source.carrier, needed, 'random')
+    cycle0 = case.cycle0(1)
+    for source in sources:
+        source.blocks(case.beats, cycle0 + pue.RESUME_CYCLE + 2 * source.carrier, needed, 'random')
     return case
 
 
@@ -425,7 +455,8 @@ def forward(lanes):
     return case
 
 
-SETS = [workload, disabled, timeout, blockerr, edge256, fullscale, holdoff, terms, cut, forward]
+SETS = [workload, disabled, timeout, blockerr, edge256, fullscale, saturation, holdoff, terms, cut,
+        forward]
 
 
 # MARGINS

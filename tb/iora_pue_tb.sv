@@ -1680,7 +1680,7 @@ module iora_pue_tb;
       run_set("workload", 1'b1);
     end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale") begin
       run_set(test_name, 1'b0);
-    end else if (test_name == "holdoff+cut" || test_name == "terms+forward") begin
+    end else if (test_name == "holdoff+cut" || test_name == "terms+forward" || test_name == "fullscale+saturation") begin
       run_sets(test_name);
     end else if (test_name == "reset_core") begin
       run_reset_core();

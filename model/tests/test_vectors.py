@@ -179,3 +179,58 @@ def test_margins_catch_a_write_near_a_start():
     case.writes = [(case.start(2) - 10, pue.STEP, vectors.STEP_LATER)]
     engine = case.play()
     assert any('near the write' in problem for problem in vectors.check_margins(case, engine))
+
+
+def test_saturation_reaches_the_positive_rail_of_tap_xy():
+    case = vectors.saturation(2)
+    engine = case.play()
+    assert vectors.check_margins(case, engine) == []
+    assert len(engine.passes) == 2
+    assert not any(run.fault for run in engine.passes)
+    for carrier in engine.carriers:
+        for residual in carrier.residuals:
+            assert residual[:2] == [0, 0] and residual[4:] == [0] * 4
+    rails = [sum(pue.unpack(word, 12, 8)[3] == 2047 for words in run.taps for word in words)
+             for run in engine.passes]
+    assert 0 < rails[0] < pue.CARRIERS * pue.BINS
+    assert rails[1] == pue.CARRIERS * pue.BINS
+    assert all(residuals[3] == 32767 for residuals in engine.carriers[0].residuals)
+
+
+def test_saturation_tells_a_wrong_positive_rail_apart(monkeypatch):
+    case = vectors.saturation(2)
+    engine = case.play()
+
+    # the positive rail of the xy imaginary part read as zero
+    def low_rail(a, b, residual):
+        taps = []
+        for position, (shared, value) in enumerate(zip(pue.shared_taps(a, b), residual)):
+            total = (shared + value) >> 4
+            if position == 3 and total > 2047:
+                taps.append(0)
+            else:
+                taps.append(pue.sat(total, 12))
+        return taps
+
+    monkeypatch.setattr(pue, 'combine', low_rail)
+    other = case.play()
+    for run, wrong in zip(engine.passes, other.passes):
+        assert run.taps != wrong.taps
+
+
+def test_blockerr_beats_before_the_first_block_set_nothing(monkeypatch):
+    case = vectors.blockerr(2)
+    stray = [beat for beat in case.beats if beat.carrier == 7 and beat.cycle < 28]
+    assert len(stray) == 28 and not any(beat.start for beat in stray)
+    engine = case.play()
+    assert engine.read(pue.ERR_LONG) == 0x04
+
+    # armed from the reset, the stray beats would count as a long block
+    armed = pue.Carrier.__init__
+
+    def armed_from_reset(self, lanes):
+        armed(self, lanes)
+        self.long_armed = True
+
+    monkeypatch.setattr(pue.Carrier, '__init__', armed_from_reset)
+    assert case.play().read(pue.ERR_LONG) == 0x84
