@@ -62,13 +62,13 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=regs",
-      "+test=disabled",
-      "+test=timeout",
+      "+test=disabled+timeout",
       "+test=blockerr",
       "+test=edge256",
       "+test=fullscale+saturation",
       "+test=holdoff+cut",
-      "+test=terms+forward"
+      "+test=terms+forward",
+      "+test=axi_order"
     ]
   },
   "spec": "doc/spec.rst",

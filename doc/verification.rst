@@ -89,7 +89,9 @@ at every beat of a block.
 Bench runs
 ----------
 
-At most twelve runs, under 40 seconds together in Verilator, each with a watchdog.
+At most twelve runs, under 40 seconds together in Verilator, each with a watchdog. The partition
+does not contain the AXI slave, so only the top runs axi_order, and it runs disabled and timeout
+as one run to stay within twelve.
 
 ====================  ============================================================================
 Run                   What it shows
@@ -108,14 +110,19 @@ regs                  the register map: reset values, read and write, byte strob
                       carrier one edge before the first edge that can accept it (ignored) and a
                       block from that edge, whose pass must start exactly on time with no
                       ``ERR_SHORT``
-disabled              the disabled set
-timeout               the timeout set
+disabled              the disabled set (partition only)
+timeout               the timeout set (partition only)
+disabled+timeout      the disabled set, then the timeout set after a core reset (top only)
 blockerr              the blockerr set and its status bits
 edge256               the edge256 set
 fullscale+saturation  the fullscale set, then the saturation set after a core reset
 holdoff+cut           the holdoff set, then the cut set after a core reset; also checks the 288
                       cycles between the first two passes of holdoff
 terms+forward         the terms set, then the forward set after a core reset
+axi_order             write data sent ahead of a read whose answer the master waits for before it
+                      sends the write address, four times over (the register being written,
+                      another register, an unmapped read and an unmapped write); every read is
+                      checked against the bench's register model (top only)
 ====================  ============================================================================
 
 Every run that plays a set checks that the first register write after the reset is accepted at
@@ -128,11 +135,37 @@ checks it. The bench itself checks that no tap or monitor output is valid during
 initialization sweep, and that the AXI slave keeps its address ready signals low during either
 reset and the sweep.
 
+AXI order
+~~~~~~~~~
+
+The axi_order run follows the AXI4-Lite rules rather than the present slave. A slave may wait
+for the write address before it takes the write data, or it may take the data and answer a read
+in the meantime. It must not take the data and then hold a read until the write is complete,
+because a master may wait for that read before it sends the address. The interface document
+(AXI transfers) still describes the slave that does so.
+
+In each of the four cases the master raises ``WVALID`` with its data and holds both until the
+handshake. One to three ``axi_clk`` cycles later it raises ``ARVALID`` and waits for ``RVALID``.
+The read must be answered within 100 ``axi_clk`` cycles with the register's value before the
+write, since the write has no address yet. Only then is ``AWVALID`` raised. The write must answer
+OKAY (SLVERR at an unmapped address), and both registers are read back. Responses are held for
+up to three cycles before ``RREADY`` and ``BREADY`` to check that the slave keeps them.
+
+A read that times out is reported as an error and the address is sent anyway, so the run ends
+with BENCH FAIL well before the watchdog. The present slave takes the data, so all four reads
+time out, and the run is listed in signoff/pending until the slave is changed.
+
 Surviving mutants
 -----------------
 
 Sign-off's mutant check runs the bench at both levels. A survivor either gets a test that
 catches it or an argument here that no input sequence at the ports can show it.
+
+With the tests below (commit 632f484, before axi_order was added), the partition catches 30 of 30
+mutants over all modules and 20 of 20 in control logic, up from 28 of 30. The top catches 29 of 30
+and 20 of 20, as before, and its one survivor is the equivalent mutant argued below. Sign-off
+draws mutants only when every run passes, so the top's figures cannot be measured again until
+the slave passes axi_order.
 
 =====  ======  ===========================================================  =======================
 Level  Number  Mutant                                                       Answer

@@ -784,6 +784,170 @@ module iora_pue_tb;
     end
   endtask
 
+  // WRITE DATA AHEAD OF A READ
+  // The master sends write data, then a read, and holds the write address back until the read
+  // has been answered. AXI lets the slave leave the data waiting or take it, but the read must
+  // be answered either way. Responses wait response_delay cycles for their ready.
+  localparam int READ_WAIT = 100;  // axi_clk cycles from ARVALID to RVALID
+
+  task automatic write_behind_read(
+    input  logic [11:0] write_address,
+    input  logic [31:0] write_value,
+    input  logic [3:0]  write_strobe,
+    input  logic [11:0] read_address,
+    input  int          read_lead,
+    input  int          response_delay,
+    output logic [1:0]  write_response,
+    output logic [1:0]  read_response,
+    output logic [31:0] read_value,
+    output bit          read_first
+  );
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    bit aw_take;
+    bit w_take;
+    bit ar_take;
+    bit b_take;
+    bit r_take;
+    bit b_waiting;
+    bit r_waiting;
+    bit gave_up;
+    int b_seen;
+    int r_seen;
+    int read_cycles;
+    int cycles;
+    logic [1:0]  held_bresp;
+    logic [33:0] held_read;
+
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    ar_done = 1'b0;
+    r_done = 1'b0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    gave_up = 1'b0;
+    b_seen = 0;
+    r_seen = 0;
+    read_cycles = 0;
+    cycles = 0;
+    held_bresp = '0;
+    held_read = '0;
+    write_response = '0;
+    read_response = '0;
+    read_value = '0;
+    read_first = 1'b0;
+
+    align_drive();
+    write_open = 1'b1;
+    read_open = 1'b1;
+    s_axi_awaddr = write_address;
+    s_axi_wdata = write_value;
+    s_axi_wstrb = write_strobe;
+    s_axi_araddr = read_address;
+
+    forever begin
+      // drive point
+      s_axi_wvalid = !w_done;
+      s_axi_arvalid = !ar_done && cycles >= read_lead;
+      s_axi_awvalid = !aw_done && (r_done || gave_up);
+      s_axi_rready = !r_done && r_seen >= response_delay;
+      s_axi_bready = !b_done && b_seen >= response_delay;
+
+      // sample point
+      @(negedge clk);
+      aw_take = s_axi_awvalid && s_axi_awready;
+      w_take = s_axi_wvalid && s_axi_wready;
+      ar_take = s_axi_arvalid && s_axi_arready;
+      b_take = s_axi_bvalid && s_axi_bready;
+      r_take = s_axi_rvalid && s_axi_rready;
+
+      if (!b_done) begin
+        if (s_axi_bvalid && !(aw_done && w_done)) begin
+          fail($sformatf("BVALID before the write to %h was accepted (address %0d, data %0d)", write_address, aw_done, w_done));
+        end
+        if (b_waiting && !s_axi_bvalid) begin
+          fail("BVALID dropped before BREADY");
+        end
+        if (b_waiting && s_axi_bvalid && s_axi_bresp != held_bresp) begin
+          fail("BRESP changed while waiting for BREADY");
+        end
+        if (s_axi_bvalid && !b_take) begin
+          b_waiting = 1'b1;
+          held_bresp = s_axi_bresp;
+          b_seen = b_seen + 1;
+        end
+      end
+      if (!r_done) begin
+        if (s_axi_rvalid && !ar_done) begin
+          fail($sformatf("RVALID before the read of %h was accepted", read_address));
+        end
+        if (r_waiting && !s_axi_rvalid) begin
+          fail("RVALID dropped before RREADY");
+        end
+        if (r_waiting && s_axi_rvalid && {s_axi_rresp, s_axi_rdata} != held_read) begin
+          fail("RDATA or RRESP changed while waiting for RREADY");
+        end
+        if (s_axi_rvalid && !r_take) begin
+          r_waiting = 1'b1;
+          held_read = {s_axi_rresp, s_axi_rdata};
+          r_seen = r_seen + 1;
+        end
+      end
+
+      if (aw_take || ar_take) begin
+        last_address_edge = edge_count + 1;
+      end
+      if (aw_take) begin
+        aw_done = 1'b1;
+      end
+      if (w_take) begin
+        w_done = 1'b1;
+      end
+      if (ar_take) begin
+        ar_done = 1'b1;
+      end
+      if (b_take) begin
+        b_done = 1'b1;
+        write_response = s_axi_bresp;
+      end
+      if (r_take) begin
+        r_done = 1'b1;
+        read_first = !gave_up;
+        read_response = s_axi_rresp;
+        read_value = s_axi_rdata;
+      end
+
+      // The address is sent anyway after the time-out, so that a slave that waits for it
+      // ends the run with a failure rather than at the watchdog.
+      if (s_axi_arvalid && !r_done && !gave_up) begin
+        read_cycles = read_cycles + 1;
+        if (read_cycles >= READ_WAIT) begin
+          gave_up = 1'b1;
+          fail($sformatf("read of %h not answered %0d axi_clk cycles after ARVALID while write data for %h waits for its address (data %s)", read_address, READ_WAIT, write_address, w_done ? "taken" : "held"));
+        end
+      end
+
+      cycles = cycles + 1;
+      if (cycles > AXI_TIMEOUT) begin
+        fatal($sformatf("write to %h behind a read of %h not finished after %0d axi_clk cycles", write_address, read_address, AXI_TIMEOUT));
+      end
+
+      // drive point after the handshake edge
+      @(negedge clk);
+      if (aw_done && w_done && b_done && ar_done && r_done) begin
+        break;
+      end
+    end
+
+    axi_idle();
+    write_open = 1'b0;
+    read_open = 1'b0;
+  endtask
+
   // RESETS
   task automatic to_quarter_after(input int edge_number);
     do begin
@@ -1662,6 +1826,123 @@ module iora_pue_tb;
     expect_register(REG_PASS_COUNT, 32'h1, ALL);
   endtask
 
+  // REGISTER MODEL
+  // Contents of the read-write registers after reset and writes, with no pass running.
+  logic [31:0] register_model [12];
+
+  function automatic bit register_mapped(input logic [11:0] address);
+    return address[11:2] < 10'd12;
+  endfunction
+
+  function automatic logic [31:0] writable_bits(input logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      REG_ENABLE:  return 32'h0000_00FF;
+      REG_BLOCKS:  return 32'h0000_0007;
+      REG_STEP:    return STEP_MASK;
+      REG_TIMEOUT: return 32'h0000_FFFF;
+      default:     return 32'h0;
+    endcase
+  endfunction
+
+  task automatic model_reset();
+    for (int i = 0; i < 12; i++) begin
+      register_model[i] = 32'h0;
+    end
+    register_model[REG_ID[11:2]] = ID_VALUE;
+    register_model[REG_ENABLE[11:2]] = ENABLE_RESET;
+    register_model[REG_STEP[11:2]] = STEP_RESET;
+    register_model[REG_STATUS[11:2]] = 32'h1;
+  endtask
+
+  task automatic model_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe);
+    logic [31:0] bits;
+
+    if (!register_mapped(address)) begin
+      return;
+    end
+    bits = writable_bits(address) & {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    register_model[address[5:2]] = (register_model[address[5:2]] & ~bits) | (value & bits);
+  endtask
+
+  function automatic logic [31:0] model_read(input logic [11:0] address);
+    return register_mapped(address) ? register_model[address[5:2]] : 32'h0;
+  endfunction
+
+  function automatic logic [1:0] model_response(input logic [11:0] address);
+    return register_mapped(address) ? OKAY : SLVERR;
+  endfunction
+
+  task automatic expect_model(input logic [11:0] address);
+    logic [31:0] value;
+
+    axi_read(address, value, model_response(address));
+    reads_checked = reads_checked + 1;
+    if (value != model_read(address)) begin
+      fail($sformatf("register %h: expected %h got %h", address, model_read(address), value));
+    end
+  endtask
+
+  // AXI ORDER RUN
+  // Write data, then a read that the master waits for before it sends the write address.
+  task automatic order_case(
+    input logic [11:0] write_address,
+    input logic [31:0] write_value,
+    input logic [3:0]  write_strobe,
+    input logic [11:0] read_address,
+    input int          read_lead,
+    input int          response_delay
+  );
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_value;
+    bit          read_first;
+
+    phase = $sformatf("write data to %h, then a read of %h", write_address, read_address);
+    write_behind_read(write_address, write_value, write_strobe, read_address, read_lead, response_delay,
+                      write_response, read_response, read_value, read_first);
+
+    // The write has no address before the read is answered, so the read sees the old value.
+    if (read_first) begin
+      reads_checked = reads_checked + 1;
+      if (read_response != model_response(read_address) || read_value != model_read(read_address)) begin
+        fail($sformatf("read of %h: RRESP %0d value %h, expected RRESP %0d value %h", read_address, read_response, read_value, model_response(read_address), model_read(read_address)));
+      end
+    end
+    if (write_response != model_response(write_address)) begin
+      fail($sformatf("write of %h to %h: BRESP %0d, expected %0d", write_value, write_address, write_response, model_response(write_address)));
+    end
+
+    model_write(write_address, write_value, write_strobe);
+    expect_model(write_address);
+    expect_model(read_address);
+  endtask
+
+  task automatic run_axi_order();
+    play_on = 1'b0;
+    expected_passes = 0;
+    watchdog_limit = 20000;
+    power_on(POWER_ON_EDGES, POWER_ON_EDGES / 2, 1'b0);
+    model_reset();
+
+    phase = "open";
+    expect_model(REG_ID);
+    expect_model(REG_STEP);
+
+    // the register it reads, another register, an unmapped read and an unmapped write
+    order_case(REG_STEP, 32'h0005_0302, 4'hF, REG_STEP, 1, 0);
+    order_case(REG_TIMEOUT, 32'h0000_1234, 4'h1, REG_ENABLE, 3, 2);
+    order_case(REG_ENABLE, 32'h0000_005A, 4'hF, 12'h030, 2, 0);
+    order_case(12'h100, ALL, 4'hF, REG_TIMEOUT, 1, 3);
+
+    // ordinary traffic afterwards
+    phase = "after";
+    axi_write(REG_BLOCKS, 32'h0000_0003, 4'hF, OKAY);
+    model_write(REG_BLOCKS, 32'h0000_0003, 4'hF);
+    for (int i = 0; i < 12; i++) begin
+      expect_model(12'(4 * i));
+    end
+  endtask
+
   // MAIN
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -1680,7 +1961,7 @@ module iora_pue_tb;
       run_set("workload", 1'b1);
     end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale") begin
       run_set(test_name, 1'b0);
-    end else if (test_name == "holdoff+cut" || test_name == "terms+forward" || test_name == "fullscale+saturation") begin
+    end else if (test_name == "holdoff+cut" || test_name == "terms+forward" || test_name == "fullscale+saturation" || test_name == "disabled+timeout") begin
       run_sets(test_name);
     end else if (test_name == "reset_core") begin
       run_reset_core();
@@ -1690,6 +1971,8 @@ module iora_pue_tb;
       run_reset_both();
     end else if (test_name == "regs") begin
       run_regs();
+    end else if (test_name == "axi_order") begin
+      run_axi_order();
     end else begin
       fatal({"unknown test ", test_name});
     end
