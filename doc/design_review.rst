@@ -238,7 +238,7 @@ laid-out design that changed it.
      - A master that sent write data, then a read, and waited for the read before sending the
        write address waited forever, since the slave took the data and then held the read.
      - The slave takes write data only after its address.
-     - Bench case ``axi_order`` (doc/verification.rst).
+     - Bench run ``axi_order`` (doc/verification.rst, AXI order).
    * - 27
      - high
      - The flow's final timing read the base partition 11.7 ps better than sign-off, because the

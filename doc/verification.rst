@@ -138,11 +138,12 @@ reset and the sweep.
 AXI order
 ~~~~~~~~~
 
-The axi_order run follows the AXI4-Lite rules rather than the present slave. A slave may wait
-for the write address before it takes the write data, or it may take the data and answer a read
-in the meantime. It must not take the data and then hold a read until the write is complete,
-because a master may wait for that read before it sends the address. The interface document
-(AXI transfers) still describes the slave that does so.
+The axi_order run follows the AXI4-Lite rules, not one slave's choice. A slave may wait for the
+write address before it takes the write data, or it may take the data and answer a read in the
+meantime. It must not take the data and then hold a read until the write is complete, because a
+master may wait for that read before it sends the address. The slave before commit efee74d did
+so, and all four reads of the run timed out on it. The slave now waits for the address
+(doc/interface.rst, AXI transfers).
 
 In each of the four cases the master raises ``WVALID`` with its data and holds both until the
 handshake. One to three ``axi_clk`` cycles later it raises ``ARVALID`` and waits for ``RVALID``.

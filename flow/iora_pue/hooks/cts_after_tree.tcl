@@ -381,9 +381,16 @@ foreach port {clk axi_clk} {
   set tree_roots {}
   foreach kid [clock_children $port_net] {
     lassign $kid inst iterm out
-    if {[$inst getName] ne "clktrunk_root"} {
-      lappend tree_roots [list $iterm $out]
+    if {[$inst getName] eq "clktrunk_root"} {
+      continue
     }
+    # The tree's clock-net repair can put a buffer between the port and the clock gate, which
+    # leads to no register of its own (on the base top of the new outline, load_slew18247).
+    map_tree $out
+    if {[llength [dict get $::tree_sinks [$out getName]]] == 0} {
+      continue
+    }
+    lappend tree_roots [list $iterm $out]
   }
   if {[llength $tree_roots] != 1} {
     flow_error "$port drives [llength $tree_roots] register trees, not one"
