@@ -30,6 +30,14 @@ route-fifth pue_carrier base    e524576     sign-off     +11.8      0         +3
 route-fifth pue_carrier narrow  e524576     sign-off     +38.6      0         +8.2    0               0      57.53%
 route-fifth iora_pue base       e524576     global rt.   -180.1     --        -30.9   0               --     45.75% (9)
 route-fifth iora_pue narrow     (10)        placement    +6.2       0         --      41,732          --     50.56%
+correlation pue_carrier base    d0cb895     final (11)   +11.1      0         +3.0    0               0      56.88%
+outline pue_carrier base        0ca1442     placement    +97.2      0         --      0               --     52.05%
+outline pue_carrier narrow      0ca1442     placement    +101.9     0         --      0               --     55.79%
+outline iora_pue base, A        (12)        placement    -429.9     -4,101.7  --      0               --     50.45%
+outline iora_pue base, B        (13)        global rt.   -308.5     --        --      0               --     50.18%
+outline iora_pue base, C        (14)        placement    -185.0     -423.1    --      0               --     50.22%
+route-sixth pue_carrier base    12f1818     final        +11.5      0         +8.9    0               0      57.27%
+route-sixth iora_pue base       12f1818     global rt.   -129.9     --        -58.6   0               --     50.10%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -42,5 +50,12 @@ partition views of the previous netlist; flow estimate at global route. (9) Plac
 estimate at global route. (10) e524576 with the west cell put back (flow/iora_pue/hooks/place_global.tcl,
 committed after it); its tree stage stopped.
 
+(11) The final stage of 1e6789f run by hand on the database of e524576; sign-off there reads
++11.8 / +3.0 ps, and the flow read +23.5 / +2.7 ps before. (12) The netlist before the reset
+change on the new outline, partition views from the base partition's tree database
+(estimates). (13) The netlist after the reset change, same views; ideal clocks, since its tree
+stage stopped. (14) Flow of 1978db7 on the same netlist and views.
+
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
-route-fourth.rst, route-fifth.rst.
+route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
+reset.rst, route-sixth.rst.

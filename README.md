@@ -5,9 +5,9 @@ receiver DSP, implemented in ASAP7 at 1.0 GHz. Eight carrier partitions, one har
 placed eight times, accumulate each carrier's 2x2 gradient per frequency bin in 1R1W macros.
 The top sums the eight gradients, updates and normalizes a shared polarization model held in
 two single-port macros, and broadcasts it back, and every partition writes its residual plus the
-shared taps to its tap-write port. The design has 66 SRAM macros and about 224,000 cells.
+shared taps to its tap-write port. The design has 66 SRAM macros and about 221,000 cells.
 
-![Top level after placement, narrow revision: west strip, spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_narrow_place.png)
+![Base top after placement on the new outline at commit 12f1818 (run route-sixth): west strip, spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_place.png)
 
 ![Routed partition, narrow revision, at commit e524576 (sign-off run pue_carrier-narrow): spine edge at the top with the keep-out notch](runs/images/pue_carrier_narrow_final.png)
 
@@ -17,83 +17,73 @@ review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
 
 ## Status
 
-The design is not signed off: both partition revisions are, the top is not. Built from an empty
-build folder at commit e524576, the base and the narrow partition each pass their whole sign-off
-run, SIGNOFF PASS with 27 of 27 checks (base setup +11.8 ps and hold +3.0 ps, narrow +38.6 and
-+8.2 ps). The fix stage now repairs slew against an explicit 288 ps limit and gives the far
-loads that still pass it on the extracted wires a buffer of their own, which cleared the base
-partition's last miss. The top was placed, its tree built and routed globally on these partition
-views with no overflow, at -180.1 ps setup and -30.9 ps hold; its worst paths start at the
-datapath's synchronous reset register (core_reset_n_reg), whose fan-out takes 767 ps. Its
-detailed route went from 13,076 violations to 107 in four iterations (1 h 18 min at 8 threads),
-and its first round of rerouting had not ended when this pass stopped. The top has no ECO, final
-database or sign-off on the current flow; its one whole sign-off run is on its first routed
-database before the ECO, and fails. RTL freeze is declared at commit 63ac204 (doc/spec.rst), and
-the sign-off coverage check runs in CI.
+The design is not signed off. This pass derived the outline again from the base revision's 50%,
+gave every top unit a reset register of its own, made the AXI slave wait for a write's address
+before it takes the data, and made the flow's final timing read as sign-off's does. Both
+partition masters were laid out again on the new outline and the base top was placed and routed
+globally on the routed base partition; none of the three is signed off yet.
 
-The partitions' figures come from commit e524576 with sign-off runs pue_carrier-base and
-pue_carrier-narrow, and the top's placement, tree and global route from the same commit (the
-narrow top's placement from the commit after it, which puts a stray west cell back)
-(runs/route-fifth.rst). The top's routed figures come from run ``iora_pue-baseroute`` on the
-routed database of ea8674e before the ECO (runs/route-second.rst), its second route from
-5831576 (runs/route-third.rst), the trial of the west logic's placement from 44d692a to bb1c6cc
-(runs/route-fourth.rst), and flat timing from ce28ef1 on the database of ea8674e. Top placement
-figures of the first runs come from commit 519d9e9 (narrow) and 84bf815 (base), bench, mutant
-and gate-simulation figures from commit b59846f, coverage from 33a49a3, and synthesis figures
-from e524576, each with the run that made it. The runs are recorded in runs/.
+- Base partition, new outline (12f1818): final flow timing +11.5 ps setup at SS and +8.9 ps hold
+  at FF, 0 routing violations. Its whole sign-off run fails on one item, a scan output without a
+  port buffer (signoff/pending); every other check that had finished when this README was
+  written passed (runs/route-sixth.rst).
+- Narrow partition, new outline: placed at 55.79%, routed and through the ECO with 0
+  violations; its fix stage had not ended when this pass stopped.
+- Base top, new outline, on the routed base partition: placed at 50.10% (-9.3 ps), after the
+  tree -73.0 ps and +1.3 ps hold, global route with no overflow at -129.9 ps setup and -58.6 ps
+  hold. The worst path is in the adder tree, launched from a clock leaf 170.6 ps late with
+  206.6 ps of slew. No reset path fails any more (runs/reset.rst). Its detailed route was
+  running when this pass stopped; it has no ECO, final database or sign-off on the new outline.
+- The narrow top has not been placed on the new outline.
+
+The figures of this pass come from commit 12f1818 and the runs named in the table. Earlier
+runs, on the first outline, are recorded in runs/ (route-first.rst to route-fifth.rst), where
+both partitions passed sign-off at e524576. RTL freeze was declared at 63ac204, and two RTL
+changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 27 of 27, on the new netlist from a clean build | runs/route-fifth.rst | met |
-| Core clock at SS, routed, partition | 1.0 GHz | setup +11.8 ps base, +38.6 ps narrow (sign-off, extracted) | runs/route-fifth.rst | met |
-| Hold at FF, routed, partition | no negative slack | +3.0 ps base, +8.2 ps narrow | runs/route-fifth.rst | met |
-| Clock slew, partition | at most 60 ps at TT | 17.8 ps base, 31.9 ps narrow | runs/route-fifth.rst | met |
-| DRC and LVS, partition | clean | sign-off's drc and lvs pass on base and narrow (the kit has no LVS deck: wires traced to the cells' pins) | runs/route-fifth.rst | met |
-| Static IR drop, partition | at most 1.5% | 0.51% base, 0.57% narrow | runs/route-fifth.rst | met |
-| Partition sign-off, narrow | SIGNOFF PASS | SIGNOFF PASS, 27 of 27, on the new netlist from a clean build | runs/route-fifth.rst | met |
-| Core clock at SS, placed, top | 1.0 GHz, WNS -50 ps or better | +30.0 ps base | runs/route-first.rst | met at placement |
-| Global route of the top | no overflow | 0 in every route; detailed route 0 violations in the first; 107 after the first pass on the current flow, rounds unfinished | runs/route-second.rst, runs/route-fifth.rst | met at global route |
-| Top sign-off, base | SIGNOFF PASS | SIGNOFF FAIL, 19 passed, 10 failed (before the ECO) | runs/route-second.rst | open |
-| Core clock at SS, routed, top | 1.0 GHz | setup -356.9 ps before the ECO (ECO reached -58.4 ps) | runs/route-second.rst | open |
-| Hold at FF, routed, top | no negative slack | -42.6 ps before the ECO | runs/route-second.rst | open |
-| Top clock tree | hold met between clk and axi_clk | partition pins 1.9 ps apart; 118 ps skew, 113 ps slew on 90 pins (clusters across the keep-out, fixed in the flow) | runs/route-second.rst | open |
-| Flat timing, routed top | no negative slack | SS setup -356.9 ps, hold -38.4 ps; FF hold -42.6 ps; 131.6 ps skew across the levels | runs/route-third.rst | open |
-| Top ECO and final database | sign-off | not built on the current flow; at global route -180.1 ps setup, -30.9 ps hold (reset fan-out) | runs/route-fifth.rst | open |
+| Partition sign-off, base | SIGNOFF PASS | new outline: electrical fails on scan_out[3] (no port buffer); first outline: SIGNOFF PASS, 27 of 27 | runs/route-sixth.rst, runs/route-fifth.rst | open |
+| Partition sign-off, narrow | SIGNOFF PASS | new outline: not built to a final database; first outline: SIGNOFF PASS | runs/route-sixth.rst, runs/route-fifth.rst | open |
+| Core clock at SS, routed, partition | 1.0 GHz | +11.5 ps base, new outline (flow's final timing, which reads as sign-off's) | runs/route-sixth.rst | met |
+| Hold at FF, routed, partition | no negative slack | +8.9 ps base, new outline | runs/route-sixth.rst | met |
+| Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline | runs/route-sixth.rst | open |
+| Core clock at SS, top | 1.0 GHz | -9.3 ps placed, -129.9 ps at global route (clock leaf skew and slew) | runs/route-sixth.rst | open |
+| Hold at FF, top | no negative slack | -58.6 ps at global route, before the ECO's repair | runs/route-sixth.rst | open |
+| Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-sixth.rst | met |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim; the narrow top of the first outline 1.4 ps | runs/outline.rst | met |
+| Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
-| Partition size | about 24,000 cells | 24,853 cells without buffers and ties (synthesis) | runs/route-fifth.rst | met |
-| Top size | about 19,000 cells | 24,764 | runs/route-fifth.rst | 30% over, open |
-| Whole design | about 211,000 cells | 223,588 | runs/route-fifth.rst | 6% over |
-| SLVT share | at most 32% | 13.4% partition, 25.3% top (synthesis) | runs/synth-first.rst | met so far |
-| Top-level utilization | 50% base, 55% narrow | 45.75% base, 50.56% narrow (placed) | runs/route-fifth.rst | open |
-| Partition utilization | 52% base, at most 56% narrow | 51.94% base and 52.92% narrow placed; 56.88% and 57.53% routed | runs/route-fifth.rst | met at the start |
-| Channels | at most 12 um | spine 11.88 um, channels 1.296 um narrow and 11.664 um base | make check-floorplan | met |
-| Keep-out | 30 x 30 um at 35% width, half height, empty | no cell, pin or grid shape in it | make check-floorplan | met |
-| Pin edges | per edge, north and south in the western 91% | easternmost at 503.5 um of 507.5 um | make check-floorplan | met |
-| Bench | every run passes on the RTL | 12 of 12 at both levels | partition sign-off run | met |
-| Gate simulation, partition | every run on the synthesized and routed netlists | 24 of 24 | partition sign-off run | met |
-| Coverage | 90% of lines and branches | 100% and 100% partition, 99.7% and 99.3% top | sign-off coverage check, in CI | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off runs | met |
-| Four-state simulation | no control output unknown after reset | none, from the first edge after reset | make four-state | met |
-| Scan shift simulation | every chain shifts | partition (routed, base and narrow): 4 chains, 4,662 bits; top (routed, before ECO): 36 chains, 40,874 bits | make scan-sim | met |
-
-`LANES` stays at 2: the partition has 24,919 cells with two lanes and 17,402 with one, against a
-planned 24,000. The top is over its plan mainly because of the projection's multipliers and the
-synchronous resets on its datapath registers.
+| Partition size | about 24,000 cells | 24,853 cells without buffers and ties | runs/route-fifth.rst | met |
+| Top size | its synthesized size after the reset change | 22,666 cells (was 24,764) | runs/reset.rst | met |
+| Whole design | about 211,000 cells | 221,490 (8 x 24,853 + 22,666) | runs/reset.rst | 5% over |
+| Die area | at most 116,500 um2 top, 12,900 um2 partition | 116,490 um2 and 12,817 um2 | runs/outline.rst | met in the layout, not yet signed off at the top |
+| Outline ratio | about 2.2:1 | 2.25:1 base | make check-floorplan | met |
+| East edge step | 9% of the width | 9.00% | make check-floorplan | met |
+| Top-level utilization | 50% base, 55% narrow | 50.10% base placed; narrow not placed | runs/route-sixth.rst | base met, narrow open |
+| Partition utilization | 52% base, at most 56% narrow | 52.05% base, 55.79% narrow placed | runs/outline.rst | met |
+| Channels | at most 12 um | spine 7.02 um, channels 0.432 um narrow and 4.32 um base | make check-floorplan | met |
+| Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
+| SLVT share | at most 32% | 13.4% partition, 22.2% top (synthesis) | runs/synth-first.rst, build reports | met so far |
+| Bench | every run passes on the RTL | 16 of 16 checks at the top, with axi_order | sign-off bench check | met |
+| Coverage | 90% of lines and branches | 100% partition; 99.7% and 99.2% top | sign-off coverage check, in CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30; top 29 of 30 (the survivor argued equivalent, doc/verification.rst) | sign-off mutant check | met |
+| Four-state simulation | no control output unknown after reset | none | make four-state | met |
+| Scan shift simulation | every chain shifts | first outline only (partition 4 chains, top 36 chains) | runs/route-fifth.rst | open on the new outline |
 
 ## What is open
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top on the current flow: detailed routing, ECO, fix stage, final database, sign-off, flat
-  timing and the scan shift simulation. At global route it misses setup by 180.1 ps, led by
-  the datapath's synchronous reset fan-out from core_reset_n_reg. Its one sign-off run, before
-  the ECO of an earlier flow, fails slack, electrical, clocks, grid, structure, macros, rtl, drc,
-  ir and levels; each has a fix in the flow or configuration that has not yet run on a routed
-  top.
-- The narrow top: placed only. Its tree stage stops where the partitions' clock pins stay 10.6
-  to 16.3 ps apart (limit 8 ps), since the hook pads in whole steps of 16.9 ps.
-- Top-level utilization is below 50% and 55%, since the top's logic is larger than planned.
+- The base partition's scan_out[3] needs a port buffer: the ECO's rule must look at the port's
+  own driver, and the partition's ECO and later stages run again.
+- The narrow partition's fix stage, final database and sign-off on the new outline.
+- The base top's detailed route, ECO, fix stage, final database, sign-off, flat timing and scan
+  shift simulation. At global route it misses setup by 129.9 ps, mostly clock skew from one
+  register leaf spread along the narrower spine, and hold by 58.6 ps before repair.
+- The narrow top on the new outline.
 
 ## Tools
 
