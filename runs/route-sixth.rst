@@ -27,8 +27,21 @@ is sign-off's measure, where the first pass's flow had read +23.5 ps against sig
 From floorplan to views the base partition took 3 h 30 min at 6 threads beside the narrow one,
 two top trials and the helper runs (about 20 threads on 15 cores for most of it).
 
-The narrow partition routed with 0 violations and went through its ECO (full reroute, 0
-violations); its fix stage was running when this pass stopped, so it has no final database or
+Sign-off, whole run at 12f1818 with ``--record``: SIGNOFF FAIL, 26 passed, two items failed::
+
+    FAIL  clocks       9 of 10 items passed, 1978 s
+            fail port_skew/func/SS/clk: 0.055073 ns (at most 0.05), g_lane[1].u_lane.product[32]_reg/CLK at 0.2989, mean 0.2438; 1 of 464 port registers over
+    FAIL  electrical   12 of 13 items passed, 723 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[3]
+
+Setup, hold, DRC, LVS, IR, gate simulation, equivalence, rtl and the rest passed. The ECO gives
+a port a buffer only where its net holds none, and scan_out[3]'s net holds one on another branch;
+the rule must look at the port's own driver. The late port register sits on a leaf that the fix
+stage sized up. Both need the ECO and the stages after it again (about 1.5 h), not done here.
+
+The narrow partition routed with 0 violations, went through its ECO (full reroute) and its fix
+stage (9 clock leaves sized up, 10 far-load buffers, full reroute, 0 violations, 60.65%), and
+its final timing reads +27.2 ps setup at SS and -13.4 ps hold at FF (-19.6 ps in all). It has no
 sign-off run on the new outline.
 
 The top on the routed base partition

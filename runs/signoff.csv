@@ -16,18 +16,18 @@ iora_pue-baseroute,timed_endpoints,19210
 iora_pue-baseroute,wire_length_um,674308
 pue_carrier-base,bench_loop_cycles,20
 pue_carrier-base,bench_pass_cycles,256
-pue_carrier-base,cell_area_um2,4548.84
-pue_carrier-base,core_area_um2,12596.7
-pue_carrier-base,die_area_um2,12840.7
+pue_carrier-base,cell_area_um2,4582.87
+pue_carrier-base,core_area_um2,12573.8
+pue_carrier-base,die_area_um2,12817.3
 pue_carrier-base,excepted_endpoints,0
 pue_carrier-base,exceptions,2
-pue_carrier-base,hold_slack_ns,0.003023
+pue_carrier-base,hold_slack_ns,0.008903
 pue_carrier-base,period_ns,1
-pue_carrier-base,power_mw,74.35
-pue_carrier-base,setup_slack_ns,0.011813
+pue_carrier-base,power_mw,74.372
+pue_carrier-base,setup_slack_ns,0.011892
 pue_carrier-base,synth_cells,26222
 pue_carrier-base,timed_endpoints,20356
-pue_carrier-base,wire_length_um,176563
+pue_carrier-base,wire_length_um,174689
 pue_carrier-narrow,bench_loop_cycles,20
 pue_carrier-narrow,bench_pass_cycles,256
 pue_carrier-narrow,cell_area_um2,4498.53

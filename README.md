@@ -24,11 +24,11 @@ partition masters were laid out again on the new outline and the base top was pl
 globally on the routed base partition; none of the three is signed off yet.
 
 - Base partition, new outline (12f1818): final flow timing +11.5 ps setup at SS and +8.9 ps hold
-  at FF, 0 routing violations. Its whole sign-off run fails on one item, a scan output without a
-  port buffer (signoff/pending); every other check that had finished when this README was
-  written passed (runs/route-sixth.rst).
-- Narrow partition, new outline: placed at 55.79%, routed and through the ECO with 0
-  violations; its fix stage had not ended when this pass stopped.
+  at FF, 0 routing violations. Its whole sign-off run (pue_carrier-base, recorded) gives SIGNOFF
+  FAIL with 26 checks passed: one port register's clock 55.1 ps from the mean (limit 50 ps) and
+  a scan output without a port buffer (runs/route-sixth.rst, signoff/pending).
+- Narrow partition, new outline: placed at 55.79%, routed with 0 violations, final flow timing
+  +27.2 ps setup at SS and -13.4 ps hold at FF; not signed off.
 - Base top, new outline, on the routed base partition: placed at 50.10% (-9.3 ps), after the
   tree -73.0 ps and +1.3 ps hold, global route with no overflow at -129.9 ps setup and -58.6 ps
   hold. The worst path is in the adder tree, launched from a clock leaf 170.6 ps late with
@@ -43,10 +43,10 @@ changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | new outline: electrical fails on scan_out[3] (no port buffer); first outline: SIGNOFF PASS, 27 of 27 | runs/route-sixth.rst, runs/route-fifth.rst | open |
-| Partition sign-off, narrow | SIGNOFF PASS | new outline: not built to a final database; first outline: SIGNOFF PASS | runs/route-sixth.rst, runs/route-fifth.rst | open |
+| Partition sign-off, base | SIGNOFF PASS | new outline: SIGNOFF FAIL, 26 passed (port skew 55.1 ps on one register, scan_out[3] without port buffer); first outline: SIGNOFF PASS, 27 of 27 | runs/route-sixth.rst, runs/route-fifth.rst | open |
+| Partition sign-off, narrow | SIGNOFF PASS | new outline: final database, not signed off (flow hold -13.4 ps at FF); first outline: SIGNOFF PASS | runs/route-sixth.rst, runs/route-fifth.rst | open |
 | Core clock at SS, routed, partition | 1.0 GHz | +11.5 ps base, new outline (flow's final timing, which reads as sign-off's) | runs/route-sixth.rst | met |
-| Hold at FF, routed, partition | no negative slack | +8.9 ps base, new outline | runs/route-sixth.rst | met |
+| Hold at FF, routed, partition | no negative slack | +8.9 ps base, -13.4 ps narrow (flow), new outline | runs/route-sixth.rst | base met, narrow open |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
 | Top sign-off, base | SIGNOFF PASS | no final database on the new outline | runs/route-sixth.rst | open |
 | Core clock at SS, top | 1.0 GHz | -9.3 ps placed, -129.9 ps at global route (clock leaf skew and slew) | runs/route-sixth.rst | open |
@@ -77,9 +77,11 @@ changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base partition's scan_out[3] needs a port buffer: the ECO's rule must look at the port's
-  own driver, and the partition's ECO and later stages run again.
-- The narrow partition's fix stage, final database and sign-off on the new outline.
+- The base partition's scan_out[3] needs a port buffer (the ECO's rule must look at the port's
+  own driver), and one port register's clock is 5.1 ps over the port skew limit; both need the
+  partition's ECO and later stages again.
+- The narrow partition misses hold by 13.4 ps at FF in the flow's final timing and has no
+  sign-off run on the new outline.
 - The base top's detailed route, ECO, fix stage, final database, sign-off, flat timing and scan
   shift simulation. At global route it misses setup by 129.9 ps, mostly clock skew from one
   register leaf spread along the narrower spine, and hold by 58.6 ps before repair.
