@@ -11,6 +11,9 @@ include flow/lib/synth.mk
 export LEVEL VARIANT THREADS FLOW_HOME
 -include flow/physical.mk
 
+# Pin order files of each level's revisions and their comparison.
+include flow/pins.mk
+
 # Own checks beside sign-off.
 include flow/four_state.mk
 include flow/scan_sim.mk

@@ -119,3 +119,24 @@ their inputs, so a change there leaves the partition's stages as they are.
 - Repair on global routes is left out at the top, since the resizer's route updates after each
   buffer ran for over 15 minutes. The ECO repairs on extracted wires and then routes every net
   again, since its incremental route of 5,924 nets ran 45 minutes without finishing.
+
+Pin order
+---------
+
+``make pin-order LEVEL=... VARIANT=...`` writes build/<level>/<variant>/pin_order.txt from the
+final database with scripts/pin_order.py. Each line holds one signal pin shape: its name, edge,
+layer, position along the edge and rectangle, in um. The edges follow in the order N, E, S, W.
+Along the north and south edges the pins run west to east and the position is the centre x, and
+along the east and west edges they run south to north and the position is the centre y. A pin
+belongs to the nearest die edge and must touch it, or the script stops. Supply pins are left
+out, because their shapes are the straps across the core. ``PIN_STAGE=2_floorplan`` reads the
+floorplan database instead and writes pin_order_2_floorplan.txt, since the top's pins are placed
+there.
+
+``make pin-compare LEVEL=...`` writes the files of both revisions and compares them with
+scripts/pin_compare.py. The narrow revision must keep every pin with its edge, layer and size,
+and the order of the pins along every edge. North, south and west pins keep their rectangles.
+East pins keep their y, and their x follows the east edge. Every difference is listed on a line
+of its own, and the comparison exits 1 on any difference and 2 on a missing or malformed file.
+The rules are those of the top. The narrow partition is 7.776 um narrower than the base one,
+so its comparison lists every spine-edge pin that moved.

@@ -120,6 +120,8 @@ Other targets:
     make signoff                                   # every level and variant, sign-off and own checks
     make check-floorplan LEVEL=... VARIANT=...
     make picture LEVEL=... VARIANT=... PICTURE_STAGE=8_final
+    make pin-order LEVEL=... VARIANT=...           # build/<level>/<variant>/pin_order.txt
+    make pin-compare LEVEL=...                     # both revisions' pin order files, compared
     /usr/bin/python3 -m model.vectors             # regenerates tests/cases
 
 Stages are redone only when the content of their inputs changes. build/ is a scratch folder.
