@@ -24,10 +24,12 @@ ci_early_pue_carrier = $(SIGNOFF) run signoff/pue_carrier.toml -j $(CI_THREADS) 
   --early $(BUILD)/pue_carrier/$(CI_VARIANT)/5_place.odb
 ci_early_iora_pue = $(SIGNOFF) run signoff/iora_pue.toml -j $(CI_THREADS) \
   --early $(BUILD)/iora_pue/1_synth.v
+ci_pin_compare = $(MAKE) --no-print-directory pin-compare-check
 ci_floorplan = $(MAKE) --no-print-directory check-floorplan check-floorplan-broken LEVEL=pue_carrier VARIANT=$(CI_VARIANT)
 
 CI_STEPS := model_tests vectors lock four_state bench_pue_carrier bench_iora_pue synth_pue_carrier \
-  synth_iora_pue place_pue_carrier early_pue_carrier early_iora_pue floorplan
+  synth_iora_pue place_pue_carrier early_pue_carrier early_iora_pue floorplan \
+  pin_compare
 
 # $(call ci_step,NAME) runs ci_NAME with its output in $(CI_DIR)/NAME.log.
 define ci_step

@@ -21,7 +21,7 @@ define write_pin_order
 fi
 endef
 
-.PHONY: pin-order pin-compare
+.PHONY: pin-order pin-compare pin-compare-check
 pin-order:
 	$(call write_pin_order,$(LEVEL),$(VARIANT))
 
@@ -32,3 +32,16 @@ pin-compare:
 	$(call write_pin_order,$(LEVEL),base)
 	$(call write_pin_order,$(LEVEL),narrow)
 	@python3 scripts/pin_compare.py $(call pin_order_file,$(LEVEL),base) $(call pin_order_file,$(LEVEL),narrow)
+
+# The comparison on the pin order files of tests/cases, where the narrow copy must pass and the
+# broken copy, with two north pins exchanged and one east pin moved in y, must fail on both.
+PIN_CHECK_DIR := $(BUILD)/pin_compare_check
+pin-compare-check:
+	@mkdir -p $(PIN_CHECK_DIR)
+	@python3 scripts/pin_compare.py tests/cases/pin_order_base.txt tests/cases/pin_order_narrow.txt
+	@python3 scripts/pin_compare.py tests/cases/pin_order_base.txt tests/cases/pin_order_broken.txt \
+	  > $(PIN_CHECK_DIR)/broken.rpt 2>&1; status=$$?; cat $(PIN_CHECK_DIR)/broken.rpt; \
+	  if [ $$status -ne 1 ]; then echo "pin_compare did not fail on the broken pin order (exit $$status)"; exit 1; fi
+	@grep -q '^tap_c0_addr\[0\]: order on edge N' $(PIN_CHECK_DIR)/broken.rpt
+	@grep -q '^mon_data\[1\]: rectangle' $(PIN_CHECK_DIR)/broken.rpt
+	@echo "pin_compare failed on the broken pin order, as it must"

@@ -103,8 +103,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, regenerates and compares the vector sets, checks the lock, runs the
 four-state simulation, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 synthesizes both levels, places the partition, runs `signoff run --early` on the placed
-partition and on the top's netlist, and holds the placed partition to the floorplan targets (and
-the check to failing on a broken copy).
+partition and on the top's netlist, holds the placed partition to the floorplan targets (and
+the check to failing on a broken copy), and runs the pin comparison on the pin order files of
+tests/cases, where it must pass the narrow copy and fail the broken one.
 
 Other targets:
 
