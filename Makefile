@@ -11,7 +11,7 @@ include flow/lib/synth.mk
 export LEVEL VARIANT THREADS FLOW_HOME
 -include flow/physical.mk
 
-# Pin order files of each level's revisions and their comparison.
+# Pin order files of each level's revisions, their comparison and the top's pin table.
 include flow/pins.mk
 
 # Own checks beside sign-off.

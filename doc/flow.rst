@@ -140,3 +140,7 @@ East pins keep their y, and their x follows the east edge. Every difference is l
 of its own, and the comparison exits 1 on any difference and 2 on a missing or malformed file.
 The rules are those of the top. The narrow partition is 7.776 um narrower than the base one,
 so its comparison lists every spine-edge pin that moved.
+
+``make pin-table`` writes doc/pins_top.rst from the top's two pin order files with
+scripts/pin_table.py, with the bits of a bus joined into one row where they are consecutive and
+evenly spaced in both revisions. The file is generated and is not edited by hand.

@@ -21,7 +21,7 @@ define write_pin_order
 fi
 endef
 
-.PHONY: pin-order pin-compare pin-compare-check
+.PHONY: pin-order pin-compare pin-compare-check pin-table
 pin-order:
 	$(call write_pin_order,$(LEVEL),$(VARIANT))
 
@@ -45,3 +45,11 @@ pin-compare-check:
 	@grep -q '^tap_c0_addr\[0\]: order on edge N' $(PIN_CHECK_DIR)/broken.rpt
 	@grep -q '^mon_data\[1\]: rectangle' $(PIN_CHECK_DIR)/broken.rpt
 	@echo "pin_compare failed on the broken pin order, as it must"
+
+# PIN TABLE
+# The top's pins side by side in both revisions, written to doc/pins_top.rst.
+pin-table:
+	$(call write_pin_order,iora_pue,base)
+	$(call write_pin_order,iora_pue,narrow)
+	@python3 scripts/pin_table.py $(call pin_order_file,iora_pue,base) $(call pin_order_file,iora_pue,narrow) \
+	  doc/pins_top.rst

@@ -13,7 +13,8 @@ shared taps to its tap-write port. The design has 66 SRAM macros and about 221,0
 
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the
 verification plan in doc/verification.rst, the partition's port budgets in doc/budgets.rst, the
-review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
+review table in doc/design_review.rst, the physical flow in doc/flow.rst, and the top's pins in
+both revisions in doc/pins_top.rst.
 
 ## Status
 
@@ -123,6 +124,7 @@ Other targets:
     make picture LEVEL=... VARIANT=... PICTURE_STAGE=8_final
     make pin-order LEVEL=... VARIANT=...           # build/<level>/<variant>/pin_order.txt
     make pin-compare LEVEL=...                     # both revisions' pin order files, compared
+    make pin-table                                 # doc/pins_top.rst from the top's pin order files
     /usr/bin/python3 -m model.vectors             # regenerates tests/cases
 
 Stages are redone only when the content of their inputs changes. build/ is a scratch folder.
