@@ -13,7 +13,8 @@ shared taps to its tap-write port. The design has 66 SRAM macros and about 221,0
 
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the
 verification plan in doc/verification.rst, the partition's port budgets in doc/budgets.rst, the
-review table in doc/design_review.rst, and the physical flow in doc/flow.rst.
+review table in doc/design_review.rst, and the physical flow in doc/flow.rst. What chip
+integration needs to place and connect the block is in doc/integration.rst.
 
 ## Status
 
