@@ -14,7 +14,8 @@ shared taps to its tap-write port. The design has 66 SRAM macros and about 221,0
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the
 verification plan in doc/verification.rst, the partition's port budgets in doc/budgets.rst, the
 review table in doc/design_review.rst, the physical flow in doc/flow.rst, and the top's pins in
-both revisions in doc/pins_top.rst.
+both revisions in doc/pins_top.rst. What chip integration needs to place and connect the block
+is in doc/integration.rst.
 
 ## Status
 
