@@ -70,10 +70,34 @@ foreach port [dict keys $tie_ports] {
   repair_tie_fanout -separation 0.5 $port
 }
 
+# CLOCK GATES
+# The tree builder does not size a clock gate. A gate whose output slew at SS passes the clock
+# slew limit (60 ps) is sized up until it meets it: the base partition's lane gate, an ICGx1
+# behind which the tree's first buffer saw 144 ps, clocked the lane's registers about 35 ps
+# late, and the last register of scan chain 0 among them came 55.1 ps after the mean of the
+# port registers, over sign-off's 50 ps (run pue_carrier-base at 12f1818). As ICGx2 it came
+# within 20 ps.
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set resized_gates 0
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  set gclk [get_pins -of_objects $cell -filter "name == GCLK"]
+  set size [lsearch $clock_gate_sizes [get_property $cell ref_name]]
+  while {$size >= 0 && $size < [llength $clock_gate_sizes] - 1 &&
+         [get_property $gclk slew_max] > 60.0} {
+    set from [get_property $cell ref_name]
+    incr size
+    replace_cell $cell [lindex $clock_gate_sizes $size]
+    puts [format "eco: clock gate %s from %s to %s" [get_full_name $cell] $from \
+      [lindex $clock_gate_sizes $size]]
+    incr resized_gates
+  }
+}
+
 # MEMORY CLOCK PINS
 # A memory clock pin on a register leaf slows that leaf's edges past the clock slew limit, so
 # each memory clock pin moves to the leaf buffer's input net behind a buffer of its own, which
-# keeps it level with the leaf's registers.
+# keeps it level with the leaf's registers. The buffer is a BUFx8: as a BUFx4 the memory pin
+# saw 63 to 65 ps, and the fix stage sized every one of them up after the hold repair.
 set memory_clock_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -95,7 +119,7 @@ foreach inst [$block getInsts] {
     set pin_name [$inst getName]/[[$iterm getMTerm] getName]
     lassign [$iterm getAvgXY] found x y
     set buffer_name eco_memclk_$memory_clock_buffers
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$parent getName] -load_pins [get_pins $pin_name] \
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$parent getName] -load_pins [get_pins $pin_name] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name \
       -net_name ${buffer_name}_net
     incr memory_clock_buffers
@@ -104,20 +128,45 @@ foreach inst [$block getInsts] {
 puts "eco: $memory_clock_buffers memory clock pins behind buffers of their own"
 
 # PORT BUFFERS
-# A port whose net holds no buffer gets one beside the pin.
+# Each port meets a buffer of its own: an input's net feeds only buffers, and an output's net
+# is driven by a buffer that drives the port alone. Any other port gets a buffer beside the
+# pin. (The rule had looked for any buffer on the port's net, and left scan_out[3], driven by
+# its chain's last register beside a buffer on another branch, unbuffered: run
+# pue_carrier-base at 12f1818.) A partition pin counts as a buffer: the partition buffers each
+# of its ports next to its pin.
 set port_buffer BUFx2_ASAP7_75t_R
 set buffered 0
+proc port_buffer_master {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match BUF* $master] || $master eq "pue_carrier"}]
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  # A partition pin counts as a buffer: the partition buffers each of its ports next to its pin.
-  set has_buffer 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master] || $master eq "pue_carrier"} {
-      set has_buffer 1
+  set has_buffer 1
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![port_buffer_master $iterm]} {
+        set has_buffer 0
+      }
+    }
+  } else {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+        if {![port_buffer_master $iterm]} {
+          set has_buffer 0
+        }
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "pue_carrier"} {
+        # Another load beside the port.
+        set has_buffer 0
+      }
+    }
+    if {$drivers != 1} {
+      set has_buffer 0
     }
   }
   if {$has_buffer} {
@@ -136,6 +185,26 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "eco: $buffered ports buffered"
+
+# MEMORY HOLD MARGIN
+# A memory's data, address and enable pins are repaired for hold with 15 ps more than the other
+# endpoints: the reroute after the repair moves their long wires and the memory's clock wire,
+# and the narrow partition's final timing found wd_in[11] at -13.4 ps at FF that the fix stage's
+# repair had left at +10 ps or more (12f1818). The margin is the SDC's hold uncertainty (8 ps)
+# plus 15 ps, set on the memories' clock pins for this session only.
+set memory_hold_uncertainty_ps [expr {8.0 + 15}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pue_carrier"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set_clock_uncertainty -hold $memory_hold_uncertainty_ps \
+        [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
 
 # TIMING
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -max_passes $repair_passes
@@ -261,4 +330,4 @@ global_connect
 
 level_hook eco_end
 write_db $build_dir/7_eco.odb
-stage_report 7_eco "$memory_clock_buffers memory clock buffers, $buffered ports buffered, [dict size $touched] nets touched, $eco_reroute reroute; detailed route $violations violations"
+stage_report 7_eco "$resized_gates clock gate sizes, $memory_clock_buffers memory clock buffers, $buffered ports buffered, [dict size $touched] nets touched, $eco_reroute reroute; detailed route $violations violations"

@@ -84,6 +84,26 @@ set far_load_buffer BUFx4_ASAP7_75t_L
 # A net with more far loads than this needs a tree, which repair_design builds.
 set far_load_max 32
 set_max_transition $slew_limit_ps [current_design]
+# MEMORY HOLD MARGIN
+# A memory's data, address and enable pins are repaired for hold with 15 ps more than the other
+# endpoints: the reroute after the repair moves their long wires and the memory's clock wire,
+# and the narrow partition's final timing found wd_in[11] at -13.4 ps at FF that the fix stage's
+# repair had left at +10 ps or more (12f1818). The margin is the SDC's hold uncertainty (8 ps)
+# plus 15 ps, set on the memories' clock pins for this session only.
+set memory_hold_uncertainty_ps [expr {8.0 + 15}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pue_carrier"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set_clock_uncertainty -hold $memory_hold_uncertainty_ps \
+        [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -max_passes $repair_passes
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 40 \
