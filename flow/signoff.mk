@@ -18,7 +18,9 @@ fi
 
 endef
 
-signoff_level = $(SIGNOFF) run signoff/$(1).toml -D variant=$(2) -j $(SIGNOFF_THREADS)
+# The narrow revision has a configuration of its own, with its goals and a [frozen] table against
+# the base revision's final layout.
+signoff_level = $(SIGNOFF) run signoff/$(1)$(if $(filter narrow,$(2)),.narrow).toml -j $(SIGNOFF_THREADS)
 
 .PHONY: signoff
 signoff:
@@ -31,6 +33,7 @@ signoff:
 	  $(call signoff_step,scan_sim_pue_carrier_$(variant),$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=$(variant) scan-sim)\
 	  $(call signoff_step,scan_sim_iora_pue_$(variant),$(MAKE) --no-print-directory LEVEL=iora_pue VARIANT=$(variant) scan-sim)\
 	  $(call signoff_step,flat_timing_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) flat-timing))
+	$(call signoff_step,pin_compare,$(MAKE) --no-print-directory LEVEL=iora_pue pin-compare)
 	$(call signoff_step,four_state,$(MAKE) --no-print-directory four-state)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/results || true); \
 	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/results || true); \
