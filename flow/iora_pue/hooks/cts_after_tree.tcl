@@ -223,6 +223,116 @@ if {$spread > $column_match_ps} {
 }
 set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
 
+# LEAVES AT THEIR SINKS
+# The tree builder places a leaf buffer at a branch point of its tree, and legalization then
+# moves it out of the spine's keep-out: on the base top of the new outline, clkbuf_leaf_63
+# stood at x = 146 um with its 30 registers at 194 to 202 um, and at global route its net
+# carried 41 fF and reached the registers with 206.6 ps of slew, 170.6 ps after the capturing
+# leaf (runs/route-sixth.rst). Other leaves spread their registers over up to 70 um of the
+# spine. Each leaf buffer now stands at the centre of its sinks, and a leaf whose sinks span
+# more than leaf_span_max_um along the longer side is cut into pieces of consecutive sinks
+# along that side, each with a buffer of the leaf's size at its centre, fed from the leaf's
+# input net. The branches are balanced after this.
+set leaf_span_max_um 30.0
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [$master getName] ne "pue_carrier"} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } else {
+        set leaf 0
+      }
+    }
+    if {$leaf && [llength $sinks] > 0} {
+      lappend leaves [list $net [$driver getInst] $sinks]
+    }
+  }
+  return $leaves
+}
+proc place_at_centre {inst points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $points] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $points] - [$master getHeight] / 2}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+set moved_leaves 0
+set split_leaves 0
+set new_leaves 0
+foreach leaf [leaf_nets] {
+  lassign $leaf net driver sinks
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      flow_error "no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set span [expr {max($span_x, $span_y)}]
+  set pieces [expr {max(1, int(ceil($span / $leaf_span_max_um)))}]
+  set pieces [expr {min($pieces, [llength $points])}]
+  set points [lsort -real -index $axis $points]
+  set count [llength $points]
+  set input_net [[$driver findITerm A] getNet]
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set first [expr {$piece * $count / $pieces}]
+    set last [expr {($piece + 1) * $count / $pieces - 1}]
+    set group [lrange $points $first $last]
+    if {$piece == 0} {
+      place_at_centre $driver $group
+      incr moved_leaves
+      continue
+    }
+    set name [$driver getName]_part$piece
+    set inst [odb::dbInst_create $block [$driver getMaster] $name]
+    $inst setOrient R0
+    lappend added_cells $name
+    place_at_centre $inst $group
+    set part_net [new_clock_net ${name}_net]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $part_net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    incr new_leaves
+  }
+  if {$pieces > 1} {
+    incr split_leaves
+  }
+}
+puts "clock tree: $moved_leaves leaf buffers at their sinks' centre, $split_leaves leaves cut into $new_leaves more pieces"
+update_arrivals
+
 # BALANCING THE REGISTER TREE
 # Over the long spine, with the keep-out in it, the tree builder's register tree spread its
 # leaves from 323 to 479 ps at SS, and it hung the clock gate on one leaf, so that the gated
