@@ -232,8 +232,53 @@ set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
 # spine. Each leaf buffer now stands at the centre of its sinks, and a leaf whose sinks span
 # more than leaf_span_max_um along the longer side is cut into pieces of consecutive sinks
 # along that side, each with a buffer of the leaf's size at its centre, fed from the leaf's
-# input net. The branches are balanced after this.
+# input net. Sinks more than leaf_gap_um apart along that side (the keep-out, a partition) go
+# to different pieces, since a leaf net routed around the keep-out came 82 ps late at global
+# route. The branches are balanced after this.
 set leaf_span_max_um 30.0
+set leaf_gap_um 10.0
+
+# The tree builder's dummy loads balanced its own tree, which is balanced again below, and they
+# would tie a leaf to a point away from its registers (clkload9 held clkbuf_leaf_65 at 146 um,
+# with its registers at 202 to 215 um).
+set dummy_loads 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set output_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$output_net eq "NULL"} {
+    odb::dbInst_destroy $inst
+    incr dummy_loads
+  }
+}
+# A buffer left driving nothing goes too.
+set dangling 1
+while {$dangling > 0} {
+  set dangling 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr dummy_loads
+      incr dangling
+    }
+  }
+}
+puts "clock tree: $dummy_loads dummy loads and the buffers that drove only them removed"
 proc leaf_nets {} {
   set leaves {}
   foreach net [$::block getNets] {
@@ -296,16 +341,32 @@ foreach leaf [leaf_nets] {
   set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set span [expr {max($span_x, $span_y)}]
-  set pieces [expr {max(1, int(ceil($span / $leaf_span_max_um)))}]
-  set pieces [expr {min($pieces, [llength $points])}]
   set points [lsort -real -index $axis $points]
-  set count [llength $points]
+  # Runs of sinks without a gap, then each run in pieces of at most the span.
+  set runs {}
+  set run [list [lindex $points 0]]
+  foreach point [lrange $points 1 end] {
+    if {([lindex $point $axis] - [lindex $run end $axis]) / double($dbu) > $leaf_gap_um} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $point
+  }
+  lappend runs $run
+  set groups {}
+  foreach run $runs {
+    set span [expr {([lindex $run end $axis] - [lindex $run 0 $axis]) / double($dbu)}]
+    set pieces [expr {min(max(1, int(ceil($span / $leaf_span_max_um))), [llength $run])}]
+    set count [llength $run]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      lappend groups [lrange $run [expr {$piece * $count / $pieces}] \
+        [expr {($piece + 1) * $count / $pieces - 1}]]
+    }
+  }
+  set pieces [llength $groups]
   set input_net [[$driver findITerm A] getNet]
   for {set piece 0} {$piece < $pieces} {incr piece} {
-    set first [expr {$piece * $count / $pieces}]
-    set last [expr {($piece + 1) * $count / $pieces - 1}]
-    set group [lrange $points $first $last]
+    set group [lindex $groups $piece]
     if {$piece == 0} {
       place_at_centre $driver $group
       incr moved_leaves
@@ -331,6 +392,12 @@ foreach leaf [leaf_nets] {
   }
 }
 puts "clock tree: $moved_leaves leaf buffers at their sinks' centre, $split_leaves leaves cut into $new_leaves more pieces"
+
+# Long clock nets are buffered before the branches are balanced. Buffered after the balance,
+# by the stage's repair, one leaf's path gained a max_length buffer of 100 ps and came 70 ps
+# late at global route.
+update_arrivals
+repair_design
 update_arrivals
 
 # BALANCING THE REGISTER TREE
