@@ -30,12 +30,19 @@ Notes on the stages:
 
 - The tree is sized against M5's resistance, since its trunks run on M4 and M5. The memory clock
   pins are taken off before the tree and hung on the nearest register leaf after it, and the
-  ECO then gives each one a buffer of its own on the leaf buffer's input net, so that neither the
+  ECO then gives each one a BUFx8 of its own on the leaf buffer's input net, so that neither the
   memories nor the leaf's registers are clocked apart.
 - The global route stops the flow on any overflow, because detailed routing would not converge.
 - The ECO buffers the scan enable, which case analysis holds constant in both modes and so hides
-  from repair, gives each load of a tie cell its own tie cell, and buffers every port whose net
-  holds no buffer. It reads parasitics extracted from the routed database in a session that
+  from repair, and gives each load of a tie cell its own tie cell. A clock gate whose output
+  slew passes 60 ps at SS is sized up (the base partition's lane gate went from ICGx1 to ICGx3;
+  as ICGx1 it clocked the lane's registers about 35 ps late, and the last register of scan
+  chain 0 came 55.1 ps after the port registers' mean). Every port gets a buffer of its own
+  unless an input already feeds only buffers, or an output is already driven by a buffer that
+  drives only the port. The memories' pins are repaired for hold with 15 ps more than the other
+  endpoints, because the reroute after the repair moves their long wires (the narrow partition's
+  wd_in[11] went from over +10 ps to -13.4 ps at FF through the fix stage's reroute); the fix
+  stage does the same. It reads parasitics extracted from the routed database in a session that
   saves nothing, because extraction drops the router's patches.
 - After the ECO's edits the nets of new and moved cells are routed again incrementally. Where the
   incremental global route ends in congestion (GRT-0232), or the level asks for it, every signal
@@ -113,7 +120,15 @@ their inputs, so a change there leaves the partition's stages as they are.
   (the clock gate moved to the root, each branch padded level by level to its latest sibling,
   the gated tree padded to the free tree's mean), and chains of buffers at the roots of clk and
   axi_clk put the top's registers at the partition pins' mean arrival plus the middle of the
-  partition view's clock tree path. Arrivals are read at SS with M5 clock wires.
+  partition view's clock tree path. Arrivals are read at SS with M5 clock wires. Before the
+  balance, the tree builder's dummy loads are removed, each leaf buffer is moved to the centre
+  of its registers, and a leaf is cut where its registers span more than 30 um or leave a gap
+  of over 10 um (the keep-out).
+- The top's ECO balances the register trees once more on the routed wires at SS, against the
+  same due time: balance pads come out of branches whose every leaf is late, and early leaves
+  get pads ahead of their buffer (flow/iora_pue/hooks/eco_clock_balance.tcl). On placement
+  parasitics the leaves of the base top spread over about 40 ps, and at global route over
+  110 ps.
 - The resizer counts the partitions into its utilization, so the top's limit is 99%; the
   rows' own fill is held by detailed placement.
 - Repair on global routes is left out at the top, since the resizer's route updates after each
