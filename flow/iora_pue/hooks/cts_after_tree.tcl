@@ -297,7 +297,8 @@ proc leaf_nets {} {
       }
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock] && [$master getName] ne "pue_carrier"} {
-        lappend sinks $iterm
+        # A memory stays on the leaf's own net, where the ECO finds it and gives it a buffer.
+        continue
       } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks $iterm
       } else {

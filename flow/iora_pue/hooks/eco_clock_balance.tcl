@@ -13,8 +13,6 @@ set balance_tolerance_ps 8.0
 set balance_pad BUFx4_ASAP7_75t_L
 set balance_pad_ps 27.0   ;# a pad ahead of a branch buffer at SS, as measured in the tree stage
 set balance_count 0
-set balance_cells {}
-set balance_nets {}
 
 # Nets below NET through buffers, inverters and clock gates, and the register pins on each.
 proc balance_walk {net depth} {
@@ -175,8 +173,6 @@ proc balance_clock {port target} {
       [$pad findITerm Y] connect $pad_net
       $input disconnect
       $input connect $pad_net
-      lappend ::balance_cells $name_pad
-      lappend ::balance_nets ${name_pad}_out
       incr added
     }
     dict set lag $name [expr {$value + $count * $pad_ps}]
@@ -188,18 +184,14 @@ proc balance_clock {port target} {
 }
 
 # Clock cells and nets are dont_touch from the tree stage, which bars reconnecting them.
-set held_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
-    lappend held_cells [$inst getName]
   }
 }
-set held_nets {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
-    lappend held_nets [$net getName]
   }
 }
 # Registers due at the partition pins' mean plus the middle of the SS view's clock tree path
@@ -222,21 +214,56 @@ if {$pin_count == 0 ||
 set registers_due [expr {$pin_sum / $pin_count + ($path_min + $path_max) / 2.0}]
 balance_clock clk $registers_due
 balance_clock axi_clk $registers_due
-foreach name $held_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
+# A memory clock pin alone on a buffer of the tree stage goes back to the nearest register leaf,
+# where the ECO gives it a buffer of its own. Clock cells and nets stay free of dont_touch for the
+# ECO's memory clock edits.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pue_carrier"} {
+    continue
   }
-}
-foreach name $held_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found mx my
+    set best "NULL"
+    set best_distance 1e18
+    foreach candidate [$block getNets] {
+      if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net} {
+        continue
+      }
+      set leaf_driver [$candidate getFirstOutput]
+      if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set registers 0
+      foreach sink [$candidate getITerms] {
+        if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" &&
+            [regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+          set registers 1
+          break
+        }
+      }
+      if {!$registers} {
+        continue
+      }
+      lassign [$leaf_driver getAvgXY] found dx dy
+      set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $candidate
+      }
+    }
+    if {$best eq "NULL"} {
+      flow_error "no register leaf for [$inst getName]"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    puts "clock balance: [$inst getName] back on [$best getName]"
   }
-}
-foreach name $balance_cells {
-  [$block findInst $name] setDoNotTouch 1
-}
-foreach name $balance_nets {
-  [$block findNet $name] setDoNotTouch 1
 }
