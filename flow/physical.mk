@@ -195,7 +195,10 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 	  -rd extra_lefs="$(if $(filter iora_pue,$(LEVEL)),$(PARTITION_DIR)/views/pue_carrier.lef)"
 
 # HAND-OFF
-# GDS, abstract, timing views, netlist, parasitics and constraints of one level and variant.
+# GDS, abstract, timing views, netlist, parasitics and constraints of one level and variant. The
+# kit has one extraction rule set, so one SPEF serves the slow and the fast RC corner. The top's
+# hand-off also carries the partition's abstract as the top was laid out with it (M5 cut to the
+# pin band).
 HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)/$(VARIANT)
 .PHONY: handoff
 handoff: gds views
@@ -205,6 +208,7 @@ handoff: gds views
 	cp $(STAGE_DIR)/8_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
 	cp $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_tt.lib \
 	  $(VIEW_DIR)/$(LEVEL)_ff.lib $(HANDOFF_DIR)/
+	$(if $(filter iora_pue,$(LEVEL)),cp $(PARTITION_LEF) $(HANDOFF_DIR)/pue_carrier.top.lef)
 	for mode in func shift; do \
 	  SDC_MODE=$$mode SDC_OUT=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc $(OPENROAD) -no_init -no_splash -exit \
 	    flow/lib/write_sdc.tcl > $(STAGE_DIR)/logs/handoff_$$mode.log 2>&1 || \
