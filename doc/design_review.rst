@@ -265,3 +265,31 @@ laid-out design that changed it.
      - The top's M5 straps put their M3 pads on the track grid, and the scan enable is buffered
        at placement.
      - runs/route-sixth.rst.
+   * - 31
+     - high
+     - The base partition's last scan register in the lane came 55.1 ps after the port registers'
+       mean at SS (limit 50 ps): the lane's clock gate, an ICGx1, drove the lane tree with 144 ps
+       of slew.
+     - The ECO sizes every clock gate whose output slew passes 60 ps at SS.
+     - runs/route-seventh.rst.
+   * - 32
+     - high
+     - scan_out[3] met its chain's last register with no buffer, since the ECO skipped any port
+       whose net held a buffer on some branch.
+     - The ECO looks at the port's own driver or loads.
+     - runs/route-seventh.rst.
+   * - 33
+     - medium
+     - The narrow partition's memory data pin wd_in[11] ended at -13.4 ps hold at FF after the
+       fix stage had repaired it to +10 ps, because the full reroute moved the memory's wires.
+     - The memories' pins are repaired with 15 ps more hold uncertainty in the ECO and the fix
+       stage.
+     - runs/route-seventh.rst.
+   * - 34
+     - high
+     - The top's clock leaves stood at branch points away from their registers, carried the tree
+       builder's dummy loads, and spread over up to 70 um and across the keep-out; at global
+       route the worst setup path was launched 170.6 ps after its capture.
+     - Leaf buffers at their registers' centre, leaves cut at 30 um and at gaps, dummy loads
+       removed, and the trees balanced again on the routed wires in the ECO.
+     - runs/route-seventh.rst.
