@@ -38,6 +38,11 @@ outline iora_pue base, B        (13)        global rt.   -308.5     --        --
 outline iora_pue base, C        (14)        placement    -185.0     -423.1    --      0               --     50.22%
 route-sixth pue_carrier base    12f1818     final        +11.5      0         +8.9    0               0      57.27%
 route-sixth iora_pue base       12f1818     global rt.   -129.9     --        -58.6   0               --     50.10%
+route-seventh pue_carrier base  ee9c4a5     final        +16.6      0         +8.9    0               0      57.31%
+route-seventh pue_carrier nrw.  ee9c4a5     final        -12.0      -155.2    -10.8   0               0      60.70%
+route-seventh iora_pue base     (15)        global rt.   -89.3      --        -77.6   0               --     50.31%
+route-seventh iora_pue base     (16)        global rt.   -60.4      --        -53.7   0               --     50.31%
+route-seventh iora_pue narrow   ee9c4a5     placement    -23.5      -26.8     --      0               --     54.70%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -54,8 +59,11 @@ committed after it); its tree stage stopped.
 +11.8 / +3.0 ps, and the flow read +23.5 / +2.7 ps before. (12) The netlist before the reset
 change on the new outline, partition views from the base partition's tree database
 (estimates). (13) The netlist after the reset change, same views; ideal clocks, since its tree
-stage stopped. (14) Flow of 1978db7 on the same netlist and views.
+stage stopped. (14) Flow of 1978db7 on the same netlist and views. (15) Tree stage of 7d7bd95 on
+the placement and partition views of 12f1818, in a build folder of its own; flow estimate at
+global route, utilization after the tree. (16) The same, with the ECO's clock balance applied on
+the global routes and the top routed globally again (trial).
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
-reset.rst, route-sixth.rst.
+reset.rst, route-sixth.rst, route-seventh.rst.

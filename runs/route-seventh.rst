@@ -63,3 +63,71 @@ trial on the global routes this took out 24 pads and put in 3, and took setup fr
 -60.4 ps; the remaining paths are the adder tree's carry chains along the spine (pair_sum to
 pair_sum and sum), which the ECO's repair works on. The trial is a flow estimate on global
 routes, not an extracted figure.
+
+The partitions again
+--------------------
+
+Both partitions ran from the ECO at d999c49. The base partition's fix stage first rerouted the
+touched nets incrementally and stayed at 179 and then 180 violations through two rounds of 64
+iterations (Lef58EolKeepOut and shorts on M2 and M4 between rerouted nets and the wires left in
+place). That run was stopped, and the fix stage now routes every net again on both revisions
+(ee9c4a5), as the narrow one already did.
+
+===========================  =============================  ==============================
+Stage (flow, SS and FF)      base                           narrow
+===========================  =============================  ==============================
+ECO                          ICGx1 to ICGx3 on the lane     no gate over 60 ps, 12 memory
+                             gate, 12 memory clock          clock buffers, 181 ports
+                             buffers, 163 ports, +11.7 ps   buffered, full reroute,
+                             setup, 0 violations            0 violations
+fix stage                    21 hold buffers, no leaf       1 leaf sized up, 12 far-load
+                             sized up, full reroute,        buffers, full reroute,
+                             0 violations, 57.31%           0 violations, 60.70%
+final, extracted             +16.6 ps setup, +8.9 ps hold   -12.0 ps setup, -10.8 ps hold
+===========================  =============================  ==============================
+
+Sign-off of the narrow partition, ``signoff run signoff/pue_carrier.narrow.toml -j 3 --record``
+at ee9c4a5::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 11 pins over; worst _39024_/A 0.3541 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed
+            fail setup/func/SS: -0.011992 ns (at least 0), u_accum.hit_bypass[1]_reg/QN to u_accum.g_pair[1].u_low.wdata[49]_reg/D; 14 of 9936 endpoints miss
+            fail hold/func/FF: -0.010801 ns (at least 0), g_lane[1].u_lane.g_term[2].imag_second[9]_reg/QN to g_lane[1].u_lane.product[98]_reg/SI; 16 of 9936 endpoints miss
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 69.001 ps (at most 60), g_lane[1].u_lane.product[53]_reg/CLK; 2 of 4662 pins over
+    PASS  frozen       2 of 2 items passed
+    SIGNOFF FAIL pue_carrier-narrow (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The memory pins that failed before now pass. The new misses come from the fix stage's full
+reroute: it repairs on the ECO's extracted wires and then replaces every wire, so part of its
+repair is read on wires that no longer exist. The port-skew item passed on both partitions
+(the narrow partition's lane gate was below 60 ps and kept its size). The [frozen] check of the
+narrow configuration (ports and pin order against the base partition's final layout) passes.
+
+Sign-off of the base partition, ``signoff run signoff/pue_carrier.toml -j 8 --record`` at
+ee9c4a5 with the two rows of the earlier misses taken out of signoff/pending (a first run with
+them still listed failed only on those rows, since nothing failed under them)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF PASS pue_carrier-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The narrow top
+--------------
+
+``make place LEVEL=iora_pue VARIANT=narrow THREADS=4`` on the narrow partition's new views:
+54.70% of 104,513 um2, -23.5 ps placed, no overflow in the place stage's global route estimate
+(-169.9 ps there). ``make check-floorplan LEVEL=iora_pue VARIANT=narrow`` passes on it: die
+466.290 x 227.340 um, the east edge 9.00% of the base width west of the base revision's, the
+keep-out empty and blocked at the same die position, 2,185 pins on their edges, 4 of 4 chains,
+no channel wider than the 7.02 um spine. The picture is runs/images/iora_pue_narrow_place.png.
+
+The base top's trial detailed route (on the trial tree above, 8 threads beside the partitions'
+runs) ended its first iteration with 12,808 violations after 35 minutes, against 13,076 on the
+first outline, and was stopped in its second to give the partitions' runs the cores.
+
+Not run in this pass: the base top's ECO (so the clock balance on extracted wires), fix, final
+and sign-off; the narrow top's routing; flat timing; the scan shift simulation of either top;
+the pin comparison on final top layouts.

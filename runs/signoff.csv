@@ -16,29 +16,29 @@ iora_pue-baseroute,timed_endpoints,19210
 iora_pue-baseroute,wire_length_um,674308
 pue_carrier-base,bench_loop_cycles,20
 pue_carrier-base,bench_pass_cycles,256
-pue_carrier-base,cell_area_um2,4582.87
+pue_carrier-base,cell_area_um2,4587.79
 pue_carrier-base,core_area_um2,12573.8
 pue_carrier-base,die_area_um2,12817.3
 pue_carrier-base,excepted_endpoints,0
 pue_carrier-base,exceptions,2
-pue_carrier-base,hold_slack_ns,0.008903
+pue_carrier-base,hold_slack_ns,0.008879
 pue_carrier-base,period_ns,1
-pue_carrier-base,power_mw,74.372
-pue_carrier-base,setup_slack_ns,0.011892
+pue_carrier-base,power_mw,74.3893
+pue_carrier-base,setup_slack_ns,0.016595
 pue_carrier-base,synth_cells,26222
 pue_carrier-base,timed_endpoints,20356
-pue_carrier-base,wire_length_um,174689
+pue_carrier-base,wire_length_um,175046
 pue_carrier-narrow,bench_loop_cycles,20
 pue_carrier-narrow,bench_pass_cycles,256
-pue_carrier-narrow,cell_area_um2,4498.53
-pue_carrier-narrow,core_area_um2,12368
-pue_carrier-narrow,die_area_um2,12609.7
+pue_carrier-narrow,cell_area_um2,4506.66
+pue_carrier-narrow,core_area_um2,11734
+pue_carrier-narrow,die_area_um2,11969.1
 pue_carrier-narrow,excepted_endpoints,0
 pue_carrier-narrow,exceptions,2
-pue_carrier-narrow,hold_slack_ns,0.008209
+pue_carrier-narrow,hold_slack_ns,-0.010801
 pue_carrier-narrow,period_ns,1
-pue_carrier-narrow,power_mw,74.3946
-pue_carrier-narrow,setup_slack_ns,0.0386
+pue_carrier-narrow,power_mw,74.5075
+pue_carrier-narrow,setup_slack_ns,-0.011992
 pue_carrier-narrow,synth_cells,26222
 pue_carrier-narrow,timed_endpoints,20356
-pue_carrier-narrow,wire_length_um,186868
+pue_carrier-narrow,wire_length_um,183489

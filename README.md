@@ -9,6 +9,8 @@ shared taps to its tap-write port. The design has 66 SRAM macros and about 221,0
 
 ![Base top after placement on the new outline at commit 12f1818 (run route-sixth): west strip, spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_place.png)
 
+![Narrow top after placement on the new outline at commit ee9c4a5 (run route-seventh): 54.70%, the east edge 9% west of the base revision's](runs/images/iora_pue_narrow_place.png)
+
 ![Routed partition, narrow revision, at commit e524576 (sign-off run pue_carrier-narrow): spine edge at the top with the keep-out notch](runs/images/pue_carrier_narrow_final.png)
 
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the
@@ -19,42 +21,42 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass derived the outline again from the base revision's 50%,
-gave every top unit a reset register of its own, made the AXI slave wait for a write's address
-before it takes the data, and made the flow's final timing read as sign-off's does. Both
-partition masters were laid out again on the new outline and the base top was placed and routed
-globally on the routed base partition; none of the three is signed off yet.
+The design is not signed off. This pass fixed the base partition's two sign-off misses at their
+cause in the ECO (an unsized clock gate that put the lane's registers late, and a port buffer
+rule that looked at the whole net), gave the memories' pins a larger hold margin in the ECO and
+the fix stage, and reworked the top's clock tree, whose leaves stood away from their registers
+on the narrow spine. Both partitions were taken through the ECO again, the narrow top was placed
+on the new outline, and the narrow revision got sign-off configurations of its own.
 
-- Base partition, new outline (12f1818): final flow timing +11.5 ps setup at SS and +8.9 ps hold
-  at FF, 0 routing violations. Its whole sign-off run (pue_carrier-base, recorded) gives SIGNOFF
-  FAIL with 26 checks passed: one port register's clock 55.1 ps from the mean (limit 50 ps) and
-  a scan output without a port buffer (runs/route-sixth.rst, signoff/pending).
-- Narrow partition, new outline: placed at 55.79%, routed with 0 violations, final flow timing
-  +27.2 ps setup at SS and -13.4 ps hold at FF; not signed off.
-- Base top, new outline, on the routed base partition: placed at 50.10% (-9.3 ps), after the
-  tree -73.0 ps and +1.3 ps hold, global route with no overflow at -129.9 ps setup and -58.6 ps
-  hold. The worst path is in the adder tree, launched from a clock leaf 170.6 ps late with
-  206.6 ps of slew. No reset path fails any more (runs/reset.rst). Its detailed route was
-  running when this pass stopped; it has no ECO, final database or sign-off on the new outline.
-- The narrow top has not been placed on the new outline.
+- Base partition (flow of ee9c4a5): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
+  FF, 57.31%, 0 routing violations. Its whole sign-off run (pue_carrier-base, recorded) gives SIGNOFF PASS with 28 checks passed.
+- Narrow partition (flow of ee9c4a5): the fix stage's full reroute left setup -12.0 ps at SS and
+  hold -10.8 ps at FF. Sign-off run pue_carrier-narrow gives SIGNOFF FAIL on those and on the
+  slew of 11 pins (354 ps, limit 320 ps); its [frozen] check against the base partition passes.
+- Base top: trials of the tree stage on the routed partition's views of 12f1818 took global
+  route from -129.9 ps to -89.3 ps setup, and -60.4 ps once the trees were balanced again on the
+  global routes (runs/route-seventh.rst). A trial detailed route ended its first iteration with
+  12,808 violations and was stopped for the partitions' runs. The base top has no routed
+  database on the new outline.
+- Narrow top: placed on the new outline at 54.70% (band 54% to 56%), -23.5 ps placed, global
+  route estimate with no overflow; the floorplan check passes (runs/route-seventh.rst).
 
-The figures of this pass come from commit 12f1818 and the runs named in the table. Earlier
-runs, on the first outline, are recorded in runs/ (route-first.rst to route-fifth.rst), where
-both partitions passed sign-off at e524576. RTL freeze was declared at 63ac204, and two RTL
-changes followed it, each with its reason (doc/spec.rst, RTL freeze).
+The figures of this pass come from commit ee9c4a5 (flow) and the runs named in the table. The
+earlier records are runs/route-first.rst to runs/route-sixth.rst. RTL freeze was declared at
+63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | new outline: SIGNOFF FAIL, 26 passed (port skew 55.1 ps on one register, scan_out[3] without port buffer); first outline: SIGNOFF PASS, 27 of 27 | runs/route-sixth.rst, runs/route-fifth.rst | open |
-| Partition sign-off, narrow | SIGNOFF PASS | new outline: final database, not signed off (flow hold -13.4 ps at FF); first outline: SIGNOFF PASS | runs/route-sixth.rst, runs/route-fifth.rst | open |
-| Core clock at SS, routed, partition | 1.0 GHz | +11.5 ps base, new outline (flow's final timing, which reads as sign-off's) | runs/route-sixth.rst | met |
-| Hold at FF, routed, partition | no negative slack | +8.9 ps base, -13.4 ps narrow (flow), new outline | runs/route-sixth.rst | base met, narrow open |
+| Partition sign-off, base | SIGNOFF PASS | new outline: SIGNOFF PASS, 28 passed (port skew and port buffers now pass) | runs/route-seventh.rst | met |
+| Partition sign-off, narrow | SIGNOFF PASS | new outline: SIGNOFF FAIL (setup -12.0 ps, hold -10.8 ps, slew of 11 pins); first outline: SIGNOFF PASS | runs/route-seventh.rst, runs/route-fifth.rst | open |
+| Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base, -12.0 ps narrow (flow's final timing, which reads as sign-off's) | runs/route-seventh.rst | base met, narrow open |
+| Hold at FF, routed, partition | no negative slack | +8.9 ps base, -10.8 ps narrow (flow), new outline | runs/route-seventh.rst | base met, narrow open |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
 | Top sign-off, base | SIGNOFF PASS | no final database on the new outline | runs/route-sixth.rst | open |
-| Core clock at SS, top | 1.0 GHz | -9.3 ps placed, -129.9 ps at global route (clock leaf skew and slew) | runs/route-sixth.rst | open |
-| Hold at FF, top | no negative slack | -58.6 ps at global route, before the ECO's repair | runs/route-sixth.rst | open |
+| Core clock at SS, top | 1.0 GHz | base: -89.3 ps at global route after the tree changes, -60.4 ps with the trees balanced on the global routes (trial); narrow: -23.5 ps placed | runs/route-seventh.rst | open |
+| Hold at FF, top | no negative slack | -53.7 ps at global route in the balanced trial, before the ECO's repair | runs/route-seventh.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-sixth.rst | met |
-| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim; the narrow top of the first outline 1.4 ps | runs/outline.rst | met |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage log of the trials); the narrow top of the first outline 1.4 ps | runs/route-seventh.rst, runs/outline.rst | met |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
@@ -64,7 +66,7 @@ changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 | Die area | at most 116,500 um2 top, 12,900 um2 partition | 116,490 um2 and 12,817 um2 | runs/outline.rst | met in the layout, not yet signed off at the top |
 | Outline ratio | about 2.2:1 | 2.25:1 base | make check-floorplan | met |
 | East edge step | 9% of the width | 9.00% | make check-floorplan | met |
-| Top-level utilization | 50% base, 55% narrow | 50.10% base placed; narrow not placed | runs/route-sixth.rst | base met, narrow open |
+| Top-level utilization | 50% base, 55% narrow | 50.10% base, 54.70% narrow placed | runs/route-sixth.rst, runs/route-seventh.rst | met at placement |
 | Partition utilization | 52% base, at most 56% narrow | 52.05% base, 55.79% narrow placed | runs/outline.rst | met |
 | Channels | at most 12 um | spine 7.02 um, channels 0.432 um narrow and 4.32 um base | make check-floorplan | met |
 | Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
@@ -79,15 +81,25 @@ changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base partition's scan_out[3] needs a port buffer (the ECO's rule must look at the port's
-  own driver), and one port register's clock is 5.1 ps over the port skew limit; both need the
-  partition's ECO and later stages again.
-- The narrow partition misses hold by 13.4 ps at FF in the flow's final timing and has no
-  sign-off run on the new outline.
-- The base top's detailed route, ECO, fix stage, final database, sign-off, flat timing and scan
-  shift simulation. At global route it misses setup by 129.9 ps, mostly clock skew from one
-  register leaf spread along the narrower spine, and hold by 58.6 ps before repair.
-- The narrow top on the new outline.
+- The narrow partition misses setup by 12.0 ps and hold by 10.8 ps after its fix stage's full
+  reroute, and 11 pins pass the slew limit; the fix stage repairs on the ECO's wires and then
+  routes every net again, so its repairs are read on wires that it then replaces.
+- The base top's detailed route, ECO (with the clock balance on the routed wires, so far tried
+  only on global routes), fix stage, final database, sign-off, flat timing and scan shift
+  simulation. In the trials its worst paths are the adder tree's carry chains along the spine.
+- The narrow top's routing and sign-off, and the pin comparison on the two final top layouts
+  (make pin-compare LEVEL=iora_pue); doc/pins_top.rst was generated from the floorplan
+  databases and must be generated again from the final layouts.
+- Release 1.0 has not been made.
+
+## Hand-off views
+
+`make handoff LEVEL=<level> VARIANT=<variant>` writes build/handoff/<level>/<variant>/: the GDS,
+the abstract LEF, Liberty views at SS, TT and FF (each written in a session of its own), the
+final netlist, the SPEF (the kit has one extraction rule set, which serves both RC corners) and
+the SDC of the func and shift modes. The top's hand-off also carries the partition's abstract as
+the top was laid out with it (pue_carrier.top.lef). None of these files is committed. On this
+commit the hand-off exists for both partition revisions; the top has none yet.
 
 ## Tools
 
