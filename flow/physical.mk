@@ -8,7 +8,9 @@ PARTITION_DIR = $(BUILD)/pue_carrier/$(VARIANT)
 PHYSICAL_SETTINGS := LEVEL VARIANT FLOW_HOME
 # Every stage counts the shared settings. The top's own settings (flow/iora_pue/top.tcl) count
 # for the top's stages only, and a level's hook (flow/LEVEL/hooks/STAGE_*.tcl) for the stage
-# that calls it.
+# that calls it. Every stage of the top counts the partition's views (LEVEL_INPUTS), since each
+# reads them: counted at the floorplan only, a floorplan that came out the same let the later
+# stages stand on the partition's earlier timing views.
 SETUP_FILES = flow/lib/common.tcl flow/pue_carrier/setup.tcl flow/iora_pue/setup.tcl \
   $(if $(filter iora_pue,$(LEVEL)),flow/iora_pue/top.tcl)
 hooks = $(sort $(wildcard $(foreach stage,$(1),flow/$(LEVEL)/hooks/$(stage)_*.tcl)))
@@ -63,43 +65,43 @@ $(STAGE_DIR)/2_floorplan.odb: $(BUILD)/$(LEVEL)/1_synth.v $(LEVEL_INPUTS) $(FLOO
 	  $(call run_openroad,flow/lib/floorplan.tcl,2_floorplan))
 
 $(STAGE_DIR)/3_pdn.odb: $(STAGE_DIR)/2_floorplan.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/pdn.tcl,$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/pdn.tcl,$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/pdn.tcl,3_pdn))
 
 $(STAGE_DIR)/4_scan.odb: $(STAGE_DIR)/3_pdn.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/scan.tcl,$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/scan.tcl,$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/scan.tcl,4_scan))
 
 $(STAGE_DIR)/5_place.odb: $(STAGE_DIR)/4_scan.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl $(call hooks,place route_start),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl $(call hooks,place route_start),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/place.tcl,5_place))
 
 $(STAGE_DIR)/6_cts.odb: $(STAGE_DIR)/5_place.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/cts.tcl $(call hooks,cts),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/cts.tcl $(call hooks,cts),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/cts.tcl,6_cts))
 
 $(STAGE_DIR)/7_route.odb: $(STAGE_DIR)/6_cts.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/route.tcl $(call hooks,route),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/route.tcl $(call hooks,route),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/route.tcl,7_route))
 
 $(STAGE_DIR)/7_route.spef: $(STAGE_DIR)/7_route.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
 	  export EXTRACT_STAGE=7_route && $(call run_openroad,flow/lib/extract.tcl,7_route_extract))
 
 $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/7_route.odb $(STAGE_DIR)/7_route.spef FORCE
-	$(call run_stage,$@,$< $(STAGE_DIR)/7_route.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl $(call hooks,eco route),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_route.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl $(call hooks,eco route),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/eco.tcl,7_eco))
 
 $(STAGE_DIR)/7_eco.spef: $(STAGE_DIR)/7_eco.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
 	  export EXTRACT_STAGE=7_eco && $(call run_openroad,flow/lib/extract.tcl,7_eco_extract))
 
 $(STAGE_DIR)/7_fix.odb: $(STAGE_DIR)/7_eco.odb $(STAGE_DIR)/7_eco.spef FORCE
-	$(call run_stage,$@,$< $(STAGE_DIR)/7_eco.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_eco.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/fix.tcl,7_fix))
 
 $(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/7_fix.odb FORCE
-	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/final.tcl $(call hooks,final),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/final.tcl $(call hooks,final),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/final.tcl,8_final))
 
 # The DEF, netlist and SPEF are written with the final database.
