@@ -23,3 +23,10 @@ set route_repair 0
 # with 71 um of M7 and 100 um of M6, 32 fF), and setup fell from +4 ps after the tree to -290
 # ps. The nets of the worst slack get the first claim on the spine's tracks.
 set route_critical_nets 10
+
+# The routing stage's detailed route ends after its first pass. The ECO routes every net of the
+# top again from a new global route (flow/iora_pue/hooks/eco_start.tcl), so this stage's wires
+# serve only the ECO's extraction. On the base top at 45915d7 the first pass (three iterations,
+# 1 h 40 min at 8 threads) left 130 violations, and one round of routing their 99 nets again
+# took 25 minutes and left 1,108.
+set route_rounds 1
