@@ -293,3 +293,31 @@ laid-out design that changed it.
      - Leaf buffers at their registers' centre, leaves cut at 30 um and at gaps, dummy loads
        removed, and the trees balanced again on the routed wires in the ECO.
      - runs/route-seventh.rst.
+   * - 35
+     - high
+     - The narrow partition's fix stage repaired on the ECO's wires and then routed every net
+       again, which took setup from +24.5 ps to -12.0 ps and hold to -10.8 ps at FF.
+     - A second fix round (7_refix) repairs on the first round's extracted wires and routes only
+       its touched nets; the final stage then reads +27.4 ps setup and +8.7 ps hold.
+     - runs/route-eighth.rst.
+   * - 36
+     - medium
+     - The top's stages after the floorplan did not count the partition's timing views, so a
+       floorplan that came out the same let placement stand on the previous views.
+     - Every stage of the top counts the partition's views.
+     - runs/route-eighth.rst.
+   * - 37
+     - high
+     - The top's detailed route has no converging end: after the first pass of three iterations
+       (130 violations) a round of routing the violations' nets again left 1,108.
+     - The routing stage ends after its first pass, since the ECO routes every net again; the
+       ECO's own rounds are the same procedure and remain open.
+     - runs/route-eighth.rst.
+   * - 38
+     - medium
+     - A clock leaf of the narrow partition drives three registers at x = 65 um, a dummy load of
+       the tree builder and g_lane[1].u_lane.product[53] 22 um away (74.4 ps slew at TT, limit
+       60 ps); the fix stage sizes its buffer up to BUFx16f, which does not help a long wire.
+     - Open: the partition's tree needs the top's leaf rules (dummy loads removed, far sinks
+       on a buffer of their own), or the fix stage a far-sink buffer.
+     - runs/route-eighth.rst.
