@@ -98,9 +98,25 @@ $(STAGE_DIR)/7_fix.odb: $(STAGE_DIR)/7_eco.odb $(STAGE_DIR)/7_eco.spef FORCE
 	$(call run_stage,$@,$< $(STAGE_DIR)/7_eco.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/fix.tcl,7_fix))
 
-$(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/7_fix.odb FORCE
+# A second fix round, on the first round's extracted wires, for the levels and variants named
+# here (LEVEL/VARIANT). Their first round routes every net again, which moves the timing that it
+# repaired (flow/lib/fix.tcl, ROUNDS).
+REFIX_TARGETS := pue_carrier/narrow
+FINAL_SOURCE := $(if $(filter $(LEVEL)/$(VARIANT),$(REFIX_TARGETS)),7_refix,7_fix)
+refix: $(STAGE_DIR)/7_refix.odb
+.PHONY: refix
+
+$(STAGE_DIR)/7_fix.spef: $(STAGE_DIR)/7_fix.odb FORCE
+	$(call run_stage,$@,$< $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
+	  export EXTRACT_STAGE=7_fix && $(call run_openroad,flow/lib/extract.tcl,7_fix_extract))
+
+$(STAGE_DIR)/7_refix.odb: $(STAGE_DIR)/7_fix.odb $(STAGE_DIR)/7_fix.spef FORCE
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_fix.spef $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix),$(PHYSICAL_SETTINGS),\
+	  export FIX_ROUND=2 && $(call run_openroad,flow/lib/fix.tcl,7_refix))
+
+$(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call run_stage,$@,$< $(SETUP_FILES) $(SDC_FILES) flow/lib/final.tcl $(call hooks,final),$(PHYSICAL_SETTINGS),\
-	  $(call run_openroad,flow/lib/final.tcl,8_final))
+	  export FINAL_SOURCE=$(FINAL_SOURCE) && $(call run_openroad,flow/lib/final.tcl,8_final))
 
 # The DEF, netlist and SPEF are written with the final database.
 $(STAGE_DIR)/8_final.def $(STAGE_DIR)/8_final.spef $(STAGE_DIR)/8_final.v: $(STAGE_DIR)/8_final.odb

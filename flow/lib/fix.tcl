@@ -2,21 +2,42 @@
 # Repair of what the ECO's reroute left, on parasitics extracted from the ECO's database: hold
 # and setup, slew on signal nets, and clock leaves whose slew passes the limit. Only the nets of
 # new, moved and resized cells are routed again.
+# ROUNDS
+# FIX_ROUND 1 (the default) repairs on the ECO's wires and writes 7_fix. FIX_ROUND 2 repairs
+# again on the first round's extracted wires (7_fix.spef) and writes 7_refix, for a level whose
+# first round routes every net again: on the narrow partition that full reroute moved setup
+# from +24.5 ps to -12.0 ps and hold to -10.8 ps (runs/route-seventh.rst). The second round
+# routes only its touched nets, with every other wire in place, and stops the flow where that
+# fails, since a full reroute would undo its repair in the same way.
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
-load_stage 7_eco
+if {![info exists ::env(FIX_ROUND)] || $::env(FIX_ROUND) == 1} {
+  set fix_round 1
+  set fix_source 7_eco
+  set fix_target 7_fix
+} elseif {$::env(FIX_ROUND) == 2} {
+  set fix_round 2
+  set fix_source 7_fix
+  set fix_target 7_refix
+} else {
+  flow_error "FIX_ROUND is $::env(FIX_ROUND); the fix stage has rounds 1 and 2"
+}
+load_stage $fix_source
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
 level_hook fix_start
+if {$fix_round == 2} {
+  set fix_reroute incremental
+}
 
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/$fix_source.spef
 }
 # The SDC comes after the SPEF, because its port delays count from the register nearest the
 # mean clock arrival on the wires that the timer holds when it is read (runs/correlation.rst).
@@ -26,7 +47,7 @@ read_timing
 set scan_stitched 1
 set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/$fix_source.spef
 }
 # How the touched nets are routed again: incremental, or full (every net from a new global
 # route). A level's hook may choose.
@@ -196,9 +217,9 @@ puts "fix: $resized_leaves clock leaves sized up, [dict size $touched] nets rout
 if {$fix_reroute eq "full"} {
   full_global_route fix
 } elseif {[catch {global_route -end_incremental -congestion_iterations $eco_congestion_iterations \
-    -congestion_report_file $report_dir/congestion_fix.rpt} message]} {
-  if {![string match *GRT-0232* $message]} {
-    flow_error "the fix stage's incremental global route: $message"
+    -congestion_report_file $report_dir/congestion_$fix_target.rpt} message]} {
+  if {![string match *GRT-0232* $message] || $fix_round == 2} {
+    flow_error "the fix stage's incremental global route (round $fix_round): $message"
   }
   puts "fix: the incremental global route ends in congestion ($message); every net is routed again"
   set fix_reroute full
@@ -219,18 +240,19 @@ check_placement
 if {![info exists route_repair_rounds]} {
   set route_repair_rounds 4
 }
-set violations [detailed_route_rounds $report_dir/7_fix_drc.rpt $route_repair_rounds]
-# An incremental reroute that leaves violations after its rounds is followed by a full one.
-if {$violations > 0 && $fix_reroute eq "incremental"} {
+set violations [detailed_route_rounds $report_dir/${fix_target}_drc.rpt $route_repair_rounds]
+# An incremental reroute that leaves violations after its rounds is followed by a full one, in
+# the first round only.
+if {$violations > 0 && $fix_reroute eq "incremental" && $fix_round == 1} {
   puts "fix: the incremental reroute leaves $violations violations; every net is routed again"
   set fix_reroute full
   full_global_route fix
-  set violations [detailed_route_rounds $report_dir/7_fix_drc.rpt $route_repair_rounds]
+  set violations [detailed_route_rounds $report_dir/${fix_target}_drc.rpt $route_repair_rounds]
 }
 if {$violations > 0} {
-  flow_error "the fix stage's detailed route ends with $violations violations"
+  flow_error "the fix stage's detailed route (round $fix_round) ends with $violations violations"
 }
 global_connect
 
-write_db $build_dir/7_fix.odb
-stage_report 7_fix "$resized_leaves clock leaves sized up, $far_buffers far-load buffers ($far_left nets still above $slew_limit_ps ps), [dict size $touched] nets touched, $fix_reroute reroute; detailed route $violations violations"
+write_db $build_dir/$fix_target.odb
+stage_report $fix_target "$resized_leaves clock leaves sized up, $far_buffers far-load buffers ($far_left nets still above $slew_limit_ps ps), [dict size $touched] nets touched, $fix_reroute reroute; detailed route $violations violations"
