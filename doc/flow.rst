@@ -16,6 +16,7 @@ Stage      Script                Work
 7_route    flow/lib/route        global route, repair, fill, detailed route
 7_eco      flow/lib/eco          electrical fixes and repair on the routed database, reroute
 7_fix      flow/lib/fix          last repair on the ECO's extracted wires, incremental reroute
+7_refix    flow/lib/fix          narrow partition only: repair again on 7_fix's wires
 8          flow/lib/final        database, DEF and netlist, then extraction and timing
 GDS        scripts/write_gds.py  KLayout stream from the DEF with the kit's cell layouts
 views      flow/lib/views        abstract and one timing view per corner, each in its own session
@@ -62,6 +63,14 @@ Notes on the stages:
   global route ends in congestion or its detailed route leaves violations after its rounds. The
   narrow partition routes every net again in any case (flow/pue_carrier/hooks/fix_start.tcl):
   there the incremental reroute's rounds moved between 42 and 153 violations and did not end.
+- A second fix round (7_refix, FIX_ROUND=2) runs where flow/physical.mk names the level and
+  variant in REFIX_TARGETS, today the narrow partition only, and the final stage then reads its
+  database. Its first round's full reroute moves the wires that its repair read: setup went from
+  +24.5 ps to -12.0 ps and hold from over +10 ps to -10.8 ps (runs/route-seventh.rst). The
+  second round repairs on the first round's extracted wires (7_fix.spef) and routes only its
+  touched nets, with every other wire in place; an incremental global route that ends in
+  congestion, or a detailed route left with violations, stops the flow rather than route every
+  net again, which would undo the repair.
 - Detailed routing runs in rounds where a stage asks for it (detailed_route_rounds in
   flow/lib/common.tcl): after the first pass, the nets of the violations left lose their wires
   and are routed again. A pin without access point (DRT-1231) frees the nets of its cell and the
