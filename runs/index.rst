@@ -43,6 +43,9 @@ route-seventh pue_carrier nrw.  ee9c4a5     final        -12.0      -155.2    -1
 route-seventh iora_pue base     (15)        global rt.   -89.3      --        -77.6   0               --     50.31%
 route-seventh iora_pue base     (16)        global rt.   -60.4      --        -53.7   0               --     50.31%
 route-seventh iora_pue narrow   ee9c4a5     placement    -23.5      -26.8     --      0               --     54.70%
+route-eighth pue_carrier nrw.   80b9a41     sign-off     +28.0      0         +8.9    0               0      60.78%
+route-eighth iora_pue base      45915d7     placement    -49.3      -17.1     --      0               --     50.10%
+route-eighth iora_pue base      45915d7     global rt.   -128.1     --        -56.0   0               130    50.31%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -66,4 +69,4 @@ the global routes and the top routed globally again (trial).
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
-reset.rst, route-sixth.rst, route-seventh.rst.
+reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst.

@@ -45,7 +45,33 @@ final stage, extracted                      setup +27.4 ps at SS, hold +8.7 ps a
                                             60.78%
 ==========================================  ================================================
 
-Sign-off: see the end of this record.
+Sign-off of the narrow partition, ``signoff run signoff/pue_carrier.narrow.toml -j 6 --record``
+on the make run's database, with the three earlier rows of pue_carrier-narrow taken out of
+signoff/pending first::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 74.352 ps (at most 60), g_lane[1].u_lane.product[53]_reg/CLK; 1 of 4662 pins over
+            fail slew/shift/TT: 74.352 ps (at most 60), g_lane[1].u_lane.product[53]_reg/CLK; 1 of 4662 pins over
+    PASS  frozen       2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL pue_carrier-narrow (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.027978 hold_slack_ns=0.008888 ...
+
+The setup, hold and slew misses of ee9c4a5 are gone. The clock pin that fails is the one that
+failed before (69.0 ps then). Its leaf, clkbuf_leaf_52 of lane 0's gated clock, drives three
+registers of lane 1 at x = 65 um, clkload490 (a dummy load of the tree builder) beside them, and
+g_lane[1].u_lane.product[53] at x = 42.5 um, 22 um away. The fix stage sized the buffer up
+twice (BUFx8 to BUFx12f in the first round, to BUFx16f in the second), and the slew at the far
+register rose from 69.0 to 74.4 ps: the wire, not the driver, sets it. The cure is the one the
+top's tree stage has (dummy loads removed, far registers cut off onto a buffer of their own),
+in the partition's tree stage or as a far-sink buffer in the fix stage. Either changes a shared
+stage script and so runs both partitions again from that stage; it was not made in this pass.
+
+``make scan-sim LEVEL=pue_carrier VARIANT=narrow`` on the final netlist: 4 chains, 4,662 bits
+compared, PASS; the copy with two scan inputs exchanged fails on chains 0 and 1, as it must.
 
 The base top
 ------------

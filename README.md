@@ -21,42 +21,46 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass fixed the base partition's two sign-off misses at their
-cause in the ECO (an unsized clock gate that put the lane's registers late, and a port buffer
-rule that looked at the whole net), gave the memories' pins a larger hold margin in the ECO and
-the fix stage, and reworked the top's clock tree, whose leaves stood away from their registers
-on the narrow spine. Both partitions were taken through the ECO again, the narrow top was placed
-on the new outline, and the narrow revision got sign-off configurations of its own.
+The design is not signed off. This pass gave the narrow partition a second fix round, which
+repairs on the first round's extracted wires and routes only the nets it touched, since the
+first round's full reroute undid its own repair. The narrow partition now passes setup, hold and
+slew at sign-off and misses only one clock pin's slew. The base top was placed, clocked and
+routed globally again on the base partition's final views; its detailed route did not converge
+in rounds, and it has no ECO or final database on the new outline.
 
 - Base partition (flow of ee9c4a5): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
-  FF, 57.31%, 0 routing violations. Its whole sign-off run (pue_carrier-base, recorded) gives SIGNOFF PASS with 28 checks passed.
-- Narrow partition (flow of ee9c4a5): the fix stage's full reroute left setup -12.0 ps at SS and
-  hold -10.8 ps at FF. Sign-off run pue_carrier-narrow gives SIGNOFF FAIL on those and on the
-  slew of 11 pins (354 ps, limit 320 ps); its [frozen] check against the base partition passes.
-- Base top: trials of the tree stage on the routed partition's views of 12f1818 took global
-  route from -129.9 ps to -89.3 ps setup, and -60.4 ps once the trees were balanced again on the
-  global routes (runs/route-seventh.rst). A trial detailed route ended its first iteration with
-  12,808 violations and was stopped for the partitions' runs. The base top has no routed
-  database on the new outline.
-- Narrow top: placed on the new outline at 54.70% (band 54% to 56%), -23.5 ps placed, global
-  route estimate with no overflow; the floorplan check passes (runs/route-seventh.rst).
+  FF, 57.31%, 0 routing violations. Its whole sign-off run (pue_carrier-base, recorded) gives
+  SIGNOFF PASS with 28 checks passed. The fix and final scripts changed after it (ffe477b) for
+  the narrow partition's second round; the base partition's first round takes the same path, and
+  the narrow partition's first round, run again under the new script, wrote a database identical
+  byte for byte to the old one. The base partition was not run again under the new scripts.
+- Narrow partition (flow of 80b9a41, merged at ffe477b): final flow timing +27.4 ps setup and
+  +8.7 ps hold, 60.78%, 0 routing violations. Sign-off run pue_carrier-narrow (recorded) gives
+  SIGNOFF FAIL with 28 checks passed: one clock pin at 74.4 ps of slew at TT (limit 60 ps), on a
+  leaf that reaches a register 22 um from its buffer. Setup is +28.0 ps, hold +8.9 ps.
+- Base top (45915d7 and 2266cb3): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
+  -128.1 ps setup and -56.0 ps hold at global route with no overflow. The first detailed-route
+  pass left 130 violations, and a round of routing their nets again left 1,108
+  (runs/route-eighth.rst). No ECO, final database or sign-off on the new outline.
+- Narrow top: placed on the new outline at 54.70% on the narrow partition's previous views
+  (runs/route-seventh.rst); not routed.
 
-The figures of this pass come from commit ee9c4a5 (flow) and the runs named in the table. The
-earlier records are runs/route-first.rst to runs/route-sixth.rst. RTL freeze was declared at
-63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
+The figures of this pass come from the runs named in the table, at the commits named there.
+The earlier records are runs/route-first.rst to runs/route-seventh.rst. RTL freeze was declared
+at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Partition sign-off, base | SIGNOFF PASS | new outline: SIGNOFF PASS, 28 passed (port skew and port buffers now pass) | runs/route-seventh.rst | met |
-| Partition sign-off, narrow | SIGNOFF PASS | new outline: SIGNOFF FAIL (setup -12.0 ps, hold -10.8 ps, slew of 11 pins); first outline: SIGNOFF PASS | runs/route-seventh.rst, runs/route-fifth.rst | open |
-| Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base, -12.0 ps narrow (flow's final timing, which reads as sign-off's) | runs/route-seventh.rst | base met, narrow open |
-| Hold at FF, routed, partition | no negative slack | +8.9 ps base, -10.8 ps narrow (flow), new outline | runs/route-seventh.rst | base met, narrow open |
+| Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round: SIGNOFF FAIL, 28 passed, one clock pin at 74.4 ps of slew (limit 60 ps); first outline: SIGNOFF PASS | runs/route-eighth.rst, runs/route-fifth.rst | open |
+| Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
+| Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline | runs/route-sixth.rst | open |
-| Core clock at SS, top | 1.0 GHz | base: -89.3 ps at global route after the tree changes, -60.4 ps with the trees balanced on the global routes (trial); narrow: -23.5 ps placed | runs/route-seventh.rst | open |
-| Hold at FF, top | no negative slack | -53.7 ps at global route in the balanced trial, before the ECO's repair | runs/route-seventh.rst | open |
-| Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-sixth.rst | met |
-| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage log of the trials); the narrow top of the first outline 1.4 ps | runs/route-seventh.rst, runs/outline.rst | met |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline (routed globally and in one detailed pass, 130 violations) | runs/route-eighth.rst | open |
+| Core clock at SS, top | 1.0 GHz | base on the partition's final views: -128.1 ps at global route, before the ECO's balance and repair; narrow: -23.5 ps placed | runs/route-eighth.rst, runs/route-seventh.rst | open |
+| Hold at FF, top | no negative slack | -56.0 ps at global route, before the ECO's repair | runs/route-eighth.rst | open |
+| Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7); the narrow top of the first outline 1.4 ps | runs/route-eighth.rst, runs/outline.rst | met |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
@@ -75,21 +79,26 @@ earlier records are runs/route-first.rst to runs/route-sixth.rst. RTL freeze was
 | Coverage | 90% of lines and branches | 100% partition; 99.7% and 99.2% top | sign-off coverage check, in CI | met |
 | Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30; top 29 of 30 (the survivor argued equivalent, doc/verification.rst) | sign-off mutant check | met |
 | Four-state simulation | no control output unknown after reset | none | make four-state | met |
-| Scan shift simulation | every chain shifts | first outline only (partition 4 chains, top 36 chains) | runs/route-fifth.rst | open on the new outline |
+| Scan shift simulation | every chain shifts | narrow partition on the new outline: 4 chains, 4,662 bits, broken copy fails; base partition and tops on the first outline only | runs/route-eighth.rst, runs/route-fifth.rst | open for the tops on the new outline |
 
 ## What is open
 
 signoff/pending lists every open item with its figure. In short:
 
-- The narrow partition misses setup by 12.0 ps and hold by 10.8 ps after its fix stage's full
-  reroute, and 11 pins pass the slew limit; the fix stage repairs on the ECO's wires and then
-  routes every net again, so its repairs are read on wires that it then replaces.
-- The base top's detailed route, ECO (with the clock balance on the routed wires, so far tried
-  only on global routes), fix stage, final database, sign-off, flat timing and scan shift
-  simulation. In the trials its worst paths are the adder tree's carry chains along the spine.
+- The base top's detailed route has no converging end: rounds of routing the violations' nets
+  again made them more (130 to 1,108). The ECO routes every net of the top again with the same
+  rounds, so the base top has no ECO (with its clock balance on the routed wires, so far tried
+  only on global routes), fix stage, final database, sign-off, flat timing or scan shift
+  simulation on the new outline. Its worst paths at global route are the adder tree's carry
+  chains along the spine, launched 106 ps late.
+- The narrow partition's one clock pin over the slew limit: the partition's tree leaves a far
+  register and a dummy load on a leaf, which the top's tree rules already cure at the top.
 - The narrow top's routing and sign-off, and the pin comparison on the two final top layouts
   (make pin-compare LEVEL=iora_pue); doc/pins_top.rst was generated from the floorplan
   databases and must be generated again from the final layouts.
+- The place stage reads the top's global-route settings (flow/iora_pue/hooks/route_start.tcl)
+  but does not count that file among its inputs; the stage list in flow/physical.mk matches
+  route_start_*.tcl only.
 - Release 1.0 has not been made.
 
 ## Hand-off views
@@ -99,7 +108,7 @@ the abstract LEF, Liberty views at SS, TT and FF (each written in a session of i
 final netlist, the SPEF (the kit has one extraction rule set, which serves both RC corners) and
 the SDC of the func and shift modes. The top's hand-off also carries the partition's abstract as
 the top was laid out with it (pue_carrier.top.lef). None of these files is committed. On this
-commit the hand-off exists for both partition revisions; the top has none yet.
+commit the hand-off exists for both partition revisions (the narrow one from ffe477b); the top has none yet.
 
 ## Tools
 
