@@ -104,9 +104,23 @@ $(STAGE_DIR)/7_fix.odb: $(STAGE_DIR)/7_eco.odb $(STAGE_DIR)/7_eco.spef FORCE
 # here (LEVEL/VARIANT). Their first round routes every net again, which moves the timing that it
 # repaired (flow/lib/fix.tcl, ROUNDS).
 REFIX_TARGETS := pue_carrier/narrow
-FINAL_SOURCE := $(if $(filter $(LEVEL)/$(VARIANT),$(REFIX_TARGETS)),7_refix,7_fix)
+FIX_LAST := $(if $(filter $(LEVEL)/$(VARIANT),$(REFIX_TARGETS)),7_refix,7_fix)
+# A clock leaf ECO after the last fix round (flow/lib/leaf.tcl), for the levels and variants
+# named here: a register far from its leaf buffer, whose pin passes 60 ps at SS, gets a buffer
+# of its own.
+LEAF_TARGETS := pue_carrier/narrow
+FINAL_SOURCE := $(if $(filter $(LEVEL)/$(VARIANT),$(LEAF_TARGETS)),7_leaf,$(FIX_LAST))
 refix: $(STAGE_DIR)/7_refix.odb
-.PHONY: refix
+leaf: $(STAGE_DIR)/7_leaf.odb
+.PHONY: refix leaf
+
+$(STAGE_DIR)/7_refix.spef: $(STAGE_DIR)/7_refix.odb FORCE
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\
+	  export EXTRACT_STAGE=7_refix && $(call run_openroad,flow/lib/extract.tcl,7_refix_extract))
+
+$(STAGE_DIR)/7_leaf.odb: $(STAGE_DIR)/$(FIX_LAST).odb $(STAGE_DIR)/$(FIX_LAST).spef FORCE
+	$(call run_stage,$@,$< $(STAGE_DIR)/$(FIX_LAST).spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/leaf.tcl,$(PHYSICAL_SETTINGS),\
+	  export LEAF_SOURCE=$(FIX_LAST) && $(call run_openroad,flow/lib/leaf.tcl,7_leaf))
 
 $(STAGE_DIR)/7_fix.spef: $(STAGE_DIR)/7_fix.odb FORCE
 	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) flow/lib/extract.tcl,$(PHYSICAL_SETTINGS),\

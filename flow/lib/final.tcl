@@ -3,15 +3,15 @@
 # written out as DEF, netlist and SPEF. The GDS is streamed from the DEF by scripts/write_gds.py.
 set flow_corners {ss ff}
 source [file join [file dirname [info script]] common.tcl]
-# The last fix round's database: 7_fix, or 7_refix where the level has a second round
-# (FINAL_SOURCE, set by flow/physical.mk).
+# The last fix round's database: 7_fix, 7_refix where the level has a second round, or 7_leaf
+# where it has the clock leaf ECO (FINAL_SOURCE, set by flow/physical.mk).
 if {[info exists ::env(FINAL_SOURCE)]} {
   set final_source $::env(FINAL_SOURCE)
 } else {
   set final_source 7_fix
 }
-if {$final_source ni {7_fix 7_refix}} {
-  flow_error "FINAL_SOURCE is $final_source; the final stage reads 7_fix or 7_refix"
+if {$final_source ni {7_fix 7_refix 7_leaf}} {
+  flow_error "FINAL_SOURCE is $final_source; the final stage reads 7_fix, 7_refix or 7_leaf"
 }
 load_stage $final_source
 global_connect
