@@ -318,6 +318,7 @@ laid-out design that changed it.
      - A clock leaf of the narrow partition drives three registers at x = 65 um, a dummy load of
        the tree builder and g_lane[1].u_lane.product[53] 22 um away (74.4 ps slew at TT, limit
        60 ps); the fix stage sizes its buffer up to BUFx16f, which does not help a long wire.
-     - Open: the partition's tree needs the top's leaf rules (dummy loads removed, far sinks
-       on a buffer of their own), or the fix stage a far-sink buffer.
+     - A clock leaf ECO stage after the last fix round (7_leaf) gives such a register a buffer
+       of its own; the partition's tree stage still leaves far registers and dummy loads on
+       its leaves.
      - runs/route-eighth.rst.

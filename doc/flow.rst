@@ -17,6 +17,7 @@ Stage      Script                Work
 7_eco      flow/lib/eco          electrical fixes and repair on the routed database, reroute
 7_fix      flow/lib/fix          last repair on the ECO's extracted wires, incremental reroute
 7_refix    flow/lib/fix          narrow partition only: repair again on 7_fix's wires
+7_leaf     flow/lib/leaf         narrow partition only: far registers of a clock leaf buffered
 8          flow/lib/final        database, DEF and netlist, then extraction and timing
 GDS        scripts/write_gds.py  KLayout stream from the DEF with the kit's cell layouts
 views      flow/lib/views        abstract and one timing view per corner, each in its own session
@@ -71,6 +72,14 @@ Notes on the stages:
   touched nets, with every other wire in place; an incremental global route that ends in
   congestion, or a detailed route left with violations, stops the flow rather than route every
   net again, which would undo the repair.
+- The clock leaf ECO (7_leaf, flow/lib/leaf.tcl) runs after the last fix round where
+  flow/physical.mk names the level and variant in LEAF_TARGETS, today the narrow partition only,
+  and the final stage then reads its database. A register more than 15 um from its leaf buffer
+  whose clock pin passes 60 ps at SS on the round's extracted wires gets a BUFx4 of its own at
+  the register, on the leaf buffer's input net. The fix stage sizes such a leaf buffer up, which
+  does not help: the narrow partition's g_lane[1].u_lane.product[53], 22 um from its leaf
+  buffer, went from 69.0 to 74.4 ps at TT while that buffer went from BUFx8 to BUFx16f. Only the
+  touched nets are routed again, and a detailed route left with violations stops the flow.
 - Detailed routing runs in rounds where a stage asks for it (detailed_route_rounds in
   flow/lib/common.tcl): after the first pass, the nets of the violations left lose their wires
   and are routed again. A pin without access point (DRT-1231) frees the nets of its cell and the

@@ -44,6 +44,7 @@ route-seventh iora_pue base     (15)        global rt.   -89.3      --        -7
 route-seventh iora_pue base     (16)        global rt.   -60.4      --        -53.7   0               --     50.31%
 route-seventh iora_pue narrow   ee9c4a5     placement    -23.5      -26.8     --      0               --     54.70%
 route-eighth pue_carrier nrw.   80b9a41     sign-off     +28.0      0         +8.9    0               0      60.78%
+route-eighth pue_carrier nrw.   4b377ad     sign-off     +28.2      0         +9.0    0               0      60.78%
 route-eighth iora_pue base      45915d7     placement    -49.3      -17.1     --      0               --     50.10%
 route-eighth iora_pue base      45915d7     global rt.   -128.1     --        -56.0   0               130    50.31%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============

@@ -70,8 +70,59 @@ top's tree stage has (dummy loads removed, far registers cut off onto a buffer o
 in the partition's tree stage or as a far-sink buffer in the fix stage. Either changes a shared
 stage script and so runs both partitions again from that stage; it was not made in this pass.
 
-``make scan-sim LEVEL=pue_carrier VARIANT=narrow`` on the final netlist: 4 chains, 4,662 bits
+``make scan-sim LEVEL=pue_carrier VARIANT=narrow`` on that final netlist: 4 chains, 4,662 bits
 compared, PASS; the copy with two scan inputs exchanged fails on chains 0 and 1, as it must.
+
+The clock leaf ECO
+------------------
+
+A scripted stage after the last fix round, 7_leaf (flow/lib/leaf.tcl, 4b377ad), for the
+variants that flow/physical.mk names in LEAF_TARGETS, today the narrow partition only. It reads
+the round's database with parasitics extracted from it (7_refix.spef) and gives a register more
+than 15 um from its leaf buffer, whose clock pin passes 60 ps at SS, a BUFx4 of its own at the
+register, on the leaf buffer's input net. ``make final LEVEL=pue_carrier VARIANT=narrow
+THREADS=3``, beside the top's run and CI:
+
+- 7 registers stand more than 15 um from their leaf buffer (15.9 to 28.9 um); 5 of them read
+  22.5 to 34.2 ps at SS and were left alone.
+- g_lane[1].u_lane.product[53] (24.4 um, 78.2 ps at SS) and u_residual.delay[0][25] (28.9 um,
+  61.7 ps) got a buffer each; 6 nets were routed again, 120 violations after the first
+  iteration, 8 after the second, 0 at the end (about 50 minutes at 3 threads).
+- Final stage, extracted: setup +27.9 ps at SS, hold +8.5 ps at FF.
+
+Sign-off, ``signoff run signoff/pue_carrier.narrow.toml -j 6 --record`` at 4b377ad, with the
+row pue_carrier-narrow:clocks taken out of signoff/pending first::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF PASS pue_carrier-narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.028189 hold_slack_ns=0.008979 ...
+
+The narrow partition's hand-off (``make handoff LEVEL=pue_carrier VARIANT=narrow``) was written
+from this database. The base partition was not run again under the changed fix and final
+scripts.
+
+The base top's ECO, begun
+-------------------------
+
+The ECO of the base top (2266cb3) started at the end of this pass and was stopped with the pass,
+in its full reroute; it wrote no database. Its log up to the reroute:
+
+- Clock balance on the routed wires at SS: the register leaves of clk came at 472.5 to 634.2 ps
+  (mean 555.9 ps, due 552.7 ps). 17 pads came out of late branches and 8 went in ahead of early
+  leaves, which plans 472.5 to 607.2 ps: the earliest leaf got no pad, since it shares its
+  driver with other leaves. axi_clk's leaves stood within 5.5 ps.
+- Slew: 94 nets, 94 buffers. 67 ports buffered, 2 memory clock pins on buffers of their own.
+- Setup repair on the routed wires: 158 endpoints, 410 cells resized; it ended at -112.5 ps
+  with 12 endpoints left, the worst scan_out[31], a core chain's output in the func mode, which
+  the SDC gives 400 ps of output delay.
+- Hold repair: 588 endpoints, 1,719 buffers, WNS +10.0 ps before the reroute.
+
+What the next pass needs at the top: a detailed route that converges (the ECO's reroute uses the
+same rounds that made 130 violations into 1,108), the early leaves that share a driver, and the
+core scan outputs, whose wires from the partitions' scan_out pins across the die do not fit
+the 600 ps that the SDC leaves them.
 
 The base top
 ------------

@@ -30,15 +30,15 @@ pue_carrier-base,timed_endpoints,20356
 pue_carrier-base,wire_length_um,175046
 pue_carrier-narrow,bench_loop_cycles,20
 pue_carrier-narrow,bench_pass_cycles,256
-pue_carrier-narrow,cell_area_um2,4516.13
+pue_carrier-narrow,cell_area_um2,4516.33
 pue_carrier-narrow,core_area_um2,11734
 pue_carrier-narrow,die_area_um2,11969.1
 pue_carrier-narrow,excepted_endpoints,0
 pue_carrier-narrow,exceptions,2
-pue_carrier-narrow,hold_slack_ns,0.008888
+pue_carrier-narrow,hold_slack_ns,0.008979
 pue_carrier-narrow,period_ns,1
-pue_carrier-narrow,power_mw,74.5214
-pue_carrier-narrow,setup_slack_ns,0.027978
+pue_carrier-narrow,power_mw,74.5162
+pue_carrier-narrow,setup_slack_ns,0.028189
 pue_carrier-narrow,synth_cells,26222
 pue_carrier-narrow,timed_endpoints,20356
-pue_carrier-narrow,wire_length_um,183939
+pue_carrier-narrow,wire_length_um,183771

@@ -23,8 +23,8 @@ is in doc/integration.rst.
 
 The design is not signed off. This pass gave the narrow partition a second fix round, which
 repairs on the first round's extracted wires and routes only the nets it touched, since the
-first round's full reroute undid its own repair. The narrow partition now passes setup, hold and
-slew at sign-off and misses only one clock pin's slew. The base top was placed, clocked and
+first round's full reroute undid its own repair, and a clock leaf ECO for a register that stood
+22 um from its leaf buffer. Both partitions now give SIGNOFF PASS. The base top was placed, clocked and
 routed globally again on the base partition's final views; its detailed route did not converge
 in rounds, and it has no ECO or final database on the new outline.
 
@@ -34,10 +34,11 @@ in rounds, and it has no ECO or final database on the new outline.
   the narrow partition's second round; the base partition's first round takes the same path, and
   the narrow partition's first round, run again under the new script, wrote a database identical
   byte for byte to the old one. The base partition was not run again under the new scripts.
-- Narrow partition (flow of 80b9a41, merged at ffe477b): final flow timing +27.4 ps setup and
-  +8.7 ps hold, 60.78%, 0 routing violations. Sign-off run pue_carrier-narrow (recorded) gives
-  SIGNOFF FAIL with 28 checks passed: one clock pin at 74.4 ps of slew at TT (limit 60 ps), on a
-  leaf that reaches a register 22 um from its buffer. Setup is +28.0 ps, hold +8.9 ps.
+- Narrow partition (flow of 4b377ad: second fix round and clock leaf ECO): final flow timing
+  +27.9 ps setup and +8.5 ps hold, 0 routing violations. Its whole sign-off run
+  (pue_carrier-narrow, recorded) gives SIGNOFF PASS with 29 checks passed. The run before the
+  leaf ECO (80b9a41) failed only on one clock pin at 74.4 ps of slew at TT, 22 um from its leaf
+  buffer.
 - Base top (45915d7 and 2266cb3): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
   -128.1 ps setup and -56.0 ps hold at global route with no overflow. The first detailed-route
   pass left 130 violations, and a round of routing their nets again left 1,108
@@ -52,7 +53,7 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Partition sign-off, base | SIGNOFF PASS | new outline: SIGNOFF PASS, 28 passed (port skew and port buffers now pass) | runs/route-seventh.rst | met |
-| Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round: SIGNOFF FAIL, 28 passed, one clock pin at 74.4 ps of slew (limit 60 ps); first outline: SIGNOFF PASS | runs/route-eighth.rst, runs/route-fifth.rst | open |
+| Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed | runs/route-eighth.rst | met |
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
@@ -91,8 +92,9 @@ signoff/pending lists every open item with its figure. In short:
   only on global routes), fix stage, final database, sign-off, flat timing or scan shift
   simulation on the new outline. Its worst paths at global route are the adder tree's carry
   chains along the spine, launched 106 ps late.
-- The narrow partition's one clock pin over the slew limit: the partition's tree leaves a far
-  register and a dummy load on a leaf, which the top's tree rules already cure at the top.
+- The partition's tree stage leaves far registers and the tree builder's dummy loads on its
+  leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
+  60 ps at SS, not the cause.
 - The narrow top's routing and sign-off, and the pin comparison on the two final top layouts
   (make pin-compare LEVEL=iora_pue); doc/pins_top.rst was generated from the floorplan
   databases and must be generated again from the final layouts.
