@@ -11,9 +11,12 @@ set eco_reroute full
 # again, and on the routing stage's database, with every net routed, a new call's first
 # iteration went through every box of the die (60% of them in 17 minutes at 8 threads). The
 # router's later iterations work only on the boxes that hold a violation, so the ECO's pass runs
-# on into them, and a round, where one is needed, runs as long.
-set route_end_iteration 20
-set route_round_iteration 20
+# on into them to the partition's 64 iterations (the narrow partition's ECO went from 35
+# violations after its fourth iteration to 4 after its tenth and to none later). A round, where
+# one is needed, runs as long, though each call's first three iterations cost about as much as
+# the first pass.
+set route_end_iteration 64
+set route_round_iteration 64
 set route_repair_rounds 2
 
 # CLOCK BALANCE
