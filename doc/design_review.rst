@@ -322,3 +322,19 @@ laid-out design that changed it.
        of its own; the partition's tree stage still leaves far registers and dummy loads on
        its leaves.
      - runs/route-eighth.rst.
+   * - 39
+     - high
+     - The base top's scan outputs missed setup by up to 103.5 ps on the routing stage's wires
+       (-112.5 ps after the ECO's repair): the partitions' x1 chain flops drove up to 118 um of
+       wire to a first buffer, and the resizer's buffering of the 500 um spine nets failed.
+     - The top's ECO buffers every partition output with no load within 30 um beside its pin
+       and puts repeaters at most 60 um apart on the scan ports' long spine nets; the ECO's
+       repair then ends at -15.3 ps, on a register path.
+     - runs/route-ninth.rst.
+   * - 40
+     - high
+     - Rounds of freeing the violations' nets do not suit the top: each call of the router
+       spends its first three iterations on every box of the die.
+     - The top's ECO and fix stage route in one pass of up to 64 iterations; the ECO went from
+       15,670 violations to 1. The one left and the narrow top's pad trim remain open.
+     - runs/route-ninth.rst.

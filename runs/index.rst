@@ -47,6 +47,9 @@ route-eighth pue_carrier nrw.   80b9a41     sign-off     +28.0      0         +8
 route-eighth pue_carrier nrw.   4b377ad     sign-off     +28.2      0         +9.0    0               0      60.78%
 route-eighth iora_pue base      45915d7     placement    -49.3      -17.1     --      0               --     50.10%
 route-eighth iora_pue base      45915d7     global rt.   -128.1     --        -56.0   0               130    50.31%
+route-ninth pue_carrier base    cda98ec     sign-off     +16.6      0         +8.9    0               0      57.31%
+route-ninth iora_pue narrow     cda98ec     placement    -37.9      -42.4     --      0               --     54.71%
+route-ninth iora_pue base       6268e8c     ECO (17)     -15.3      --        +10.0   0               1      --
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -67,7 +70,10 @@ stage stopped. (14) Flow of 1978db7 on the same netlist and views. (15) Tree sta
 the placement and partition views of 12f1818, in a build folder of its own; flow estimate at
 global route, utilization after the tree. (16) The same, with the ECO's clock balance applied on
 the global routes and the top routed globally again (trial).
+(17) After the ECO's repair, on the routing stage's extracted wires with estimates for the
+changed nets, before the ECO's reroute; DRC is the count after the ECO's first detailed-route
+pass of 64 iterations.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
-reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst.
+reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst.

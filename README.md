@@ -21,47 +21,49 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass gave the narrow partition a second fix round, which
-repairs on the first round's extracted wires and routes only the nets it touched, since the
-first round's full reroute undid its own repair, and a clock leaf ECO for a register that stood
-22 um from its leaf buffer. Both partitions now give SIGNOFF PASS. The base top was placed, clocked and
-routed globally again on the base partition's final views; its detailed route did not converge
-in rounds, and it has no ECO or final database on the new outline.
+The design is not signed off. This pass ran the base partition again under the current fix and
+final scripts, which gave the same layout and views, and signed it off again. It gave the top's
+ECO buffers beside far partition outputs and repeaters on the scan ports' spine nets, which
+took its repair from -112.5 ps to -15.3 ps, and a detailed route that runs into the router's
+repair iterations in one pass: from 15,670 violations after the first iteration to 1 after
+the fifteenth, where it stayed to the pass's end at 64. The ECO's round on that one net was routing when this pass ended. The narrow top was
+placed on the narrow partition's final views; its tree stage stops on the partition pins' match.
 
-- Base partition (flow of ee9c4a5): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
-  FF, 57.31%, 0 routing violations. Its whole sign-off run (pue_carrier-base, recorded) gives
-  SIGNOFF PASS with 28 checks passed. The fix and final scripts changed after it (ffe477b) for
-  the narrow partition's second round; the base partition's first round takes the same path, and
-  the narrow partition's first round, run again under the new script, wrote a database identical
-  byte for byte to the old one. The base partition was not run again under the new scripts.
+- Base partition (flow of cda98ec): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
+  FF, 57.31%, 0 routing violations. Its fix and final stages ran again under the scripts of
+  ffe477b and gave the same DEF and timing views identical byte for byte. Its whole sign-off
+  run on that build (pue_carrier-base, recorded) gives SIGNOFF PASS with 28 checks passed
+  (runs/route-ninth.rst).
 - Narrow partition (flow of 4b377ad: second fix round and clock leaf ECO): final flow timing
   +27.9 ps setup and +8.5 ps hold, 0 routing violations. Its whole sign-off run
   (pue_carrier-narrow, recorded) gives SIGNOFF PASS with 29 checks passed. The run before the
   leaf ECO (80b9a41) failed only on one clock pin at 74.4 ps of slew at TT, 22 um from its leaf
   buffer.
-- Base top (45915d7 and 2266cb3): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
-  -128.1 ps setup and -56.0 ps hold at global route with no overflow. The first detailed-route
-  pass left 130 violations, and a round of routing their nets again left 1,108
-  (runs/route-eighth.rst). No ECO, final database or sign-off on the new outline.
-- Narrow top: placed on the new outline at 54.70% on the narrow partition's previous views
-  (runs/route-seventh.rst); not routed.
+- Base top (45915d7 to 6268e8c): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
+  -128.1 ps setup and -56.0 ps hold at global route with no overflow. The ECO (6268e8c) balanced
+  the trees on the routed wires, ended its setup repair at -15.3 ps with 2 endpoints left and
+  its hold repair at +10.0 ps, and its global route at 0 overflow; its detailed route went from
+  15,670 violations to 1 (runs/route-ninth.rst). No fix stage, final database or sign-off yet.
+- Narrow top: placed on the narrow partition's final views at 54.71% and -37.9 ps (cda98ec);
+  its tree stage stops with the partition clock pins 14.6 ps apart against 8 ps, because the
+  pad trim cannot take back a column that it overshot (runs/route-ninth.rst).
 
 The figures of this pass come from the runs named in the table, at the commits named there.
-The earlier records are runs/route-first.rst to runs/route-seventh.rst. RTL freeze was declared
+The earlier records are runs/route-first.rst to runs/route-eighth.rst. RTL freeze was declared
 at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | new outline: SIGNOFF PASS, 28 passed (port skew and port buffers now pass) | runs/route-seventh.rst | met |
+| Partition sign-off, base | SIGNOFF PASS | new outline, current fix and final scripts: SIGNOFF PASS, 28 passed (build of cda98ec) | runs/route-ninth.rst | met |
 | Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed | runs/route-eighth.rst | met |
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline (routed globally and in one detailed pass, 130 violations) | runs/route-eighth.rst | open |
-| Core clock at SS, top | 1.0 GHz | base on the partition's final views: -128.1 ps at global route, before the ECO's balance and repair; narrow: -23.5 ps placed | runs/route-eighth.rst, runs/route-seventh.rst | open |
-| Hold at FF, top | no negative slack | -56.0 ps at global route, before the ECO's repair | runs/route-eighth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the ECO's detailed route reached 1 violation, and its round on that net was running | runs/route-ninth.rst | open |
+| Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute); narrow on the final partition views: -37.9 ps placed | runs/route-eighth.rst, runs/route-ninth.rst | open |
+| Hold at FF, top | no negative slack | -56.0 ps at global route; +10.0 ps after the ECO's repair, before its reroute | runs/route-eighth.rst, runs/route-ninth.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
-| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7); the narrow top of the first outline 1.4 ps | runs/route-eighth.rst, runs/outline.rst | met |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7); narrow on the final partition views 14.6 ps, the tree stage stops (the first outline's narrow top 1.4 ps) | runs/route-eighth.rst, runs/route-ninth.rst | open for the narrow top |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
@@ -71,7 +73,7 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Die area | at most 116,500 um2 top, 12,900 um2 partition | 116,490 um2 and 12,817 um2 | runs/outline.rst | met in the layout, not yet signed off at the top |
 | Outline ratio | about 2.2:1 | 2.25:1 base | make check-floorplan | met |
 | East edge step | 9% of the width | 9.00% | make check-floorplan | met |
-| Top-level utilization | 50% base, 55% narrow | 50.10% base, 54.70% narrow placed | runs/route-sixth.rst, runs/route-seventh.rst | met at placement |
+| Top-level utilization | 50% base, 55% narrow | 50.10% base, 54.71% narrow placed on the final partition views | runs/route-sixth.rst, runs/route-ninth.rst | met at placement |
 | Partition utilization | 52% base, at most 56% narrow | 52.05% base, 55.79% narrow placed | runs/outline.rst | met |
 | Channels | at most 12 um | spine 7.02 um, channels 0.432 um narrow and 4.32 um base | make check-floorplan | met |
 | Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
@@ -86,15 +88,18 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base top's detailed route has no converging end: rounds of routing the violations' nets
-  again made them more (130 to 1,108). The ECO routes every net of the top again with the same
-  rounds, so the base top has no ECO (with its clock balance on the routed wires, so far tried
-  only on global routes), fix stage, final database, sign-off, flat timing or scan shift
-  simulation on the new outline. Its worst paths at global route are the adder tree's carry
-  chains along the spine, launched 106 ps late.
+- The base top's ECO: its detailed route left 1 violation after 64 iterations, and its round
+  on that net (a new pass of up to 64 iterations, whose first three go over the whole die) was
+  running when this pass ended. The base top has no fix stage, final database, sign-off, flat
+  timing or scan shift simulation on the new outline. The ECO's setup repair ended at -15.3 ps
+  (sum[71]_reg/D), which the fix stage repairs on the extracted wires.
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
   60 ps at SS, not the cause.
+- The narrow top's tree stage: the pad trim (flow/iora_pue/hooks/cts_after_tree.tcl) sizes the
+  pads of columns earlier than the latest one, and column 2 overshot by 14 ps, after which no
+  column could come back. The hook is an input of the base top's tree stage too, so it was not
+  changed while the base top's later stages stand on it.
 - The narrow top's routing and sign-off, and the pin comparison on the two final top layouts
   (make pin-compare LEVEL=iora_pue); doc/pins_top.rst was generated from the floorplan
   databases and must be generated again from the final layouts.
