@@ -336,5 +336,6 @@ laid-out design that changed it.
      - Rounds of freeing the violations' nets do not suit the top: each call of the router
        spends its first three iterations on every box of the die.
      - The top's ECO and fix stage route in one pass of up to 64 iterations; the ECO went from
-       15,670 violations to 1. The one left and the narrow top's pad trim remain open.
+       15,670 violations to 1, an M2 spacing to a model macro's edge, which its round did not
+       clear; it and the narrow top's pad trim remain open.
      - runs/route-ninth.rst.

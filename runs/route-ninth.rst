@@ -101,7 +101,24 @@ detailed route                             15,670 after the first iteration (13,
 =========================================  ==============================================
 
 The first three iterations took 29, 36 and 13 minutes; the later ones work only on the boxes
-that hold violations, at 1 to 8 minutes each.
+that hold violations, at 1 to 8 minutes each. The count reached 1 after the fifteenth
+iteration and stayed there to the pass's end at 64 (four at one iteration), 2 h 44 min after the
+stage started. The one left (reports/7_eco_drc.rpt)::
+
+    violation type: Metal Spacing
+        srcs: inst:u_model_update.u_model_odd.u_macro net:net15073
+        bbox = (17.8000, 122.3460) - (17.8150, 122.3640) on Layer M2
+
+that is, a wire 15 nm from the east edge of a polarization model macro, whose LEF covers its
+whole area on M1 to M4 with obstruction. The ECO's round then took the wire of net15073 out and
+called the router again, with up to 64 iterations: its first iteration went over the whole die
+in about 30 minutes and ended at 8, and from the seventeenth iteration to the fifty-seventh the
+count stood at 2. The router's iterations from the fifty-eighth work on the guides' tiles
+(``Start 58th guides tiles iteration``), the kind of iteration that had run 57 minutes on one
+thread in runs/route-third.rst. It was running when this pass ended, so the ECO wrote no
+database. Had it ended with violations, the stage would have stopped as well, since the ECO
+writes its database only when the route is clean; a database of the failed route, to read the
+violations on, is not kept either.
 
 The narrow top on the narrow partition's final views
 -----------------------------------------------------
@@ -122,5 +139,19 @@ the untrimmed pads, and here that estimate was 14 ps off, not the 0.8 ps seen on
 Column 2 was then the latest and was not trimmed again, and column 3 has no pads to slow it, so
 later passes could only move columns 0 and 1 toward 282 ps. The trim needs to take an
 overshooting column back, toward the latest unpadded column, and to read each trial on its own
-parasitics. The hook is an input of the base top's tree stage too, so it was not changed in
-this pass, and the narrow top has no tree on the new outline.
+parasitics.
+
+A trial of that change, run by hand at 3 threads on a copy of the narrow top's placement in a
+build folder of its own: every padded column more than 2 ps from the latest unpadded column is
+trimmed toward it, and the timer's parasitics are estimated again before each of the 100
+size pairs of a column is read::
+
+    clock tree: column 0 last pads BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    clock tree: column 1 last pads BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    clock tree: column 2 last pads BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    clock tree: partition pins 268.6 268.7 268.6 267.8 ps, spread 0.9 ps after trim pass 1
+
+The pass took about an hour, since each of its 300 trials estimates the whole top's
+parasitics. The hook is an input of the base top's tree stage too, whose later stages were
+running, so the change was not made in the flow in this pass, and the narrow top has no tree on
+the new outline.

@@ -26,8 +26,11 @@ final scripts, which gave the same layout and views, and signed it off again. It
 ECO buffers beside far partition outputs and repeaters on the scan ports' spine nets, which
 took its repair from -112.5 ps to -15.3 ps, and a detailed route that runs into the router's
 repair iterations in one pass: from 15,670 violations after the first iteration to 1 after
-the fifteenth, where it stayed to the pass's end at 64. The ECO's round on that one net was routing when this pass ended. The narrow top was
-placed on the narrow partition's final views; its tree stage stops on the partition pins' match.
+the fifteenth, where it stayed to the pass's end at 64: a wire 15 nm from a model macro's edge
+on M2. The ECO's round on that net stood at 2 violations from its seventeenth iteration and was
+in the router's guide-tile iterations when this pass ended, so the ECO wrote no database. The
+narrow top was placed on the narrow partition's final views; its tree stage stops on the
+partition pins' match.
 
 - Base partition (flow of cda98ec): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
   FF, 57.31%, 0 routing violations. Its fix and final stages ran again under the scripts of
@@ -43,7 +46,8 @@ placed on the narrow partition's final views; its tree stage stops on the partit
   -128.1 ps setup and -56.0 ps hold at global route with no overflow. The ECO (6268e8c) balanced
   the trees on the routed wires, ended its setup repair at -15.3 ps with 2 endpoints left and
   its hold repair at +10.0 ps, and its global route at 0 overflow; its detailed route went from
-  15,670 violations to 1 (runs/route-ninth.rst). No fix stage, final database or sign-off yet.
+  15,670 violations to 1 (runs/route-ninth.rst). Its round had not ended when this pass ended:
+  no ECO database, fix stage, final database or sign-off yet.
 - Narrow top: placed on the narrow partition's final views at 54.71% and -37.9 ps (cda98ec);
   its tree stage stops with the partition clock pins 14.6 ps apart against 8 ps, because the
   pad trim cannot take back a column that it overshot (runs/route-ninth.rst).
@@ -88,9 +92,10 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base top's ECO: its detailed route left 1 violation after 64 iterations, and its round
-  on that net (a new pass of up to 64 iterations, whose first three go over the whole die) was
-  running when this pass ended. The base top has no fix stage, final database, sign-off, flat
+- The base top's ECO: its detailed route left 1 violation after 64 iterations (M2 spacing to
+  the east edge of u_model_update.u_model_odd.u_macro), and its round on that net stood at 2
+  from its seventeenth iteration and was running when this pass ended, so no ECO database
+  exists; the stage keeps none of a failed route either. The base top has no fix stage, final database, sign-off, flat
   timing or scan shift simulation on the new outline. The ECO's setup repair ended at -15.3 ps
   (sum[71]_reg/D), which the fix stage repairs on the extracted wires.
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
