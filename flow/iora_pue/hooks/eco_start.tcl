@@ -27,6 +27,10 @@ set route_repair_rounds 1
 
 # The router writes its violations every iteration (7_eco_drc.rpt-N.rpt), so that they can be
 # read while it runs; the stage script's call has no such option, so the command is wrapped.
+# An earlier run's per-iteration reports are taken out first, so that none is read for this one.
+foreach report [glob -nocomplain $report_dir/7_eco_drc.rpt-*.rpt] {
+  file delete $report
+}
 rename detailed_route hook_detailed_route
 proc detailed_route {args} {
   uplevel 1 [list hook_detailed_route -drc_report_iter_step 1 {*}$args]
@@ -246,16 +250,24 @@ puts "eco: M2 blocked over $hook_m2_blocks memories and their halos"
 
 # METAL 4 BESIDE THE MODEL MEMORIES' PINS
 # With M2 blocked, the ECO's route stood at one M4 spacing violation from its fourteenth
-# iteration (6c055f0) and from its thirteenth (36954e2) to its end: net14977, which carries
-# hold14984's output to wd_in[20] of both memories, ran north on the two M3 tracks nearest
-# u_model_update.u_model_even.u_macro's east edge (x = 17.865 and 17.937 um) and stepped between
-# them on M4 at y = 94.092 um, a free track between the pins rd_out[41] and rd_out[42], where its
-# via's M4 stood 45 nm from the edge, short of M4's spacing to the memory's wide obstruction.
-# The pins are on M4 tracks, three tracks apart, along the east edge. M4 is blocked over the halo
-# beside that edge except for a corridor along each pin's track, as wide as the pin and M4's
-# spacing on each side, so that M4 comes near the edge only on a pin's track, into its pin.
+# iteration (6c055f0, 36954e2; the router counts from 0 and names it the thirteenth) to its
+# end: net14977, which carries hold14984's output to wd_in[20] of both memories, ran north on
+# the M3 tracks at x = 17.865 and 17.937 um, next to u_model_update.u_model_even.u_macro's east
+# edge (17.800 um), and stepped between them on M4 at y = 94.092 um, a free track between the
+# pins rd_out[41] and rd_out[42]. The M4 pad of its via on the first of those M3 tracks began
+# 45 nm from the edge. The memory's obstruction is wider than 24 nm, so M4's spacing table
+# asks 72 nm of any M4 shape beside it; the violation stood through the pass's last seven
+# iterations.
+# The pins are 24 nm squares on M4 tracks, three tracks apart, at the edge. Every other M4
+# track beside the edge is blocked over those 72 nm, by a piece one track wide (24 nm), so that
+# a via pad on the track would short the piece rather than stand too near the edge, and a wire on the next
+# track keeps M4's minimum spacing of 24 nm, which a piece of that width asks. (Pieces over the
+# whole halo, 72 nm wide between the pins' corridors, asked 72 nm of the wires in the
+# corridors and gave 618 spacing violations in the run at c6c4bee.)
 set hook_m4 [[ord::get_db_tech] findLayer M4]
-set hook_m4_spacing [$hook_m4 getSpacing]
+set hook_m4_grid [$hook_block findTrackGrid $hook_m4]
+set hook_m4_width [$hook_m4 getWidth]
+set hook_m4_wide_spacing [expr {round(0.072 * $hook_dbu)}]
 set hook_m4_blocks 0
 foreach inst [$hook_block getInsts] {
   set master [$inst getMaster]
@@ -263,9 +275,8 @@ foreach inst [$hook_block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set halo [expr {round($macro_halo * $hook_dbu)}]
   set edge_x [$box xMax]
-  set spans {}
+  set pin_tracks {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
@@ -279,22 +290,24 @@ foreach inst [$hook_block getInsts] {
         if {[$pin_box xMax] != $edge_x} {
           flow_error "[$inst getName]/[[$iterm getMTerm] getName] is not on the east edge"
         }
-        lappend spans [list [expr {[$pin_box yMin] - $hook_m4_spacing}] [expr {[$pin_box yMax] + $hook_m4_spacing}]]
+        dict set pin_tracks [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] 1
       }
     }
   }
-  set spans [lsort -integer -index 0 $spans]
-  set y [expr {[$box yMin] - $halo}]
-  foreach span [concat $spans [list [list [expr {[$box yMax] + $halo}] 0]]] {
-    lassign $span low high
-    if {$low > $y} {
-      odb::dbObstruction_create $hook_block $hook_m4 $edge_x $y [expr {$edge_x + $halo}] $low
-      incr hook_m4_blocks
+  foreach track_y [$hook_m4_grid getGridY] {
+    if {$track_y < [$box yMin] - $hook_m4_wide_spacing ||
+        $track_y > [$box yMax] + $hook_m4_wide_spacing || [dict exists $pin_tracks $track_y]} {
+      continue
     }
-    set y [expr {max($y, $high)}]
+    odb::dbObstruction_create $hook_block $hook_m4 $edge_x [expr {$track_y - $hook_m4_width / 2}] \
+      [expr {$edge_x + $hook_m4_wide_spacing}] [expr {$track_y + $hook_m4_width / 2}]
+    incr hook_m4_blocks
+  }
+  if {[dict size $pin_tracks] == 0} {
+    flow_error "[$inst getName] has no M4 pin on a track"
   }
 }
-puts "eco: M4 blocked beside the memories' pin edges in $hook_m4_blocks pieces"
+puts "eco: M4 blocked beside the memories' pin edges on $hook_m4_blocks tracks"
 
 # A detailed route that stays dirty stops the stage with no database; the database is then kept
 # as 7_eco_failed.odb for reading the violations in place (it feeds no later stage).
