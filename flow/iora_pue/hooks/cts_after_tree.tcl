@@ -167,8 +167,13 @@ puts [format "clock tree: partition pins %s ps, spread %.1f ps, pads %.1f ps eac
 # and the pair that brings the column nearest the latest one is kept. Driving the next pad or
 # the tap, these sizes are 1 to 15 ps slower than BUFx12f, so a pair of them covers a whole pad
 # in steps of a picosecond or two. All of them are L cells, like the rest of the trunk.
-# A trial reads the timer on the parasitics of the whole pads, which puts a column up to 0.8 ps
-# early, so the pins are estimated again after each pass, and at most three passes are made.
+# The target is the latest column without pads, which no trim can move. (Aimed at the latest
+# column of all, the narrow top's first pass took column 2 from 259 to 282 ps, past the others,
+# and the next passes trimmed only the columns earlier than it, so the pins stayed 14.6 ps apart
+# at cda98ec.) Every padded column more than a quarter of the match from the target is trimmed,
+# early or late, and each trial is timed on parasitics estimated again for its sizes, since
+# a size changes the pad's pin capacitance and the timer would otherwise keep the whole pads'.
+# The pins are estimated again after each pass, and at most three passes are made.
 set trim_masters [lmap size {12f 6f 4f 16f 10 12 5 8 24 4} {
   [ord::get_db] findMaster BUFx${size}_ASAP7_75t_L
 }]
@@ -194,6 +199,7 @@ proc trim_column {column target} {
     foreach pad $trimmed master $choice {
       $pad swapMaster $master
     }
+    update_arrivals
     set error [expr {abs([column_arrival $column] - $target)}]
     if {$error < $best_error} {
       set best $choice
@@ -205,10 +211,26 @@ proc trim_column {column target} {
   }
   return [lmap master $best {$master getName}]
 }
+set unpadded {}
+foreach column {0 1 2 3} {
+  if {[lindex [dict get $taps $column] 2] == 0} {
+    lappend unpadded $column
+  }
+}
+if {[llength $unpadded] == 0} {
+  flow_error "every partition clock column has pads"
+}
 for {set pass 1} {$pass <= 3 && $spread > $column_match_ps} {incr pass} {
-  set latest [tcl::mathfunc::max {*}$arrivals]
+  set target_column [lindex $unpadded 0]
+  foreach column $unpadded {
+    if {[lindex $arrivals $column] > [lindex $arrivals $target_column]} {
+      set target_column $column
+    }
+  }
+  set latest [lindex $arrivals $target_column]
   foreach column {0 1 2 3} {
-    if {[lindex $arrivals $column] < $latest && [lindex [dict get $taps $column] 2] > 0} {
+    if {[lindex [dict get $taps $column] 2] > 0 &&
+        abs([lindex $arrivals $column] - $latest) > $column_match_ps / 4.0} {
       set sizes [trim_column $column $latest]
       puts "clock tree: column $column last pads [join $sizes { }]"
     }
@@ -719,6 +741,60 @@ proc match_chain {port prefix clock target} {
   return $mean
 }
 set clk_mean [match_chain clk clkdelay clk $target]
+
+# A REGISTER TREE LATER THAN THE PARTITIONS
+# The chain can only delay the top's registers. Where the balanced register tree with one chain
+# buffer already comes later than the target, the partition pins come later instead: every
+# column gets the same number of whole pads, enough to bring the target level with the
+# registers or past them, and the chain then grows to the new target. On the narrow top
+# (cda98ec, with the trim above) the tree came at 607.9 to 632.6 ps against a target of
+# 472.0 ps, and the placement's setup slack after the stage's repair was -273.4 ps.
+if {$clk_mean > $target + $column_match_ps} {
+  set extra [expr {int(ceil(($clk_mean - $target) / $pad_delay))}]
+  foreach column {0 1 2 3} {
+    for {set k 0} {$k < $extra} {incr k} {
+      add_pad $column
+    }
+  }
+  set arrivals [column_arrivals]
+  set spread [pin_spread $arrivals]
+  puts [format "clock tree: partition pins %s ps, spread %.1f ps after %d more pads on every column" \
+    [lmap a $arrivals {format %.1f $a}] $spread $extra]
+  if {$spread > $column_match_ps} {
+    flow_error [format "partition clock pins %.1f ps apart after the late tree's pads" $spread]
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
+  set target [expr {$pin_mean + $inside}]
+  set chain_count [llength [lsearch -all -glob $added_cells clkdelay_*]]
+  set chain_out [$block findNet clkdelay_[expr {$chain_count - 1}]_out]
+  if {$chain_out eq "NULL"} {
+    flow_error "no end of the clk delay chain"
+  }
+  lassign [port_center clk] chain_x chain_y
+  set chain_x [expr {$chain_x + 4 * $dbu}]
+  set chain_step $pad_delay
+  for {set round 0} {$round < 24} {incr round} {
+    update_arrivals
+    set clk_mean [mean_register_arrival clk]
+    if {$clk_mean > $target + $chain_step / 2.0 && $chain_count > 1} {
+      set chain_out [shrink_chain $chain_out]
+      incr chain_count -1
+    } elseif {$clk_mean < $target - $chain_step / 2.0} {
+      set before_mean $clk_mean
+      set chain_out [grow_chain $chain_out clkdelay 1 $chain_x $chain_y]
+      incr chain_count
+      update_arrivals
+      set clk_mean [mean_register_arrival clk]
+      if {$clk_mean > $before_mean} {
+        set chain_step [expr {$clk_mean - $before_mean}]
+      }
+    } else {
+      break
+    }
+  }
+  puts [format "clock tree: partition pins at %.1f ps, registers due at %.1f ps, clk registers at %.1f ps behind %d buffers" \
+    $pin_mean $target $clk_mean $chain_count]
+}
 set axi_mean [match_chain axi_clk axidelay axi_clk $clk_mean]
 
 # The supplies first: global_connect skips a cell marked dont_touch.
