@@ -66,7 +66,15 @@ proc mean_register_arrival {clock} {
   }
   return [expr {$sum / $count}]
 }
-proc update_arrivals {} {
+# The arrivals are read with every cell legal, since the pads are put down on top of the cells
+# beside their children and legalization later moves them: on the narrow top (3446494) the
+# balanced registers at 588 to 641 ps came at 489 to 849 ps after the stage's legalization,
+# which moved a cell 118.5 um. A pad trial of the trunk, which only changes sizes in place,
+# reads without legalizing.
+proc update_arrivals {{legalize 1}} {
+  if {$legalize} {
+    detailed_placement {*}$::detailed_placement_args
+  }
   estimate_parasitics -placement
 }
 
@@ -199,7 +207,7 @@ proc trim_column {column target} {
     foreach pad $trimmed master $choice {
       $pad swapMaster $master
     }
-    update_arrivals
+    update_arrivals 0
     set error [expr {abs([column_arrival $column] - $target)}]
     if {$error < $best_error} {
       set best $choice
