@@ -15,9 +15,22 @@ set eco_reroute full
 # violations after its fourth iteration to 4 after its tenth and to none later). A round, where
 # one is needed, runs as long, though each call's first three iterations cost about as much as
 # the first pass.
-set route_end_iteration 64
-set route_round_iteration 64
-set route_repair_rounds 2
+# The pass ends at the twentieth iteration, with no round. On the base top both ECO passes
+# (6268e8c and 6c055f0) stood at 1 violation from their twelfth to fourteenth iteration to the
+# sixty-fourth, and from about the fortieth the router's guide-tile iterations ran on one thread
+# for 2 to over 10 minutes each; the round of 6268e8c began again at 8 violations and stood at 2.
+# A route left dirty stops the stage and keeps its database (below), so that the violations can
+# be read and mended where they stand.
+set route_end_iteration 20
+set route_round_iteration 20
+set route_repair_rounds 1
+
+# The router writes its violations every iteration (7_eco_drc.rpt-N.rpt), so that they can be
+# read while it runs; the stage script's call has no such option, so the command is wrapped.
+rename detailed_route hook_detailed_route
+proc detailed_route {args} {
+  uplevel 1 [list hook_detailed_route -drc_report_iter_step 1 {*}$args]
+}
 
 # CLOCK BALANCE
 # The register trees are balanced again on the routed wires at SS, ahead of the ECO's repairs.
@@ -230,6 +243,58 @@ foreach inst [$hook_block getInsts] {
   incr hook_m2_blocks
 }
 puts "eco: M2 blocked over $hook_m2_blocks memories and their halos"
+
+# METAL 4 BESIDE THE MODEL MEMORIES' PINS
+# With M2 blocked, the ECO's route stood at one M4 spacing violation from its fourteenth
+# iteration (6c055f0) and from its thirteenth (36954e2) to its end: net14977, which carries
+# hold14984's output to wd_in[20] of both memories, ran north on the two M3 tracks nearest
+# u_model_update.u_model_even.u_macro's east edge (x = 17.865 and 17.937 um) and stepped between
+# them on M4 at y = 94.092 um, a free track between the pins rd_out[41] and rd_out[42], where its
+# via's M4 stood 45 nm from the edge, short of M4's spacing to the memory's wide obstruction.
+# The pins are on M4 tracks, three tracks apart, along the east edge. M4 is blocked over the halo
+# beside that edge except for a corridor along each pin's track, as wide as the pin and M4's
+# spacing on each side, so that M4 comes near the edge only on a pin's track, into its pin.
+set hook_m4 [[ord::get_db_tech] findLayer M4]
+set hook_m4_spacing [$hook_m4 getSpacing]
+set hook_m4_blocks 0
+foreach inst [$hook_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pue_carrier"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $hook_dbu)}]
+  set edge_x [$box xMax]
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set pin_box [$iterm getBBox]
+        if {[$pin_box xMax] != $edge_x} {
+          flow_error "[$inst getName]/[[$iterm getMTerm] getName] is not on the east edge"
+        }
+        lappend spans [list [expr {[$pin_box yMin] - $hook_m4_spacing}] [expr {[$pin_box yMax] + $hook_m4_spacing}]]
+      }
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set y [expr {[$box yMin] - $halo}]
+  foreach span [concat $spans [list [list [expr {[$box yMax] + $halo}] 0]]] {
+    lassign $span low high
+    if {$low > $y} {
+      odb::dbObstruction_create $hook_block $hook_m4 $edge_x $y [expr {$edge_x + $halo}] $low
+      incr hook_m4_blocks
+    }
+    set y [expr {max($y, $high)}]
+  }
+}
+puts "eco: M4 blocked beside the memories' pin edges in $hook_m4_blocks pieces"
 
 # A detailed route that stays dirty stops the stage with no database; the database is then kept
 # as 7_eco_failed.odb for reading the violations in place (it feeds no later stage).
