@@ -424,6 +424,61 @@ foreach leaf [leaf_nets] {
 }
 puts "clock tree: $moved_leaves leaf buffers at their sinks' centre, $split_leaves leaves cut into $new_leaves more pieces"
 
+# INNER BUFFERS AT THEIR LOADS' CENTRE
+# The tree builder puts its branch points in the middle of its sinks' box. On the narrow top
+# the box spans the spine and the west strip, and clkbuf_1_0_1_clk_regs at (154, 116) drove
+# clkbuf_2_1_0_clk_regs at (23, 226), which drove clkbuf_2_1_1_clk_regs back at (162, 114): two
+# stretches of about 240 um, after which the balance brought every branch up to them and the
+# register tree came at 777 to 834 ps (f73118d). Each buffer of the tree builder that drives no
+# register stands at the centre of its loads instead, from the leaves up (a pass for each
+# level); the stage's repair then buffers the nets that grow long.
+proc inner_clock_buffers {} {
+  set inner {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(clkbuf_|delaybuf_|wire)} [$inst getName]] ||
+        ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set buffers_only 1
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {$buffers_only && [llength $loads] > 0} {
+      lappend inner [list $inst $loads]
+    }
+  }
+  return $inner
+}
+set inner_moves 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moved 0
+  foreach entry [inner_clock_buffers] {
+    lassign $entry inst loads
+    set before [$inst getLocation]
+    place_at_centre $inst $loads
+    if {[$inst getLocation] ne $before} {
+      incr moved
+    }
+  }
+  incr inner_moves $moved
+  if {$moved == 0} {
+    break
+  }
+}
+puts "clock tree: inner buffers moved to their loads' centre $inner_moves times in $pass passes"
+
 # Long clock nets are buffered before the branches are balanced. Buffered after the balance,
 # by the stage's repair, one leaf's path gained a max_length buffer of 100 ps and came 70 ps
 # late at global route.
