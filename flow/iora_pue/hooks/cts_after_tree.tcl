@@ -66,15 +66,7 @@ proc mean_register_arrival {clock} {
   }
   return [expr {$sum / $count}]
 }
-# The arrivals are read with every cell legal, since the pads are put down on top of the cells
-# beside their children and legalization later moves them: on the narrow top (3446494) the
-# balanced registers at 588 to 641 ps came at 489 to 849 ps after the stage's legalization,
-# which moved a cell 118.5 um. A pad trial of the trunk, which only changes sizes in place,
-# reads without legalizing.
-proc update_arrivals {{legalize 1}} {
-  if {$legalize} {
-    detailed_placement {*}$::detailed_placement_args
-  }
+proc update_arrivals {} {
   estimate_parasitics -placement
 }
 
@@ -175,13 +167,8 @@ puts [format "clock tree: partition pins %s ps, spread %.1f ps, pads %.1f ps eac
 # and the pair that brings the column nearest the latest one is kept. Driving the next pad or
 # the tap, these sizes are 1 to 15 ps slower than BUFx12f, so a pair of them covers a whole pad
 # in steps of a picosecond or two. All of them are L cells, like the rest of the trunk.
-# The target is the latest column without pads, which no trim can move. (Aimed at the latest
-# column of all, the narrow top's first pass took column 2 from 259 to 282 ps, past the others,
-# and the next passes trimmed only the columns earlier than it, so the pins stayed 14.6 ps apart
-# at cda98ec.) Every padded column more than a quarter of the match from the target is trimmed,
-# early or late, and each trial is timed on parasitics estimated again for its sizes, since
-# a size changes the pad's pin capacitance and the timer would otherwise keep the whole pads'.
-# The pins are estimated again after each pass, and at most three passes are made.
+# A trial reads the timer on the parasitics of the whole pads, which puts a column up to 0.8 ps
+# early, so the pins are estimated again after each pass, and at most three passes are made.
 set trim_masters [lmap size {12f 6f 4f 16f 10 12 5 8 24 4} {
   [ord::get_db] findMaster BUFx${size}_ASAP7_75t_L
 }]
@@ -207,7 +194,6 @@ proc trim_column {column target} {
     foreach pad $trimmed master $choice {
       $pad swapMaster $master
     }
-    update_arrivals 0
     set error [expr {abs([column_arrival $column] - $target)}]
     if {$error < $best_error} {
       set best $choice
@@ -219,26 +205,10 @@ proc trim_column {column target} {
   }
   return [lmap master $best {$master getName}]
 }
-set unpadded {}
-foreach column {0 1 2 3} {
-  if {[lindex [dict get $taps $column] 2] == 0} {
-    lappend unpadded $column
-  }
-}
-if {[llength $unpadded] == 0} {
-  flow_error "every partition clock column has pads"
-}
 for {set pass 1} {$pass <= 3 && $spread > $column_match_ps} {incr pass} {
-  set target_column [lindex $unpadded 0]
-  foreach column $unpadded {
-    if {[lindex $arrivals $column] > [lindex $arrivals $target_column]} {
-      set target_column $column
-    }
-  }
-  set latest [lindex $arrivals $target_column]
+  set latest [tcl::mathfunc::max {*}$arrivals]
   foreach column {0 1 2 3} {
-    if {[lindex [dict get $taps $column] 2] > 0 &&
-        abs([lindex $arrivals $column] - $latest) > $column_match_ps / 4.0} {
+    if {[lindex $arrivals $column] < $latest && [lindex [dict get $taps $column] 2] > 0} {
       set sizes [trim_column $column $latest]
       puts "clock tree: column $column last pads [join $sizes { }]"
     }
@@ -423,61 +393,6 @@ foreach leaf [leaf_nets] {
   }
 }
 puts "clock tree: $moved_leaves leaf buffers at their sinks' centre, $split_leaves leaves cut into $new_leaves more pieces"
-
-# INNER BUFFERS AT THEIR LOADS' CENTRE
-# The tree builder puts its branch points in the middle of its sinks' box. On the narrow top
-# the box spans the spine and the west strip, and clkbuf_1_0_1_clk_regs at (154, 116) drove
-# clkbuf_2_1_0_clk_regs at (23, 226), which drove clkbuf_2_1_1_clk_regs back at (162, 114): two
-# stretches of about 240 um, after which the balance brought every branch up to them and the
-# register tree came at 777 to 834 ps (f73118d). Each buffer of the tree builder that drives no
-# register stands at the centre of its loads instead, from the leaves up (a pass for each
-# level); the stage's repair then buffers the nets that grow long.
-proc inner_clock_buffers {} {
-  set inner {}
-  foreach inst [$::block getInsts] {
-    if {![regexp {^(clkbuf_|delaybuf_|wire)} [$inst getName]] ||
-        ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [$inst findITerm Y]
-    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads {}
-    set buffers_only 1
-    foreach iterm [[$out getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set buffers_only 0
-      }
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-    if {$buffers_only && [llength $loads] > 0} {
-      lappend inner [list $inst $loads]
-    }
-  }
-  return $inner
-}
-set inner_moves 0
-for {set pass 0} {$pass < 8} {incr pass} {
-  set moved 0
-  foreach entry [inner_clock_buffers] {
-    lassign $entry inst loads
-    set before [$inst getLocation]
-    place_at_centre $inst $loads
-    if {[$inst getLocation] ne $before} {
-      incr moved
-    }
-  }
-  incr inner_moves $moved
-  if {$moved == 0} {
-    break
-  }
-}
-puts "clock tree: inner buffers moved to their loads' centre $inner_moves times in $pass passes"
 
 # Long clock nets are buffered before the branches are balanced. Buffered after the balance,
 # by the stage's repair, one leaf's path gained a max_length buffer of 100 ps and came 70 ps
@@ -804,60 +719,6 @@ proc match_chain {port prefix clock target} {
   return $mean
 }
 set clk_mean [match_chain clk clkdelay clk $target]
-
-# A REGISTER TREE LATER THAN THE PARTITIONS
-# The chain can only delay the top's registers. Where the balanced register tree with one chain
-# buffer already comes later than the target, the partition pins come later instead: every
-# column gets the same number of whole pads, enough to bring the target level with the
-# registers or past them, and the chain then grows to the new target. On the narrow top
-# (cda98ec, with the trim above) the tree came at 607.9 to 632.6 ps against a target of
-# 472.0 ps, and the placement's setup slack after the stage's repair was -273.4 ps.
-if {$clk_mean > $target + $column_match_ps} {
-  set extra [expr {int(ceil(($clk_mean - $target) / $pad_delay))}]
-  foreach column {0 1 2 3} {
-    for {set k 0} {$k < $extra} {incr k} {
-      add_pad $column
-    }
-  }
-  set arrivals [column_arrivals]
-  set spread [pin_spread $arrivals]
-  puts [format "clock tree: partition pins %s ps, spread %.1f ps after %d more pads on every column" \
-    [lmap a $arrivals {format %.1f $a}] $spread $extra]
-  if {$spread > $column_match_ps} {
-    flow_error [format "partition clock pins %.1f ps apart after the late tree's pads" $spread]
-  }
-  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
-  set target [expr {$pin_mean + $inside}]
-  set chain_count [llength [lsearch -all -glob $added_cells clkdelay_*]]
-  set chain_out [$block findNet clkdelay_[expr {$chain_count - 1}]_out]
-  if {$chain_out eq "NULL"} {
-    flow_error "no end of the clk delay chain"
-  }
-  lassign [port_center clk] chain_x chain_y
-  set chain_x [expr {$chain_x + 4 * $dbu}]
-  set chain_step $pad_delay
-  for {set round 0} {$round < 24} {incr round} {
-    update_arrivals
-    set clk_mean [mean_register_arrival clk]
-    if {$clk_mean > $target + $chain_step / 2.0 && $chain_count > 1} {
-      set chain_out [shrink_chain $chain_out]
-      incr chain_count -1
-    } elseif {$clk_mean < $target - $chain_step / 2.0} {
-      set before_mean $clk_mean
-      set chain_out [grow_chain $chain_out clkdelay 1 $chain_x $chain_y]
-      incr chain_count
-      update_arrivals
-      set clk_mean [mean_register_arrival clk]
-      if {$clk_mean > $before_mean} {
-        set chain_step [expr {$clk_mean - $before_mean}]
-      }
-    } else {
-      break
-    }
-  }
-  puts [format "clock tree: partition pins at %.1f ps, registers due at %.1f ps, clk registers at %.1f ps behind %d buffers" \
-    $pin_mean $target $clk_mean $chain_count]
-}
 set axi_mean [match_chain axi_clk axidelay axi_clk $clk_mean]
 
 # The supplies first: global_connect skips a cell marked dont_touch.
