@@ -346,11 +346,14 @@ laid-out design that changed it.
        between two pins whose via stood 45 nm from the memory's wide obstruction. Each call of
        64 iterations held it from about the fourteenth, with later iterations of minutes on one
        thread.
-     - M2 is blocked over the memories and their halos, and M4 over the halo beside the pin
-       edge except along the pins' tracks; the ECO routes in one pass of 20 iterations, writes
-       its violations every iteration and keeps a dirty route's database to read. The run with
-       the M4 block (c6c4bee) is open.
-     - runs/route-tenth.rst.
+     - M2 is blocked over the memories and their halos; the ECO routes in one pass of 20
+       iterations, writes its violations every iteration and keeps a dirty route's database to
+       read. M4 blocked over the halo between the pins' corridors (c6c4bee) converged worse;
+       M4 blocked on the free tracks only, one track wide over the 72 nm that the spacing
+       table asks (1fee30c), ended at one step of the same net 71 nm from the edge, 1 nm into a
+       piece. Open: the wires of the shared write data run along the edge to pins whose
+       drivers stand away from their height.
+     - runs/route-tenth.rst, runs/route-eleventh.rst.
    * - 42
      - high
      - The narrow top's tree stage: the pad trim overshot a column it could not take back; the
@@ -363,6 +366,26 @@ laid-out design that changed it.
        trial on its own parasitics (0.9 ps); every column gets whole pads until the partition
        pins meet a late tree; the hook legalizes before it reads; the tree's inner buffers
        stand at their loads' centre. The registers then come within 40 ps at SS and 62 ps at
-       FF, the stage ends at -42.8 ps and +9.9 ps. The hook stays off main while the base top
-       is built on it.
-     - runs/route-tenth.rst.
+       FF, the stage ends at -42.8 ps and +9.9 ps. Merged into main (7669653) and taken back
+       (9278732): on the base top's placement its balance left 100 ps and its global route
+       read -142.0 ps and -115.3 ps, against -128.1 ps and -56.0 ps on main's hook.
+     - runs/route-tenth.rst, runs/route-eleventh.rst.
+   * - 43
+     - high
+     - The top's ECO repairs setup and hold on the routing stage's wires, then routes every net
+       again; read on its own extracted wires (36954e2) the top is at -259.4 ps setup and
+       -60.6 ps hold, against -15.3 ps and +10.0 ps in the ECO. Its hold repair put up to
+       seven buffers in series on setup-critical adder paths, and its clock balance was made
+       on clock wires that the reroute replaced. The fix stage's incremental global route of
+       7,754 nets did not end in 30 minutes.
+     - Open. Recorded with the path in full.
+     - runs/route-eleventh.rst.
+   * - 44
+     - high
+     - On global routes the top's register clock spreads over about 140 ps at SS against 40 ps
+       at the tree stage: the tree's long upper-level nets are laid out longer than their box
+       (+14 to +31 ps each); clktrunk_c2_out runs on 94 um of M2 when critical nets get the
+       first claim, which does not keep a clock net in its layer range; and a clock net that
+       drives one register among ten buffers counts as a leaf and is routed on M2 and M3.
+     - Open. Measured net by net (placement estimate against global route) and recorded.
+     - runs/route-eleventh.rst.

@@ -55,6 +55,9 @@ route-tenth iora_pue narrow     f73118d     tree (19)    -53.2      -1,313.8  -1
 route-tenth iora_pue narrow     f73118d     global rt.   -156.3     --        -108.9  0               --     55.08%
 route-tenth iora_pue narrow     72bdbc9     tree (19)    -42.8      -253.2    +9.9    --              --     54.90%
 route-tenth iora_pue narrow     72bdbc9     global rt.   -129.2     --        -123.5  0               --     54.90%
+route-eleventh iora_pue base    1fee30c     ECO (18)     -15.3      --        +10.0   0               5      --
+route-eleventh iora_pue base    (20)        ECO, extr.   -259.4     -8,070.8  -60.6   --              --     --
+route-eleventh iora_pue base    (21)        global rt.   -142.0     --        -115.3  0               --     --
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -81,8 +84,12 @@ pass of 64 iterations.
 (18) As (17), with M2 blocked over the model memories; DRC is the count after the ECO's pass of
 20 iterations, an M4 spacing at a memory's edge. (19) Commit of the branch narrow-tree, run in a
 build folder of its own; flow estimate after the tree stage, hold at both corners.
+(20) The ECO database that the run at 36954e2 kept when its route stopped at one violation,
+extracted and read by hand in a build folder of its own (flow of 1fee30c). (21) The tree stage
+of 7669653 (branch narrow-tree merged, taken back at 9278732) on the base top's placement, by
+hand in a build folder of its own, and a global route of it with the routing stage's settings.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
-route-tenth.rst.
+route-tenth.rst, route-eleventh.rst.

@@ -21,17 +21,16 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass worked on the base top's ECO route and the narrow top's
-tree. The ECO's detailed route stood at one violation beside a model memory's pin edge in
-every pass: M2 is now blocked over the memories, which cleared the M2 violation of the last
-pass, and the next one, an M4 step 45 nm from a memory's edge, was read on the failed route's
-database, which the stage now keeps; the ECO with M4 blocked beside the pins except along their
-tracks (c6c4bee) converged worse, with 947 violations after its ninth iteration, most of them
-against the new obstructions. The narrow top's tree stage, changed on the
-branch narrow-tree (the hook is an input of the base top's tree stage, whose later stages are
-being built on main), now meets the partition pins' match, and with the register tree's
-inner buffers at their loads' centre its tree is 210 ps shorter and ends at -42.8 ps setup and
-+9.9 ps hold (runs/route-tenth.rst).
+The design is not signed off. This pass worked on the base top's ECO and on its timing on
+routed wires (runs/route-eleventh.rst). The ECO with M4 blocked on the free tracks beside the
+model memories' pins (1fee30c) ended at one step of the same net as before, 71 nm from a
+memory's edge. Read on its own extracted wires, the ECO database of 36954e2 is at -259.4 ps
+setup and -60.6 ps hold, against the -15.3 ps and +10.0 ps that the ECO's repair reports on the
+routing stage's wires: its full reroute replaced the clock wires that its clock balance and
+hold repair were made on, and its hold buffers stand on setup paths. On global routes the
+top's register clock spreads over about 140 ps at SS (40 ps at the tree stage). The ECO now
+keeps the clock nets' wires through its reroute (4073ac4). The narrow top's tree hook was
+merged into main and taken back, since on the base top it balanced worse.
 
 - Base partition (flow of cda98ec): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
   FF, 57.31%, 0 routing violations. Its fix and final stages ran again under the scripts of
@@ -43,13 +42,12 @@ inner buffers at their loads' centre its tree is 210 ps shorter and ends at -42.
   (pue_carrier-narrow, recorded) gives SIGNOFF PASS with 29 checks passed. The run before the
   leaf ECO (80b9a41) failed only on one clock pin at 74.4 ps of slew at TT, 22 um from its leaf
   buffer.
-- Base top (45915d7 to c6c4bee): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
+- Base top (45915d7 to 4073ac4): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
   -128.1 ps setup and -56.0 ps hold at global route with no overflow. The ECO balanced the trees
-  on the routed wires, ended its setup repair at -15.3 ps with 2 endpoints left and its hold
-  repair at +10.0 ps, and its global route at 0 overflow; its detailed route went from 15,151
-  violations to 1 in fourteen iterations and held 1 (36954e2: M4 spacing of net14977 45 nm from
-  u_model_update.u_model_even.u_macro's east edge, runs/route-tenth.rst). No ECO database,
-  fix stage, final database or sign-off yet.
+  on the routed wires, ended its setup repair at -15.3 ps and its hold repair at +10.0 ps, and
+  its detailed route held 1 violation (36954e2) and 5 markers of one step (1fee30c) beside a
+  model memory's pin edge. On its own extracted wires (36954e2) the top reads -259.4 ps setup
+  and -60.6 ps hold. No ECO database, fix stage, final database or sign-off yet.
 - Narrow top: placed on the narrow partition's final views at 54.71% and -37.9 ps (cda98ec).
   On the tree hook of the branch narrow-tree: partition pins within 0.9 ps after the pad trim,
   whole pads on every column where the register tree comes later than the partitions need, and
@@ -59,7 +57,7 @@ inner buffers at their loads' centre its tree is 210 ps shorter and ends at -42.
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures of this pass come from the runs named in the table, at the commits named there.
-The earlier records are runs/route-first.rst to runs/route-ninth.rst. RTL freeze was declared
+The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
 at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
@@ -69,9 +67,9 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the ECO's detailed route ends at 1 violation beside a model memory's pin edge (36954e2), and its run with M4 blocked there (c6c4bee) converged worse (947 after nine iterations, 85 before) | runs/route-tenth.rst | open |
-| Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute); narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst | open |
-| Hold at FF, top | no negative slack | base -56.0 ps at global route, +10.0 ps after the ECO's repair, before its reroute; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the ECO's detailed route ends at one step of one net beside a model memory's pin edge (36954e2: 1 violation; 1fee30c: 5 markers) | runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute), -259.4 ps on the ECO's own extracted wires (36954e2); narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Hold at FF, top | no negative slack | base -56.0 ps at global route, +10.0 ps after the ECO's repair, before its reroute, -60.6 ps on the ECO's own extracted wires (36954e2); narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst | open for the narrow top on main and at FF |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
@@ -98,24 +96,27 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base top's ECO: its detailed route ends at one violation beside a model memory's pin
-  edge. M2 is blocked over the memories (6c055f0), and the M4 violation that then stood
-  (net14977, 36954e2) is read on the kept database; the run with M4 blocked beside the pins
-  except along their tracks (c6c4bee) converged worse (947 violations after its ninth
-  iteration against 85, 626 of them spacings to the new obstructions) and was running when
-  this was written. The base top has no
-  ECO database, fix stage, final database, sign-off, flat timing or scan shift simulation on
-  the new outline. The ECO's setup repair ends at -15.3 ps (sum[71]_reg/D), which the fix
-  stage repairs on the extracted wires.
+- The base top's ECO: its detailed route ends at one step of one net beside a model memory's
+  pin edge. The nets of the shared write data run north and south along the edge to pins whose
+  drivers stand away from their height, and a wire on the first M3 tracks there cannot step
+  aside within 72 nm of the memory's wide obstruction; M2 and the free M4 tracks beside the
+  pins are blocked (6c055f0, 1fee30c). The base top has no ECO database, fix stage, final
+  database, sign-off, flat timing or scan shift simulation on the new outline.
+- The top's timing on its own routed wires (-259.4 ps and -60.6 ps on the ECO's extracted
+  wires): the ECO now keeps the clock nets' wires through its reroute (4073ac4, not yet run to
+  its end when this was written); the fix stage's incremental global route did not end in 30
+  minutes, so it needs the same reroute; the register clock spreads over about 140 ps on
+  global routes (long clock nets laid out longer than their box, clktrunk_c2_out on M2 when
+  critical nets go first, and one register on an upper-level clock net, which the ECO's
+  balance cannot pad).
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
   60 ps at SS, not the cause.
 - The narrow top's tree stage: the changes that make it meet the partition pins' match and
-  shorten its register tree (a trim toward the latest unpadded column on each trial's own
-  parasitics, whole pads on every column for a late register tree, arrivals read on a legal
-  placement, the tree's inner buffers at their loads' centre) stand on the branch narrow-tree
-  (72bdbc9), since the hook is an input of the base top's tree stage, whose later stages are
-  built on main's hook. The partition pins are matched at SS only (17.4 ps apart at FF).
+  shorten its register tree stand on the branch narrow-tree (72bdbc9). Merged into main, they
+  balanced the base top's registers only to 377 to 480 ps and its global route read -142.0 ps
+  and -115.3 ps (against -128.1 ps and -56.0 ps), so the merge was taken back (9278732). The
+  partition pins are matched at SS only (17.4 ps apart at FF).
 - The narrow top's routing and sign-off, and the pin comparison on the two final top layouts
   (make pin-compare LEVEL=iora_pue); doc/pins_top.rst was generated from the floorplan
   databases and must be generated again from the final layouts.
