@@ -28,3 +28,46 @@ proc flow_error {message} {
   }
   hook_flow_error_exit $message
 }
+
+# REROUTE OF THE SIGNAL NETS
+# A rehearsal of this stage on the ECO database of 36954e2 (runs/route-eleventh.rst) moved
+# enough cells in its repair that 7,754 nets lost their wires, and its incremental global route
+# among the other nets' detailed wires had not ended after 30 minutes, as the ECO's had not on
+# 5,924 nets. The stage therefore routes every signal net again from a new global route, and,
+# as in the ECO (flow/iora_pue/hooks/eco_start.tcl), a clock net keeps its wires unless the
+# stage touched it, so that the clock arrivals that the repair was made on stand.
+set fix_reroute full
+# The reroute uses the top's settings of the routing stage, as the ECO's does.
+source [file join [file dirname [info script]] route_start.tcl]
+proc full_global_route {tag} {
+  global block report_dir route_congestion_iterations route_critical_nets
+  if {![info exists route_critical_nets]} {
+    set route_critical_nets 0
+  }
+  set freed 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      incr kept
+    }
+  }
+  puts "$tag: reroute of the signal nets, the wires of $freed nets taken out, $kept clock nets keep theirs"
+  set messages $report_dir/global_route_$tag.log
+  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
+    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"
+  set overflow unknown
+  set file [open $messages]
+  foreach line [split [read $file] "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+  }
+  close $file
+  if {$overflow ne "0"} {
+    flow_error "the $tag stage's global route ends with overflow $overflow"
+  }
+}
