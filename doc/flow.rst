@@ -15,7 +15,7 @@ Stage      Script                Work
 6          flow/lib/cts          clock tree at SS, setup and hold repair at SS and FF
 7_route    flow/lib/route        global route, repair, fill, detailed route
 7_eco      flow/lib/eco          electrical fixes and repair on the routed database, reroute
-7_fix      flow/lib/fix          last repair on the ECO's extracted wires, incremental reroute
+7_fix      flow/lib/fix          last repair on the ECO's extracted wires, reroute
 7_refix    flow/lib/fix          narrow partition only: repair again on 7_fix's wires
 7_leaf     flow/lib/leaf         narrow partition only: far registers of a clock leaf buffered
 8          flow/lib/final        database, DEF and netlist, then extraction and timing
@@ -150,8 +150,13 @@ their inputs, so a change there leaves the partition's stages as they are.
 - The resizer counts the partitions into its utilization, so the top's limit is 99%; the
   rows' own fill is held by detailed placement.
 - Repair on global routes is left out at the top, since the resizer's route updates after each
-  buffer ran for over 15 minutes. The ECO repairs on extracted wires and then routes every net
-  again, since its incremental route of 5,924 nets ran 45 minutes without finishing.
+  buffer ran for over 15 minutes. The ECO repairs on extracted wires and then routes every
+  signal net again, since its incremental route of 5,924 nets ran 45 minutes without finishing;
+  the fix stage does the same, since a rehearsal's incremental route of 7,754 nets had not
+  ended after 30 minutes. Both reroutes use the routing stage's global-route settings, and in
+  both a clock net keeps its wires unless the stage touched it: the clock balance and the hold
+  repair are made on those wires, and an ECO that routed the clock nets again read -259.4 ps on
+  its own extracted wires against the -15.3 ps of its repair (runs/route-eleventh.rst).
 - Ahead of its repair, the top's ECO gives every partition output whose nearest load stands
   more than 30 um from its pin a buffer beside the pin, and puts repeaters at most 60 um apart
   on every two-pin net longer than 80 um on the buffer chains of the scan ports, which run along
@@ -168,7 +173,10 @@ their inputs, so a change there leaves the partition's stages as they are.
   (7_eco_failed.odb, 7_fix_failed.odb), to read the violations on; it feeds no later stage.
 - The top's ECO blocks M2 over each model memory and its halo. The memories' pins are on M4
   along their east edge, and their obstruction covers M1 to M4 to the edge; a V2 via on the M3
-  track next to the edge put an M2 shape 15 nm from it, which 64 iterations did not move.
+  track next to the edge put an M2 shape 15 nm from it, which 64 iterations did not move. M4
+  is blocked on every free track beside the pin edge, one track wide, over the 72 nm that M4's
+  spacing table asks of a shape beside a wide one; one step of one net still stood there
+  (runs/route-eleventh.rst).
 
 Pin order
 ---------
