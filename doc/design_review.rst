@@ -351,8 +351,10 @@ laid-out design that changed it.
        read. M4 blocked over the halo between the pins' corridors (c6c4bee) converged worse;
        M4 blocked on the free tracks only, one track wide over the 72 nm that the spacing
        table asks (1fee30c), ended at one step of the same net 71 nm from the edge, 1 nm into a
-       piece. Open: the wires of the shared write data run along the edge to pins whose
-       drivers stand away from their height.
+       piece; with the clock wires kept (4073ac4), at one shape of the same net inside the
+       end-of-line keep-out of a piece's end. Open: the wires of the shared write data run
+       along the edge to pins whose drivers stand away from their height; pieces that end 59 nm
+       from the edge would block only the pads that break the rule.
      - runs/route-tenth.rst, runs/route-eleventh.rst.
    * - 42
      - high
@@ -378,7 +380,10 @@ laid-out design that changed it.
        seven buffers in series on setup-critical adder paths, and its clock balance was made
        on clock wires that the reroute replaced. The fix stage's incremental global route of
        7,754 nets did not end in 30 minutes.
-     - Open. Recorded with the path in full.
+     - The ECO's and the fix stage's reroutes take out the signal nets' wires only, and a
+       clock net keeps its wires unless the stage touched it (4073ac4, 180f69c). The ECO then
+       read -216.9 ps and -52.9 ps on its own extracted wires, with the registers where its
+       balance planned them. Open: the spread that the balance leaves and the long data wires.
      - runs/route-eleventh.rst.
    * - 44
      - high

@@ -58,6 +58,8 @@ route-tenth iora_pue narrow     72bdbc9     global rt.   -129.2     --        -1
 route-eleventh iora_pue base    1fee30c     ECO (18)     -15.3      --        +10.0   0               5      --
 route-eleventh iora_pue base    (20)        ECO, extr.   -259.4     -8,070.8  -60.6   --              --     --
 route-eleventh iora_pue base    (21)        global rt.   -142.0     --        -115.3  0               --     --
+route-eleventh iora_pue base    4073ac4     ECO (18)     -15.3      --        +10.0   0               3      --
+route-eleventh iora_pue base    (22)        ECO, extr.   -216.9     -7,657.7  -52.9   --              --     --
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -88,6 +90,8 @@ build folder of its own; flow estimate after the tree stage, hold at both corner
 extracted and read by hand in a build folder of its own (flow of 1fee30c). (21) The tree stage
 of 7669653 (branch narrow-tree merged, taken back at 9278732) on the base top's placement, by
 hand in a build folder of its own, and a global route of it with the routing stage's settings.
+(22) The ECO database that the run at 4073ac4 kept (clock nets keep their wires through the
+reroute), extracted and read by hand in the same build folder as (20).
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,

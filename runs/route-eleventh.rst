@@ -14,6 +14,12 @@ Runs, each from the build folder of the ones before unless a line says otherwise
 - global routes by hand of the base top's tree stage database (45915d7, the database that the
   routing stage of the ECO above read), at 4 threads, with the routing stage's settings and
   with some of them changed, each in a session of its own;
+- ``make eco LEVEL=iora_pue VARIANT=base THREADS=8`` at 4073ac4 (the clock nets keep their
+  wires through the ECO's reroute), and its kept database extracted and read by hand in the
+  build folder of the rehearsal;
+- a detailed route by hand of the kept database of 1fee30c with net14977's wire taken out (3
+  threads): its first iteration ended at 33 violations, and it was stopped by hand in its second,
+  after 2 hours;
 - the tree stage of 7669653 (main with the branch narrow-tree merged) on the base top's
   placement, by hand at 4 threads in a build folder of its own, and a global route by hand of
   its database; ``make cts LEVEL=iora_pue VARIANT=base THREADS=8`` on the same commit in the
@@ -154,12 +160,57 @@ base top's tree stage and the stages after it stand as they were, and the branch
 narrow top, whose register tree it shortened by 210 ps. Why its balance leaves 100 ps on the
 base top's placement was not read.
 
+The ECO with the clock wires kept
+---------------------------------
+
+At 4073ac4 the ECO's reroute takes out the signal nets' wires only (28,085 nets); 280 clock nets
+keep the routing stage's wires and the 42 that the ECO touched are routed again. The stage ran
+as before up to its reroute (the same balance, repair to -15.3 ps and +10.0 ps), and its
+detailed route went::
+
+    15,486  2,798  1,709  811  509  448  363  296  282  236  66  60  39  30  22  9  9  11  3  3  3
+
+It took 2 h 13 min and ended dirty at 3 markers, all one M4 shape of net14977 at y = 93.612 um:
+the pad of a via on the M3 track at 17.937 um, whose west end stands 45 nm from a piece's end,
+inside M4's end-of-line keep-out (48 nm). Read on the kept database at 4 threads:
+
+========================================  ==========================  ========================
+ECO database, extracted                   setup at SS                 hold at FF
+========================================  ==========================  ========================
+36954e2 (every clock net routed again)    -259.4 ps (TNS -8,070.8)    -60.6 ps
+4073ac4 (clock wires kept)                -216.9 ps (TNS -7,657.7)    -52.9 ps
+========================================  ==========================  ========================
+
+With the clock wires kept the registers of clk come at 461.4 to 609.5 ps at SS, about the
+balance's plan (472.5 to 607.2 ps). The worst path, u_adder_tree.column_sum[0][68]_reg to
+u_adder_tree.pair_sum[0][85]_reg, has its launch clock at 591.1 ps and its capture clock at
+491.6 ps (99.5 ps against setup), and two long data wires: place13588 drives 51.0 fF (135.7 ps
+to the next buffer) and wire17957, a BUFx2, drives 34.6 fF at 171 ps of slew (86.3 ps, then
+94.0 ps). The next are the scan outputs of u_carrier7 and u_carrier3 (-216.4 ps). Keeping the
+clock wires took 42.5 ps off the worst setup slack and 7.7 ps off the worst hold slack (115
+setup and 276 hold endpoints below 0 at 4073ac4); the spread
+that the balance leaves (the late leaves cannot be made earlier) and the repair's estimates of
+the changed data nets remain.
+
+The pieces beside the memories' pins
+------------------------------------
+
+The M3 tracks next to the pin edge stand 65, 101 and 137 nm from it, and the router's V3 pads
+reach 20 to 30 nm west of their track. A pad on the first two tracks can come within the 72 nm
+that M4's spacing table asks of the memory's wide obstruction; one on the third cannot. Pieces
+72 nm long block the first two tracks' pads but put their corner inside the end-of-line
+keep-out (48 nm) of the third track's pads, which the runs at 1fee30c and 4073ac4 ended on.
+Pieces that end 59 nm or less from the edge would still block the first two tracks' pads (a
+pad on the second would stand 12 to 22 nm from a piece's end, inside M4's end-of-line spacing
+of 40 nm) and leave the third track's pads outside the keep-out. Not yet run.
+
 What is open
 ------------
 
-- The ECO's route at the memories' edge (one step of net14977).
-- The top's timing on its own routed wires: the ECO and the fix stage repair on wires that
-  their reroute replaces, and the register clock spreads over 140 ps or more on global routes.
-  The clock balance on routed wires holds only if the clock nets keep their wires through the
-  ECO's reroute; whether the global router takes a design whose clock nets keep their detailed
-  wires is being tried.
+- The ECO's route at the memories' edge (one shape of net14977, against the pieces' ends).
+- The top's timing on its own routed wires: -216.9 ps and -52.9 ps on the ECO's extracted
+  wires with the clock wires kept. The register clock spreads over about 140 ps on global and
+  on routed wires; the balance on routed wires can only pad early leaves, and leaves the
+  late ones; one register on an upper-level clock net cannot be padded. The repair's setup
+  figure is made with estimates for the nets it changes.
+- The fix stage's full reroute with the clock wires kept (180f69c) is not run.

@@ -29,8 +29,11 @@ setup and -60.6 ps hold, against the -15.3 ps and +10.0 ps that the ECO's repair
 routing stage's wires: its full reroute replaced the clock wires that its clock balance and
 hold repair were made on, and its hold buffers stand on setup paths. On global routes the
 top's register clock spreads over about 140 ps at SS (40 ps at the tree stage). The ECO now
-keeps the clock nets' wires through its reroute (4073ac4). The narrow top's tree hook was
-merged into main and taken back, since on the base top it balanced worse.
+keeps the clock nets' wires through its reroute (4073ac4): its route ended at 3 markers of one
+M4 shape beside a memory, and its database reads -216.9 ps setup and -52.9 ps hold on its own
+extracted wires, with the registers where the clock balance planned them (461 to 610 ps). The
+narrow top's tree hook was merged into main and taken back, since on the base top it balanced
+worse.
 
 - Base partition (flow of cda98ec): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
   FF, 57.31%, 0 routing violations. Its fix and final stages ran again under the scripts of
@@ -45,9 +48,10 @@ merged into main and taken back, since on the base top it balanced worse.
 - Base top (45915d7 to 4073ac4): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
   -128.1 ps setup and -56.0 ps hold at global route with no overflow. The ECO balanced the trees
   on the routed wires, ended its setup repair at -15.3 ps and its hold repair at +10.0 ps, and
-  its detailed route held 1 violation (36954e2) and 5 markers of one step (1fee30c) beside a
-  model memory's pin edge. On its own extracted wires (36954e2) the top reads -259.4 ps setup
-  and -60.6 ps hold. No ECO database, fix stage, final database or sign-off yet.
+  its detailed route held 1 violation (36954e2), 5 markers of one step (1fee30c) and 3 markers
+  of one shape (4073ac4) beside a model memory's pin edge. On its own extracted wires the top
+  reads -259.4 ps setup and -60.6 ps hold (36954e2), and -216.9 ps and -52.9 ps with the clock
+  wires kept (4073ac4). No ECO database, fix stage, final database or sign-off yet.
 - Narrow top: placed on the narrow partition's final views at 54.71% and -37.9 ps (cda98ec).
   On the tree hook of the branch narrow-tree: partition pins within 0.9 ps after the pad trim,
   whole pads on every column where the register tree comes later than the partitions need, and
@@ -67,9 +71,9 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the ECO's detailed route ends at one step of one net beside a model memory's pin edge (36954e2: 1 violation; 1fee30c: 5 markers) | runs/route-tenth.rst, runs/route-eleventh.rst | open |
-| Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute), -259.4 ps on the ECO's own extracted wires (36954e2); narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
-| Hold at FF, top | no negative slack | base -56.0 ps at global route, +10.0 ps after the ECO's repair, before its reroute, -60.6 ps on the ECO's own extracted wires (36954e2); narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the ECO's detailed route ends at one shape of one net beside a model memory's pin edge (36954e2: 1 violation; 1fee30c: 5 markers; 4073ac4: 3 markers) | runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute), -259.4 ps on the ECO's own extracted wires (36954e2), -216.9 ps with the clock wires kept (4073ac4); narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Hold at FF, top | no negative slack | base -56.0 ps at global route, +10.0 ps after the ECO's repair, before its reroute, -60.6 ps on the ECO's own extracted wires (36954e2), -52.9 ps with the clock wires kept (4073ac4); narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst | open for the narrow top on main and at FF |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
@@ -96,19 +100,19 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base top's ECO: its detailed route ends at one step of one net beside a model memory's
-  pin edge. The nets of the shared write data run north and south along the edge to pins whose
+- The base top's ECO: its detailed route ends at one shape of one net beside a model memory's
+  pin edge (at 4073ac4, inside the end-of-line keep-out of an M4 piece's end). The nets of the shared write data run north and south along the edge to pins whose
   drivers stand away from their height, and a wire on the first M3 tracks there cannot step
   aside within 72 nm of the memory's wide obstruction; M2 and the free M4 tracks beside the
   pins are blocked (6c055f0, 1fee30c). The base top has no ECO database, fix stage, final
   database, sign-off, flat timing or scan shift simulation on the new outline.
-- The top's timing on its own routed wires (-259.4 ps and -60.6 ps on the ECO's extracted
-  wires): the ECO now keeps the clock nets' wires through its reroute (4073ac4, not yet run to
-  its end when this was written); the fix stage's incremental global route did not end in 30
-  minutes, so it needs the same reroute; the register clock spreads over about 140 ps on
-  global routes (long clock nets laid out longer than their box, clktrunk_c2_out on M2 when
-  critical nets go first, and one register on an upper-level clock net, which the ECO's
-  balance cannot pad).
+- The top's timing on its own routed wires: -216.9 ps and -52.9 ps on the ECO's extracted
+  wires with the clock wires kept (4073ac4; -259.4 ps and -60.6 ps without). The register clock
+  spreads over about 140 ps on global and routed wires (long clock nets laid out longer than
+  their box, clktrunk_c2_out on M2 when critical nets go first, and one register on an
+  upper-level clock net, which the ECO's balance cannot pad); the balance can only pad early
+  leaves. The fix stage now routes every signal net again with the clock wires kept (180f69c),
+  since its incremental global route did not end in 30 minutes; it has not run.
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
   60 ps at SS, not the cause.
