@@ -353,8 +353,8 @@ laid-out design that changed it.
        table asks (1fee30c), ended at one step of the same net 71 nm from the edge, 1 nm into a
        piece; with the clock wires kept (4073ac4), at one shape of the same net inside the
        end-of-line keep-out of a piece's end. Open: the wires of the shared write data run
-       along the edge to pins whose drivers stand away from their height; pieces that end 59 nm
-       from the edge would block only the pads that break the rule.
+       along the edge to pins whose drivers stand away from their height. The pieces now end
+       56 nm from the edge, so as to block only the pads that break the rule (not yet run).
      - runs/route-tenth.rst, runs/route-eleventh.rst.
    * - 42
      - high

@@ -202,7 +202,8 @@ that M4's spacing table asks of the memory's wide obstruction; one on the third 
 keep-out (48 nm) of the third track's pads, which the runs at 1fee30c and 4073ac4 ended on.
 Pieces that end 59 nm or less from the edge would still block the first two tracks' pads (a
 pad on the second would stand 12 to 22 nm from a piece's end, inside M4's end-of-line spacing
-of 40 nm) and leave the third track's pads outside the keep-out. Not yet run.
+of 40 nm) and leave the third track's pads outside the keep-out. The ECO's hook now ends them
+56 nm from the edge (51 nm or more from the third track's pads); not yet run.
 
 What is open
 ------------

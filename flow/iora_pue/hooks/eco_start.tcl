@@ -302,15 +302,26 @@ puts "eco: M2 blocked over $hook_m2_blocks memories and their halos"
 # asks 72 nm of any M4 shape beside it; the violation stood through the pass's last seven
 # iterations.
 # The pins are 24 nm squares on M4 tracks, three tracks apart, at the edge. Every other M4
-# track beside the edge is blocked over those 72 nm, by a piece one track wide (24 nm), so that
-# a via pad on the track would short the piece rather than stand too near the edge, and a wire on the next
-# track keeps M4's minimum spacing of 24 nm, which a piece of that width asks. (Pieces over the
+# track beside the edge is blocked next to it (PIECE LENGTH below), by a piece one track wide
+# (24 nm), so that a via pad on the track would meet the piece rather than stand too near the
+# edge, and a wire on the next track keeps M4's minimum spacing of 24 nm, which a piece of that width asks. (Pieces over the
 # whole halo, 72 nm wide between the pins' corridors, asked 72 nm of the wires in the
 # corridors and gave 618 spacing violations in the run at c6c4bee.)
 set hook_m4 [[ord::get_db_tech] findLayer M4]
 set hook_m4_grid [$hook_block findTrackGrid $hook_m4]
 set hook_m4_width [$hook_m4 getWidth]
 set hook_m4_wide_spacing [expr {round(0.072 * $hook_dbu)}]
+# PIECE LENGTH
+# Pieces 72 nm long ended both runs that had them on one M4 shape of net14977: at 1fee30c a pad
+# on the second M3 track beside the edge (17.901 um) 71 nm from the edge and 1 nm into a piece,
+# at 4073ac4 a pad on the third (17.937 um) whose west end stood 45 nm from a piece's end, inside
+# M4's end-of-line keep-out of 48 nm (runs/route-eleventh.rst). The M3 tracks stand 65, 101 and
+# 137 nm from the edge and the router's V3 pads reach 20 to 30 nm west of their track, so only
+# pads on the first two tracks can come within 72 nm of the edge. A piece that ends 56 nm from
+# the edge still covers a pad on the first track (45 nm) and stands within M4's end-of-line
+# spacing (40 nm) of a pad on the second (71 or 81 nm), and leaves the third track's pads
+# (107 nm or more) 51 nm or more from its end, outside its keep-out.
+set hook_m4_piece_length [expr {round(0.056 * $hook_dbu)}]
 set hook_m4_blocks 0
 foreach inst [$hook_block getInsts] {
   set master [$inst getMaster]
@@ -343,7 +354,7 @@ foreach inst [$hook_block getInsts] {
       continue
     }
     odb::dbObstruction_create $hook_block $hook_m4 $edge_x [expr {$track_y - $hook_m4_width / 2}] \
-      [expr {$edge_x + $hook_m4_wide_spacing}] [expr {$track_y + $hook_m4_width / 2}]
+      [expr {$edge_x + $hook_m4_piece_length}] [expr {$track_y + $hook_m4_width / 2}]
     incr hook_m4_blocks
   }
   if {[dict size $pin_tracks] == 0} {
