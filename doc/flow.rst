@@ -174,9 +174,11 @@ their inputs, so a change there leaves the partition's stages as they are.
 - The top's ECO blocks M2 over each model memory and its halo. The memories' pins are on M4
   along their east edge, and their obstruction covers M1 to M4 to the edge; a V2 via on the M3
   track next to the edge put an M2 shape 15 nm from it, which 64 iterations did not move. M4
-  is blocked on every free track beside the pin edge, one track wide, over the 72 nm that M4's
-  spacing table asks of a shape beside a wide one; one step of one net still stood there
-  (runs/route-eleventh.rst).
+  is blocked on every free track beside the pin edge by a piece one track wide, which ends
+  56 nm from the edge: it blocks the via pads of the two M3 tracks nearest the edge, which can
+  come within the 72 nm that M4's spacing table asks beside a wide shape, and leaves the third
+  track's pads outside its end-of-line keep-out; pieces 72 nm long left one shape of one net
+  against their ends (runs/route-eleventh.rst).
 
 Pin order
 ---------
