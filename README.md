@@ -104,7 +104,8 @@ signoff/pending lists every open item with its figure. In short:
   pin edge (at 4073ac4, inside the end-of-line keep-out of an M4 piece's end). The nets of the shared write data run north and south along the edge to pins whose
   drivers stand away from their height, and a wire on the first M3 tracks there cannot step
   aside within 72 nm of the memory's wide obstruction; M2 and the free M4 tracks beside the
-  pins are blocked (6c055f0, 1fee30c). The base top has no ECO database, fix stage, final
+  pins are blocked (6c055f0, 1fee30c), and the M4 pieces now end 56 nm from the edge, so that
+  the third M3 track's pads stand outside their end-of-line keep-out (5f7a4b4, not yet run). The base top has no ECO database, fix stage, final
   database, sign-off, flat timing or scan shift simulation on the new outline.
 - The top's timing on its own routed wires: -216.9 ps and -52.9 ps on the ECO's extracted
   wires with the clock wires kept (4073ac4; -259.4 ps and -60.6 ps without). The register clock
