@@ -192,6 +192,15 @@ setup and 276 hold endpoints below 0 at 4073ac4); the spread
 that the balance leaves (the late leaves cannot be made earlier) and the repair's estimates of
 the changed data nets remain.
 
+The partition clock pins, read on the same extracted wires at SS: u_carrier0 and u_carrier4
+(column 0) at 306.7 ps, column 1 at 342.9 ps, column 2 at 344.4 and 344.6 ps, column 3 at
+394.5 ps, 87.8 ps apart. The tree stage had trimmed them to within 2.5 ps on its estimates.
+The trunk runs east through the columns (clktrunk_c0_out to clktrunk_c3), and its nets are
+among those that the global route lays out longer (clktrunk_c0_out +14.3 ps, clktrunk_c2_out
++30.8 ps on M2); the ECO's clock balance does not touch the partition pins. The match of the
+partition pins (8 ps) is thus lost on the routed wires, and the registers' target, which the
+balance takes from the pins' mean, moves with it.
+
 The pieces beside the memories' pins
 ------------------------------------
 
@@ -214,4 +223,7 @@ What is open
   on routed wires; the balance on routed wires can only pad early leaves, and leaves the
   late ones; one register on an upper-level clock net cannot be padded. The repair's setup
   figure is made with estimates for the nets it changes.
+- The partition clock pins are 87.8 ps apart at SS on the ECO's extracted wires (within 2.5 ps
+  at the tree stage): the trunk through the columns is laid out longer than estimated, and
+  nothing trims the pins on routed wires.
 - The fix stage's full reroute with the clock wires kept (180f69c) is not run.
