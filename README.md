@@ -75,7 +75,7 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute), -259.4 ps on the ECO's own extracted wires (36954e2), -216.9 ps with the clock wires kept (4073ac4); narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Hold at FF, top | no negative slack | base -56.0 ps at global route, +10.0 ps after the ECO's repair, before its reroute, -60.6 ps on the ECO's own extracted wires (36954e2), -52.9 ps with the clock wires kept (4073ac4); narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
-| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst | open for the narrow top on main and at FF |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
