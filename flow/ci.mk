@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 
 # STEPS
 ci_model_tests = $(PYTEST) -q model/tests
+ci_flow_tests = $(PYTEST) -q tests/flow
 ci_vectors = python3 -m model.vectors && git diff --exit-code -- tests/cases && \
   test -z "$$(git status --porcelain -- tests/cases)"
 ci_lock = $(SIGNOFF) lock
@@ -27,7 +28,7 @@ ci_early_iora_pue = $(SIGNOFF) run signoff/iora_pue.toml -j $(CI_THREADS) \
 ci_pin_compare = $(MAKE) --no-print-directory pin-compare-check
 ci_floorplan = $(MAKE) --no-print-directory check-floorplan check-floorplan-broken LEVEL=pue_carrier VARIANT=$(CI_VARIANT)
 
-CI_STEPS := model_tests vectors lock four_state bench_pue_carrier bench_iora_pue synth_pue_carrier \
+CI_STEPS := model_tests flow_tests vectors lock four_state bench_pue_carrier bench_iora_pue synth_pue_carrier \
   synth_iora_pue place_pue_carrier early_pue_carrier early_iora_pue floorplan \
   pin_compare
 

@@ -16,6 +16,10 @@ SETUP_FILES = flow/lib/common.tcl flow/pue_carrier/setup.tcl flow/iora_pue/setup
 # A stage's own hooks, and those of the stages whose hooks it sources: the ECO and the fix stage
 # read the top's global-route settings (flow/iora_pue/hooks/route_start.tcl).
 hooks = $(sort $(wildcard $(foreach stage,$(1),flow/$(LEVEL)/hooks/$(stage)_*.tcl)))
+# Files that a level's hooks source or run from more than one stage (flow/LEVEL/hooks/shared_*)
+# count for the stages whose hooks use them: the top's fix stage. A level without them keeps its
+# lists.
+shared_hooks = $(sort $(wildcard flow/$(LEVEL)/hooks/shared_*))
 SDC_FILES = $(wildcard flow/constraints/$(LEVEL).func.sdc)
 
 # The top reads the partition as a hard macro, through the views of the routed partition.
@@ -99,7 +103,7 @@ $(STAGE_DIR)/7_eco.spef: $(STAGE_DIR)/7_eco.odb FORCE
 	  export EXTRACT_STAGE=7_eco && $(call run_openroad,flow/lib/extract.tcl,7_eco_extract))
 
 $(STAGE_DIR)/7_fix.odb: $(STAGE_DIR)/7_eco.odb $(STAGE_DIR)/7_eco.spef FORCE
-	$(call run_stage,$@,$< $(STAGE_DIR)/7_eco.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix route),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_eco.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix route) $(shared_hooks),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/fix.tcl,7_fix))
 
 # A second fix round, on the first round's extracted wires, for the levels and variants named
@@ -129,7 +133,7 @@ $(STAGE_DIR)/7_fix.spef: $(STAGE_DIR)/7_fix.odb FORCE
 	  export EXTRACT_STAGE=7_fix && $(call run_openroad,flow/lib/extract.tcl,7_fix_extract))
 
 $(STAGE_DIR)/7_refix.odb: $(STAGE_DIR)/7_fix.odb $(STAGE_DIR)/7_fix.spef FORCE
-	$(call run_stage,$@,$< $(STAGE_DIR)/7_fix.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix route),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_fix.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/fix.tcl $(call hooks,fix route) $(shared_hooks),$(PHYSICAL_SETTINGS),\
 	  export FIX_ROUND=2 && $(call run_openroad,flow/lib/fix.tcl,7_refix))
 
 $(STAGE_DIR)/8_final.odb: $(STAGE_DIR)/$(FINAL_SOURCE).odb FORCE

@@ -71,3 +71,10 @@ proc full_global_route {tag} {
     flow_error "the $tag stage's global route ends with overflow $overflow"
   }
 }
+
+# PARASITICS OF THE EDITED NETS (shared_parasitics.tcl)
+# The fix stage repairs on the ECO's extracted wires; the nets that its edits change take the
+# placement estimate.
+set merged_parasitics_source $build_dir/7_eco.spef
+set merged_parasitics_stage 7_fix
+source [file join [file dirname [info script]] shared_parasitics.tcl]
