@@ -1,7 +1,8 @@
 """The top's SPEF merge (flow/iora_pue/hooks/shared_spef_merge.py) on the cases of
 tests/cases/spef_merge: a net whose pins are the ones its extraction saw keeps the extracted
 network in the estimate's units, an edited or new net takes the estimate, a net in neither file
-is counted, and a file without units stops the merge."""
+is counted, the nets that did not keep their extracted network are listed, and a file without
+units stops the merge."""
 import pathlib
 import re
 import subprocess
@@ -12,11 +13,12 @@ SCRIPT = ROOT / "flow" / "iora_pue" / "hooks" / "shared_spef_merge.py"
 CASES = ROOT / "tests" / "cases" / "spef_merge"
 
 
-def merge(tmp_path, estimate="estimate.spef"):
+def merge(tmp_path, estimate="estimate.spef", edited=None):
     out = tmp_path / "merged.spef"
+    extra = [str(edited)] if edited else []
     result = subprocess.run(
         [sys.executable, str(SCRIPT), str(CASES / "extracted.spef"), str(CASES / estimate),
-         str(CASES / "pins.txt"), str(out)],
+         str(CASES / "pins.txt"), str(out)] + extra,
         capture_output=True, text=True)
     return result, out
 
@@ -43,6 +45,13 @@ def test_kept_edited_new_and_missing(tmp_path):
     assert net_block(text, "n_new").splitlines()[0] == "*D_NET n_new 0.5"
     assert "n_lone" not in text
     assert "*C_UNIT 1 FF" in text and "*R_UNIT 1 KOHM" in text
+
+
+def test_edited_nets_listed(tmp_path):
+    edited = tmp_path / "edited.txt"
+    result, _ = merge(tmp_path, edited=edited)
+    assert result.returncode == 0, result.stderr
+    assert edited.read_text().split() == ["n_edited", "n_new", "n_lone"]
 
 
 def test_file_without_units_fails(tmp_path):

@@ -44,6 +44,9 @@ proc full_global_route {tag} {
   if {![info exists route_critical_nets]} {
     set route_critical_nets 0
   }
+  # Nets that no longer match their wires, clock nets among them, lose their wires first
+  # (shared_parasitics.tcl, EDITED NETS WITH WIRES).
+  set edited [merged_parasitics_free_edited_wires]
   set freed 0
   set kept 0
   foreach net [$block getNets] {
@@ -57,7 +60,7 @@ proc full_global_route {tag} {
       incr kept
     }
   }
-  puts "$tag: reroute of the signal nets, the wires of $freed nets taken out, $kept clock nets keep theirs"
+  puts "$tag: reroute of the signal nets, the wires of $edited edited nets and of $freed other signal nets taken out, $kept clock nets keep theirs"
   set messages $report_dir/global_route_$tag.log
   tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
     -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"

@@ -47,14 +47,44 @@ proc merged_parasitics {tag label} {
     }
     set merged ${prefix}_$corner.spef
     if {[catch {exec python3 $root/flow/iora_pue/hooks/shared_spef_merge.py \
-        $merged_parasitics_source $estimate $pins_file $merged} message]} {
+        $merged_parasitics_source $estimate $pins_file $merged $prefix.edited} message]} {
       flow_error "the merge of $merged_parasitics_source with $estimate failed: $message"
     }
     puts $message
     read_spef -corner $corner $merged
   }
+  # Nets that no longer match their extracted network, for the reroute: a clock net that keeps
+  # its wires through the reroute must not be one of them (shared below, merged_parasitics_edited).
+  set file [open $prefix.edited]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      dict set ::merged_parasitics_edited $name 1
+    }
+  }
+  close $file
   puts [format "%s: %s, on the merged parasitics: setup %.1f ps (TNS %.1f), hold %.1f ps" \
     $merged_parasitics_stage $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# EDITED NETS WITH WIRES
+# The stage's reroute lets a clock net keep its wires unless the stage moved or resized a cell on
+# it. An edit that only reconnects pins moves no cell: the ECO of 96628b7 took 17 balance pads
+# out and put their loads on the pads' feed nets, which kept their wires, so that three clock nets
+# (net14785, clknet_3_2_0_clk_regs, clknet_2_3__leaf_pipeline_clk) had a load that no wire
+# reached; their extraction left the load out, and the routed database had an open on each
+# (runs/route-twelfth.rst). Every net that a merge found changed is listed here, and the
+# reroute takes its wires out.
+set merged_parasitics_edited [dict create]
+proc merged_parasitics_free_edited_wires {} {
+  set freed 0
+  dict for {name unused} $::merged_parasitics_edited {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  return $freed
 }
 
 # Ahead of the stage's first repair_design and of its setup repair. After the hold repair the

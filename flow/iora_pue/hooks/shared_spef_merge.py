@@ -9,9 +9,11 @@ extracted network is timed as an ideal wire, so without this an edit to a long n
 EXTRACTED is the routed database's SPEF, ESTIMATED the SPEF that estimate_parasitics wrote for
 the edited database (one corner), PINS a file with one line per net of the edited database:
 the net's name, then its pins as INSTANCE:PIN or PORT. The output is written in the estimate's
-units, with full names.
+units, with full names. EDITED, where given, gets the names of the nets that did not keep their
+extracted parasitics, one a line: a routed net among them no longer matches its wires (a pin
+that an edit put on it is not on them), so the caller routes it again.
 
-usage: shared_spef_merge.py EXTRACTED ESTIMATED PINS OUT
+usage: shared_spef_merge.py EXTRACTED ESTIMATED PINS OUT [EDITED]
 """
 import re
 import sys
@@ -119,9 +121,11 @@ def convert(block, name_map, c_scale, r_scale):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__.strip().splitlines()[-1])
-    extracted_path, estimated_path, pins_path, out_path = sys.argv[1:]
+    extracted_path, estimated_path, pins_path, out_path = sys.argv[1:5]
+    edited_path = sys.argv[5] if len(sys.argv) == 6 else None
+    edited = []
     _, ext_units, ext_map, ext_nets, _ = read_spef(extracted_path)
     est_header, est_units, est_map, est_nets, est_order = read_spef(estimated_path)
     c_scale = ext_units["C"] / est_units["C"]
@@ -150,9 +154,14 @@ def main():
             elif name in est_nets:
                 out.writelines(convert(est_nets[name], est_map, 1.0, 1.0))
                 estimated += 1
+                edited.append(name)
             else:
                 ideal += 1
+                edited.append(name)
             out.write("\n")
+    if edited_path is not None:
+        with open(edited_path, "w") as edited_file:
+            edited_file.writelines(name + "\n" for name in edited)
     print("shared_spef_merge.py: %d nets keep their extracted parasitics, %d take the estimate, %d have neither"
           % (kept, estimated, ideal))
 
