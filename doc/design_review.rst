@@ -394,3 +394,39 @@ laid-out design that changed it.
        drives one register among ten buffers counts as a leaf and is routed on M2 and M3.
      - Open. Measured net by net (placement estimate against global route) and recorded.
      - runs/route-eleventh.rst.
+   * - 45
+     - high
+     - The top's ECO repairs on the routing stage's extracted wires, and the timer holds one set
+       of parasitics: a net whose pins an edit changes no longer matches its extracted network
+       and is timed as an ideal wire, and the resizer timed every net it changed by a wire load
+       model with no wire. The ECO's balance pads, partition output buffers and repeaters all
+       change long nets, so its repair reported -15.3 ps where its database read -216.9 ps on
+       its own wires (4073ac4), and it left a BUFx2 (wire17957) driving 169.5 um.
+     - The ECO and the fix stage repair on merged parasitics: extracted for the nets whose pins
+       match their extraction, placement estimates for the others, kept up by the resizer
+       (2c13f3f fix stage, 7401ad7 ECO). A trial of the ECO's repair so read ended at -115.9 ps
+       with 462 hold buffers (1,573 before); the fix stage at 5646bd8 ended its repair at
+       -96.8 ps on the ECO database of 96628b7.
+     - runs/route-twelfth.rst.
+   * - 46
+     - high
+     - The ECO's balance takes pads out and puts their loads on the feed net without moving a
+       cell, so the feed net kept its routed wires, which do not reach the new loads: three
+       clock nets of the ECO database of 96628b7 (net14785, clknet_3_2_0_clk_regs,
+       clknet_2_3__leaf_pipeline_clk) had an open, which the detailed router did not report
+       and the extraction left out.
+     - The SPEF merge lists every net that no longer matches its extracted network, and the
+       reroute of the ECO and of the fix stage takes those nets' wires out (5646bd8, 7401ad7).
+     - runs/route-twelfth.rst.
+   * - 47
+     - high
+     - The top's failing paths on routed wires, by class (4073ac4, 115 endpoints): adder-tree
+       carry chains from column_sum into pair_sum spread along the spine (28, -216.9 ps, with
+       99.5 ps of clock skew on the worst); the scan outputs of columns 2 and 3 across the die
+       (16, -216.4 ps, launched at partition clock pins up to 87.8 ps late); pair_sum into sum
+       (11); partitions into column_sum (41, -74.2 ps); scan inputs into partitions (9).
+       With the launch and capture clocks made equal, 32 of the 115 would pass.
+     - Open. A balance aimed at the latest leaf was tried and made hold and setup worse (trial
+       B). The adder tree's operands come from partitions about 190 um apart, so the carry
+       chain and its wire share one cycle.
+     - runs/route-twelfth.rst.

@@ -60,6 +60,9 @@ route-eleventh iora_pue base    (20)        ECO, extr.   -259.4     -8,070.8  -6
 route-eleventh iora_pue base    (21)        global rt.   -142.0     --        -115.3  0               --     --
 route-eleventh iora_pue base    4073ac4     ECO (18)     -15.3      --        +10.0   0               3      --
 route-eleventh iora_pue base    (22)        ECO, extr.   -216.9     -7,657.7  -52.9   --              --     --
+route-twelfth iora_pue base     96628b7     ECO, extr.   -215.6     -7,572.3  -52.3   0               0      50.55%
+route-twelfth iora_pue base     (23)        ECO, extr.   -153.8     -6,144.6  -68.0   0               13     --
+route-twelfth iora_pue base     5646bd8     fix (24)     -237.1     -3,649.7  -48.3   0               9      --
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -92,8 +95,13 @@ of 7669653 (branch narrow-tree merged, taken back at 9278732) on the base top's 
 hand in a build folder of its own, and a global route of it with the routing stage's settings.
 (22) The ECO database that the run at 4073ac4 kept (clock nets keep their wires through the
 reroute), extracted and read by hand in the same build folder as (20).
+(23) Trial A: the ECO's stage script of 96628b7 with its repairs on merged parasitics (the
+change of 2c13f3f and 7401ad7, without the reroute of the edited nets), in a build folder of its
+own; the database it kept at 13 violations, extracted and read by hand. (24) The database that
+the fix stage kept when its route stopped at 9 violations, extracted and read by hand in a
+build folder of its own.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
-route-tenth.rst, route-eleventh.rst.
+route-tenth.rst, route-eleventh.rst, route-twelfth.rst.

@@ -21,19 +21,22 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass worked on the base top's ECO and on its timing on
-routed wires (runs/route-eleventh.rst). The ECO with M4 blocked on the free tracks beside the
-model memories' pins (1fee30c) ended at one step of the same net as before, 71 nm from a
-memory's edge. Read on its own extracted wires, the ECO database of 36954e2 is at -259.4 ps
-setup and -60.6 ps hold, against the -15.3 ps and +10.0 ps that the ECO's repair reports on the
-routing stage's wires: its full reroute replaced the clock wires that its clock balance and
-hold repair were made on, and its hold buffers stand on setup paths. On global routes the
-top's register clock spreads over about 140 ps at SS (40 ps at the tree stage). The ECO now
-keeps the clock nets' wires through its reroute (4073ac4): its route ended at 3 markers of one
-M4 shape beside a memory, and its database reads -216.9 ps setup and -52.9 ps hold on its own
-extracted wires, with the registers where the clock balance planned them (461 to 610 ps). The
-narrow top's tree hook was merged into main and taken back, since on the base top it balanced
-worse.
+The design is not signed off. This pass took the base top's ECO to a clean route and its fix
+stage to 9 violations, and measured the top's timing on its own routed wires by class
+(runs/route-twelfth.rst). With the M4 pieces beside the model memories' pins ending 56 nm from
+the edge, the ECO's detailed route ended clean (96628b7); on its own extracted wires its
+database reads -215.6 ps setup and -52.3 ps hold. The ECO's repair had reported -15.3 ps: it
+timed every net that an edit or the resizer changed as an ideal wire. The fix stage and the ECO
+now repair on merged parasitics, extracted for the nets the edits leave alone and placement
+estimates for the others (2c13f3f, 7401ad7); a trial of the ECO repairing that way reported
+-115.9 ps and its database reads -153.8 ps. The ECO's balance had also left three clock nets
+open, which the reroute now routes again (5646bd8). The fix stage on the clean ECO ended its
+route at 9 violations in a crowd of its buffers in the spine, and its kept database reads
+-237.1 ps setup and -48.3 ps hold (TNS -3,649.7 ps, against -7,572.3 ps). The top's failing
+paths are the adder tree's carry chains along the spine, with up to 132.5 ps of clock skew
+between their registers, and the scan chains of columns 2 and 3 across the die.
+
+![Base top after its ECO's clean detailed route at commit 96628b7 (run route-twelfth): the partitions under the top's M6 and M7 wires, the keep-out at column 1](runs/images/iora_pue_base_eco.png)
 
 - Base partition (flow of cda98ec): final flow timing +16.6 ps setup at SS and +8.9 ps hold at
   FF, 57.31%, 0 routing violations. Its fix and final stages ran again under the scripts of
@@ -45,13 +48,13 @@ worse.
   (pue_carrier-narrow, recorded) gives SIGNOFF PASS with 29 checks passed. The run before the
   leaf ECO (80b9a41) failed only on one clock pin at 74.4 ps of slew at TT, 22 um from its leaf
   buffer.
-- Base top (45915d7 to 4073ac4): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
-  -128.1 ps setup and -56.0 ps hold at global route with no overflow. The ECO balanced the trees
-  on the routed wires, ended its setup repair at -15.3 ps and its hold repair at +10.0 ps, and
-  its detailed route held 1 violation (36954e2), 5 markers of one step (1fee30c) and 3 markers
-  of one shape (4073ac4) beside a model memory's pin edge. On its own extracted wires the top
-  reads -259.4 ps setup and -60.6 ps hold (36954e2), and -216.9 ps and -52.9 ps with the clock
-  wires kept (4073ac4). No ECO database, fix stage, final database or sign-off yet.
+- Base top (45915d7 to 5646bd8): placed at 50.10% and -49.3 ps, -77.8 ps after the tree, and
+  -128.1 ps setup and -56.0 ps hold at global route with no overflow. The ECO of 96628b7 routed
+  clean (16 iterations) at 50.55%; on its own extracted wires -215.6 ps and -52.3 ps. Trial of
+  the ECO on merged parasitics: -153.8 ps and -68.0 ps, 13 violations left. Fix stage of
+  5646bd8 on the clean ECO: repair to -96.8 ps on merged parasitics, route stopped at 9
+  violations, its database at -237.1 ps and -48.3 ps on its own wires. No final database or
+  sign-off yet.
 - Narrow top: placed on the narrow partition's final views at 54.71% and -37.9 ps (cda98ec).
   On the tree hook of the branch narrow-tree: partition pins within 0.9 ps after the pad trim,
   whole pads on every column where the register tree comes later than the partitions need, and
@@ -60,7 +63,9 @@ worse.
   centre (72bdbc9) the registers come within 40 ps at SS and 62 ps at FF, and the stage ends
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
-The figures of this pass come from the runs named in the table, at the commits named there.
+The figures of this pass come from the runs named in the table, at the commits named there:
+the base top's ECO database from 96628b7 and its fix stage from 5646bd8. The commit after them
+that changes the ECO (7401ad7) has not run as a stage.
 The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
 at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
@@ -71,9 +76,9 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the ECO's detailed route ends at one shape of one net beside a model memory's pin edge (36954e2: 1 violation; 1fee30c: 5 markers; 4073ac4: 3 markers) | runs/route-tenth.rst, runs/route-eleventh.rst | open |
-| Core clock at SS, top | 1.0 GHz | base: -128.1 ps at global route, -15.3 ps after the ECO's repair (routed wires with estimates for the changed nets, before its reroute), -259.4 ps on the ECO's own extracted wires (36954e2), -216.9 ps with the clock wires kept (4073ac4); narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
-| Hold at FF, top | no negative slack | base -56.0 ps at global route, +10.0 ps after the ECO's repair, before its reroute, -60.6 ps on the ECO's own extracted wires (36954e2), -52.9 ps with the clock wires kept (4073ac4); narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-ninth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline: the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
+| Core clock at SS, top | 1.0 GHz | base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Hold at FF, top | no negative slack | base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
@@ -100,23 +105,19 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base top's ECO: its detailed route ends at one shape of one net beside a model memory's
-  pin edge (at 4073ac4, inside the end-of-line keep-out of an M4 piece's end). The nets of the shared write data run north and south along the edge to pins whose
-  drivers stand away from their height, and a wire on the first M3 tracks there cannot step
-  aside within 72 nm of the memory's wide obstruction; M2 and the free M4 tracks beside the
-  pins are blocked (6c055f0, 1fee30c), and the M4 pieces now end 56 nm from the edge, so that
-  the third M3 track's pads stand outside their end-of-line keep-out (5f7a4b4, not yet run). The base top has no ECO database, fix stage, final
-  database, sign-off, flat timing or scan shift simulation on the new outline.
-- The top's timing on its own routed wires: -216.9 ps and -52.9 ps on the ECO's extracted
-  wires with the clock wires kept (4073ac4; -259.4 ps and -60.6 ps without). The register clock
-  spreads over about 140 ps on global and routed wires (long clock nets laid out longer than
-  their box, clktrunk_c2_out on M2 when critical nets go first, and one register on an
-  upper-level clock net, which the ECO's balance cannot pad); the balance can only pad early
-  leaves. The partition clock pins, within 2.5 ps at the tree stage, are 87.8 ps apart at SS
-  on the ECO's extracted wires (4073ac4): the trunk through the columns is laid out longer than
-  estimated, and nothing trims the pins on routed wires. The fix stage now routes every signal
-  net again with the clock wires kept (180f69c), since its incremental global route did not end
-  in 30 minutes; it has not run.
+- The base top's fix stage: its detailed route stops at 9 violations after 20 iterations, 8 of
+  them shorts and end-of-line keep-outs within 3 um of (114, 113) um in the spine, where its
+  buffers crowd in, and 1 beside the keep-out (5646bd8). The base top has no final database,
+  sign-off, flat timing or scan shift simulation on the new outline.
+- The top's timing on its own routed wires: -153.8 ps at best (the ECO repairing on merged
+  parasitics, a trial), -215.6 ps for the clean ECO and -237.1 ps after the fix stage. The
+  failing classes are the adder tree's carry chains along the spine (column_sum into pair_sum,
+  operands from partitions about 190 um apart) with up to 132.5 ps of clock skew between their
+  registers, the scan chains of columns 2 and 3 across the die (their partition clock pins
+  87.8 ps after column 0's on routed wires), pair_sum into sum, and the partitions' outputs into
+  the adder tree (runs/route-twelfth.rst). The ECO that repairs on merged parasitics and
+  routes its edited nets again (7401ad7) has not run as a stage; the base top's ECO stamp is
+  stale on this commit.
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
   60 ps at SS, not the cause.
