@@ -17,8 +17,8 @@ SETUP_FILES = flow/lib/common.tcl flow/pue_carrier/setup.tcl flow/iora_pue/setup
 # read the top's global-route settings (flow/iora_pue/hooks/route_start.tcl).
 hooks = $(sort $(wildcard $(foreach stage,$(1),flow/$(LEVEL)/hooks/$(stage)_*.tcl)))
 # Files that a level's hooks source or run from more than one stage (flow/LEVEL/hooks/shared_*)
-# count for the stages whose hooks use them: the top's fix stage. A level without them keeps its
-# lists.
+# count for the stages whose hooks use them: the top's ECO and fix stage. A level without them
+# keeps its lists.
 shared_hooks = $(sort $(wildcard flow/$(LEVEL)/hooks/shared_*))
 SDC_FILES = $(wildcard flow/constraints/$(LEVEL).func.sdc)
 
@@ -95,7 +95,7 @@ $(STAGE_DIR)/7_route.spef: $(STAGE_DIR)/7_route.odb FORCE
 	  export EXTRACT_STAGE=7_route && $(call run_openroad,flow/lib/extract.tcl,7_route_extract))
 
 $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/7_route.odb $(STAGE_DIR)/7_route.spef FORCE
-	$(call run_stage,$@,$< $(STAGE_DIR)/7_route.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl $(call hooks,eco route),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(STAGE_DIR)/7_route.spef $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/eco.tcl $(call hooks,eco route) $(shared_hooks),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/eco.tcl,7_eco))
 
 $(STAGE_DIR)/7_eco.spef: $(STAGE_DIR)/7_eco.odb FORCE

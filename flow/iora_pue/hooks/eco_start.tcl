@@ -4,48 +4,8 @@ source [file join [file dirname [info script]] route_start.tcl]
 # wires) ran 45 minutes without finishing; a full reroute of the top took about an hour.
 set eco_reroute full
 
-# CLOCK WIRES KEPT THROUGH THE REROUTE
-# The ECO balances the register trees on the routing stage's extracted wires and repairs hold
-# on them, then routes every net again. Read on its own extracted wires (36954e2), the top was
-# at -259.4 ps setup: the reroute had laid the clock nets out anew, the launch clock of the
-# worst path came 49.5 ps after its capture clock, and seven hold buffers stood in series on
-# it (runs/route-eleventh.rst). So the reroute takes out the wires of the signal nets only.
-# A clock net keeps the wires that the balance was read on, unless the ECO touched it (a new
-# pad, a moved buffer or register), in which case eco.tcl has taken them out already. A global
-# route of the routing stage's database with its clock wires kept ended at 0 overflow in
-# 2 min 14 s, and every clock net kept its wires.
-proc full_global_route {tag} {
-  global block report_dir route_congestion_iterations route_critical_nets
-  if {![info exists route_critical_nets]} {
-    set route_critical_nets 0
-  }
-  set freed 0
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "SIGNAL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    } elseif {[$net getSigType] eq "CLOCK"} {
-      incr kept
-    }
-  }
-  puts "$tag: reroute of the signal nets, the wires of $freed nets taken out, $kept clock nets keep theirs"
-  set messages $report_dir/global_route_$tag.log
-  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
-    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"
-  set overflow unknown
-  set file [open $messages]
-  foreach line [split [read $file] "\n"] {
-    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
-  }
-  close $file
-  if {$overflow ne "0"} {
-    flow_error "the $tag stage's global route ends with overflow $overflow"
-  }
-}
+# CLOCK WIRES KEPT THROUGH THE REROUTE (shared_reroute.tcl)
+source [file join [file dirname [info script]] shared_reroute.tcl]
 
 # DETAILED ROUTE OF THE ECO
 # The routing stage's first pass ends after three iterations (flow/iora_pue/top.tcl), at 130
@@ -373,3 +333,10 @@ proc flow_error {message} {
   }
   hook_flow_error_exit $message
 }
+
+# PARASITICS OF THE EDITED NETS (shared_parasitics.tcl)
+# The ECO repairs on the routing stage's extracted wires; the nets that its edits change take the
+# placement estimate, and those among them that keep wires are routed again.
+set merged_parasitics_source $build_dir/7_route.spef
+set merged_parasitics_stage 7_eco
+source [file join [file dirname [info script]] shared_parasitics.tcl]

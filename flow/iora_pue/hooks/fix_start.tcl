@@ -39,41 +39,7 @@ proc flow_error {message} {
 set fix_reroute full
 # The reroute uses the top's settings of the routing stage, as the ECO's does.
 source [file join [file dirname [info script]] route_start.tcl]
-proc full_global_route {tag} {
-  global block report_dir route_congestion_iterations route_critical_nets
-  if {![info exists route_critical_nets]} {
-    set route_critical_nets 0
-  }
-  # Nets that no longer match their wires, clock nets among them, lose their wires first
-  # (shared_parasitics.tcl, EDITED NETS WITH WIRES).
-  set edited [merged_parasitics_free_edited_wires]
-  set freed 0
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "SIGNAL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    } elseif {[$net getSigType] eq "CLOCK"} {
-      incr kept
-    }
-  }
-  puts "$tag: reroute of the signal nets, the wires of $edited edited nets and of $freed other signal nets taken out, $kept clock nets keep theirs"
-  set messages $report_dir/global_route_$tag.log
-  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
-    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"
-  set overflow unknown
-  set file [open $messages]
-  foreach line [split [read $file] "\n"] {
-    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
-  }
-  close $file
-  if {$overflow ne "0"} {
-    flow_error "the $tag stage's global route ends with overflow $overflow"
-  }
-}
+source [file join [file dirname [info script]] shared_reroute.tcl]
 
 # PARASITICS OF THE EDITED NETS (shared_parasitics.tcl)
 # The fix stage repairs on the ECO's extracted wires; the nets that its edits change take the

@@ -1,7 +1,7 @@
 # PARASITICS OF THE EDITED NETS
-# Sourced by a stage's hook of the top (fix_start.tcl), which sets merged_parasitics_source (the
-# extracted SPEF that the stage reads) and merged_parasitics_stage (the stage's name, for its
-# files). The stages whose hooks use them count every shared_* file of this folder among their
+# Sourced by the top's ECO and fix hooks (eco_start.tcl, fix_start.tcl), which set
+# merged_parasitics_source (the extracted SPEF that the stage reads) and merged_parasitics_stage
+# (the stage's name, for its files). The stages whose hooks use them count every shared_* file of this folder among their
 # inputs (flow/physical.mk).
 #
 # The stage reads the extracted wires of the database it starts from, and the timer holds one
