@@ -159,14 +159,17 @@ their inputs, so a change there leaves the partition's stages as they are.
   its own extracted wires against the -15.3 ps of its repair (runs/route-eleventh.rst).
 - The timer holds one set of parasitics. A net whose pins an edit changes no longer matches
   its extracted network and is timed as an ideal wire, and a net that the resizer changes on
-  extracted wires is timed by a wire load model with no wire. The top's fix stage therefore
-  repairs on merged parasitics (flow/iora_pue/hooks/shared_parasitics.tcl and
-  shared_spef_merge.py): ahead of its repair_design and its setup repair, every net that still
-  has the pins its extraction saw keeps the extracted network, and every other net takes the
-  placement estimate, which the resizer then keeps up for the nets it changes. The top's ECO of
+  extracted wires is timed by a wire load model with no wire. The top's ECO and fix stage
+  therefore repair on merged parasitics (flow/iora_pue/hooks/shared_parasitics.tcl and
+  shared_spef_merge.py): ahead of repair_design and the setup repair, every net that still has
+  the pins its extraction saw keeps the extracted network, and every other net takes the
+  placement estimate, which the resizer then keeps up for the nets it changes. The nets so
+  found changed lose their wires at the reroute (shared_reroute.tcl), clock nets among them: a
+  balance pad taken out puts its loads on a feed net that moves no cell, and the ECO of 96628b7
+  left three clock nets open that way. The top's ECO of
   4073ac4, which repaired the old way, ended at -15.3 ps and read -216.9 ps on its own extracted
   wires; the same edits read merged stood at -217.5 ps, and a repair on them ended at -115.9 ps
-  (runs/route-twelfth.rst).
+  with its database at -153.8 ps on its own wires (runs/route-twelfth.rst).
 - Ahead of its repair, the top's ECO gives every partition output whose nearest load stands
   more than 30 um from its pin a buffer beside the pin, and puts repeaters at most 60 um apart
   on every two-pin net longer than 80 um on the buffer chains of the scan ports, which run along
