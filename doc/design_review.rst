@@ -404,7 +404,7 @@ laid-out design that changed it.
        its own wires (4073ac4), and it left a BUFx2 (wire17957) driving 169.5 um.
      - The ECO and the fix stage repair on merged parasitics: extracted for the nets whose pins
        match their extraction, placement estimates for the others, kept up by the resizer
-       (2c13f3f fix stage, 7401ad7 ECO). A trial of the ECO's repair so read ended at -115.9 ps
+       (2c13f3f fix stage, 565d33f ECO). A trial of the ECO's repair so read ended at -115.9 ps
        with 462 hold buffers (1,573 before); the fix stage at 5646bd8 ended its repair at
        -96.8 ps on the ECO database of 96628b7.
      - runs/route-twelfth.rst.
@@ -416,7 +416,7 @@ laid-out design that changed it.
        clknet_2_3__leaf_pipeline_clk) had an open, which the detailed router did not report
        and the extraction left out.
      - The SPEF merge lists every net that no longer matches its extracted network, and the
-       reroute of the ECO and of the fix stage takes those nets' wires out (5646bd8, 7401ad7).
+       reroute of the ECO and of the fix stage takes those nets' wires out (5646bd8, 565d33f).
      - runs/route-twelfth.rst.
    * - 47
      - high

@@ -96,7 +96,7 @@ hand in a build folder of its own, and a global route of it with the routing sta
 (22) The ECO database that the run at 4073ac4 kept (clock nets keep their wires through the
 reroute), extracted and read by hand in the same build folder as (20).
 (23) Trial A: the ECO's stage script of 96628b7 with its repairs on merged parasitics (the
-change of 2c13f3f and 7401ad7, without the reroute of the edited nets), in a build folder of its
+change of 2c13f3f and 565d33f, without the reroute of the edited nets), in a build folder of its
 own; the database it kept at 13 violations, extracted and read by hand. (24) The database that
 the fix stage kept when its route stopped at 9 violations, extracted and read by hand in a
 build folder of its own.

@@ -11,7 +11,7 @@ Runs, each from the build folder of the ones before unless a line says otherwise
   arrivals at both ends of each failing path, and the same database on global-route parasitics;
 - a clock balance aimed at the latest leaf, tried by hand on the database of 4073ac4;
 - the ECO's stage script of 96628b7 with its repairs on merged parasitics (the change that
-  became 2c13f3f and 7401ad7), at 4 threads in a build folder of its own on a copy of the
+  became 2c13f3f and 565d33f), at 4 threads in a build folder of its own on a copy of the
   routing stage's database and its extracted wires, run on into its detailed route (trial A);
 - the same with its clock balance aimed at the latest leaf, at 3 threads in another build
   folder, stopped by hand at its reroute (trial B);
@@ -136,7 +136,7 @@ clkbal_20/A, clkbal_23/A, clkbuf_leaf_28_pipeline_clk/A). The ECO database has a
 the detailed router reported no violation there, and the extraction leaves those loads out, so
 the plain read times them as if at the driver. In the merged read they take the estimate.
 The merge now lists every net that did not keep its extracted network, and the reroute takes
-their wires out (5646bd8 for the fix stage, 7401ad7 for the ECO).
+their wires out (5646bd8 for the fix stage, 565d33f for the ECO).
 
 Trial A and the fix stage on their own wires
 ---------------------------------------------
@@ -194,5 +194,5 @@ What is open
   clock trunk through the columns is about 100 ps a segment on the routed wires; repeaters
   in its segments, or an adder tree whose operands do not cross 190 um in the cycle of the
   carry chain, are the next candidates, each to be judged at global route.
-- The ECO on merged parasitics and with its edited nets routed again (7401ad7) has run only as
+- The ECO on merged parasitics and with its edited nets routed again (565d33f) has run only as
   trial A, without the reroute of the edited nets.

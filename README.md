@@ -28,7 +28,7 @@ the edge, the ECO's detailed route ended clean (96628b7); on its own extracted w
 database reads -215.6 ps setup and -52.3 ps hold. The ECO's repair had reported -15.3 ps: it
 timed every net that an edit or the resizer changed as an ideal wire. The fix stage and the ECO
 now repair on merged parasitics, extracted for the nets the edits leave alone and placement
-estimates for the others (2c13f3f, 7401ad7); a trial of the ECO repairing that way reported
+estimates for the others (2c13f3f, 565d33f); a trial of the ECO repairing that way reported
 -115.9 ps and its database reads -153.8 ps. The ECO's balance had also left three clock nets
 open, which the reroute now routes again (5646bd8). The fix stage on the clean ECO ended its
 route at 9 violations in a crowd of its buffers in the spine, and its kept database reads
@@ -65,7 +65,7 @@ between their registers, and the scan chains of columns 2 and 3 across the die.
 
 The figures of this pass come from the runs named in the table, at the commits named there:
 the base top's ECO database from 96628b7 and its fix stage from 5646bd8. The commit after them
-that changes the ECO (7401ad7) has not run as a stage.
+that changes the ECO (565d33f) has not run as a stage.
 The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
 at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
@@ -116,7 +116,7 @@ signoff/pending lists every open item with its figure. In short:
   registers, the scan chains of columns 2 and 3 across the die (their partition clock pins
   87.8 ps after column 0's on routed wires), pair_sum into sum, and the partitions' outputs into
   the adder tree (runs/route-twelfth.rst). The ECO that repairs on merged parasitics and
-  routes its edited nets again (7401ad7) has not run as a stage; the base top's ECO stamp is
+  routes its edited nets again (565d33f) has not run as a stage; the base top's ECO stamp is
   stale on this commit.
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
