@@ -157,7 +157,10 @@ It stopped at 9 violations after 20 iterations (2 h 26 min), keeping its databas
 (7_fix_failed.odb): five M2 and M4 shorts and three end-of-line keep-outs on M4 within 3 um of
 (114, 113) um in the spine, where the fix stage's buffers crowd in, and one M7 spacing to an
 obstruction at (166.5, 98.6) um, at the edge of the keep-out. After its twelfth iteration 79 of
-its 107 violations lay in one 5 um box there.
+its 107 violations lay in one 5 um box there. Read on the kept database, the cells that touch
+the 8 x 6 um box at x = 110 to 118 um, y = 110 to 116 um of the spine are 342 (fill left out),
+44.2 um2 of cell area on 48 um2: 117 logic cells, 101 buffers of the placement's repair, 38 of
+repair_design's, 37 hold buffers, 23 buffers beside partition outputs and 13 repeaters.
 
 Both kept databases, extracted and read in sessions of their own:
 
