@@ -63,6 +63,7 @@ route-eleventh iora_pue base    (22)        ECO, extr.   -216.9     -7,657.7  -5
 route-twelfth iora_pue base     96628b7     ECO, extr.   -215.6     -7,572.3  -52.3   0               0      50.55%
 route-twelfth iora_pue base     (23)        ECO, extr.   -153.8     -6,144.6  -68.0   0               13     --
 route-twelfth iora_pue base     5646bd8     fix (24)     -237.1     -3,649.7  -48.3   0               9      --
+route-twelfth iora_pue base     565d33f     ECO, extr.   -160.0     -6,929.2  -48.6   0               1      --
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.

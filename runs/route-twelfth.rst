@@ -185,6 +185,22 @@ estimates for the nets it joined).
 Its repair read -96.8 ps; the full reroute of the signal nets after it gives every long net a
 new wire, so its merged view held only for the nets it kept.
 
+The ECO at 565d33f
+------------------
+
+``make eco LEVEL=iora_pue VARIANT=base THREADS=8`` at 565d33f (merged parasitics, edited nets
+routed again), started after the records above had landed: its repair matched trial A (-217.5 ps
+before the setup repair, -115.9 ps after it, 462 hold buffers), and its reroute took the wires
+of 32 edited nets and of 26,647 other signal nets out, with 273 clock nets keeping theirs. Its
+detailed route went, at 8 threads::
+
+    16,362  2,986  1,702  645  428  346  324  255  245  226  154  34  25  25  11  11  11  98  1  1  1
+
+and stopped at one violation after 20 iterations (1 h 60 min), keeping its database: an M4 short
+of net10036 to VSS at (114.7, 114.0) um, in the same crowded spot of the spine as the fix
+stage's. Extracted and read in a session of its own: -160.0 ps setup (TNS -6,929.2 ps), -48.6 ps
+hold, 190 setup and 72 hold endpoints below 0, registers of clk at 473.2 to 616.2 ps at SS.
+
 What is open
 ------------
 
@@ -197,5 +213,6 @@ What is open
   clock trunk through the columns is about 100 ps a segment on the routed wires; repeaters
   in its segments, or an adder tree whose operands do not cross 190 um in the cycle of the
   carry chain, are the next candidates, each to be judged at global route.
-- The ECO on merged parasitics and with its edited nets routed again (565d33f) has run only as
-  trial A, without the reroute of the edited nets.
+- The ECO on merged parasitics and with its edited nets routed again (565d33f) ends at one
+  short in the crowded spot of the spine at (114.7, 114.0) um; its database reads -160.0 ps and
+  -48.6 ps on its own wires.

@@ -64,8 +64,9 @@ between their registers, and the scan chains of columns 2 and 3 across the die.
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures of this pass come from the runs named in the table, at the commits named there:
-the base top's ECO database from 96628b7 and its fix stage from 5646bd8. The commit after them
-that changes the ECO (565d33f) has not run as a stage.
+the base top's ECO database from 96628b7 and its fix stage from 5646bd8. The ECO of 565d33f
+(merged parasitics, edited nets routed again) ended at one M4 short in the spine, and its
+database reads -160.0 ps and -48.6 ps on its own wires.
 The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
 at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
@@ -116,8 +117,8 @@ signoff/pending lists every open item with its figure. In short:
   registers, the scan chains of columns 2 and 3 across the die (their partition clock pins
   87.8 ps after column 0's on routed wires), pair_sum into sum, and the partitions' outputs into
   the adder tree (runs/route-twelfth.rst). The ECO that repairs on merged parasitics and
-  routes its edited nets again (565d33f) has not run as a stage; the base top's ECO stamp is
-  stale on this commit.
+  routes its edited nets again (565d33f) ends at one M4 short to VSS at (114.7, 114.0) um, in
+  the spine's most crowded spot, and keeps no ECO database for the later stages.
 - The partition's tree stage leaves far registers and the tree builder's dummy loads on its
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
   60 ps at SS, not the cause.
