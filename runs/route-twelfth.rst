@@ -196,7 +196,7 @@ detailed route went, at 8 threads::
 
     16,362  2,986  1,702  645  428  346  324  255  245  226  154  34  25  25  11  11  11  98  1  1  1
 
-and stopped at one violation after 20 iterations (1 h 60 min), keeping its database: an M4 short
+and stopped at one violation after 20 iterations (2 h 0 min), keeping its database: an M4 short
 of net10036 to VSS at (114.7, 114.0) um, in the same crowded spot of the spine as the fix
 stage's. Extracted and read in a session of its own: -160.0 ps setup (TNS -6,929.2 ps), -48.6 ps
 hold, 190 setup and 72 hold endpoints below 0, registers of clk at 473.2 to 616.2 ps at SS.
