@@ -102,8 +102,9 @@ Port                   Width  Dir   Description
 ``tap_data``           96     out   tap word
 ``tap_addr``           8      out   bin of the taps
 ``tap_valid``          1      out   tap write valid
-``drain_data``         128    out   drained accumulator word, zero when not a member
-``drain_valid``        1      out   drain word valid
+``drain_data``         128    out   drained accumulator word, zero while
+                                    ``drain_valid`` is low
+``drain_valid``        1      out   high for exactly the 256 words of a member's drain
 ``shared_data``        64     in    shared-model word from the broadcast
 ``shared_bin``         8      in    bin of the shared word
 ``shared_valid``       1      in    shared word valid
@@ -124,6 +125,14 @@ Port                   Width  Dir   Description
 
 Every partition receives ``pass_start`` for every pass, since every partition writes taps.
 ``shared_bin`` and ``shared_valid`` come with each broadcast word.
+
+A beat is classified with the settings pins (``cfg_enable`` and ``cfg_blocks``) sampled at the
+same edge. ``status_short``, ``status_long`` and ``status_repeat`` are registered at the edge
+after the beat is sampled. ``status_short`` pulses once for each start inside a block,
+``status_long`` for each valid beat without a start outside a block after one that ended at its
+128th beat, and ``status_repeat`` for each beat of a counted block whose index has already come
+in that block. Beats that the block rules of the specification ignore without a status bit give
+no pulse.
 
 Register map
 ------------
@@ -154,10 +163,12 @@ Offset   Name          Access  Reset     Fields
 
 ``PASS_ACTIVE`` is high from pass cycle 0 until the hold-off ends (287 cycles later).
 
-Settings take effect as follows. ``ENABLE``, ``BLOCKS`` and ``TIMEOUT`` act from the cycle after
-the write reaches the register file. The step settings are latched at the start of each pass, so
-a write during a pass takes effect with the next pass and every bin of a pass uses the same
-values.
+Settings take effect as follows. For a write whose data handshake is at ``clk`` edge W, the
+register file takes the value at W + 1, and ``ENABLE`` and ``TIMEOUT`` count for a start decision
+from W + 2. The partitions see the new ``ENABLE`` and ``BLOCKS`` from the beat sampled at W + 3,
+so a write to ``BLOCKS`` can first change a start decision at W + 6. ``s_axi_bvalid`` is first
+sampled at W + 4. The step settings are latched at the start of each pass, so a write during a
+pass takes effect with the next pass and every bin of a pass uses the same values.
 
 Where requests meet
 -------------------
@@ -180,6 +191,8 @@ write to a step setting during a pass           takes effect at the next pass
 write to ``ENABLE`` during a pass               membership of the running pass is unchanged, the
                                                 new mask counts for accumulation and the next start
 write to ``BLOCKS`` below a partition's count   ``ready`` follows the new N at once
+write to ``BLOCKS`` above a partition's count   ``ready`` drops at once, and blocks are counted up
+                                                to the new N
 block start sampled in the cycle that a pass    see the specification: a member ignores it; a
 starts, or during the pass                      non-member counts it; pass cycle 256 and later are
                                                 accumulated by every partition
@@ -211,12 +224,13 @@ of a write address it has sent without waiting for a read response.
 
 With a master that is always ready and an idle core, the handshakes are spaced as follows.
 
-===============================================  ==================
-Interval                                         ``axi_clk`` cycles
-===============================================  ==================
-write address handshake to write data handshake  1
-write data handshake to ``s_axi_bvalid``         2
-read address handshake to ``s_axi_rvalid``       2
-back-to-back writes, each                        4
-back-to-back reads, each                         3
-===============================================  ==================
+=============================================================================  ==================
+Interval                                                                       ``axi_clk`` cycles
+=============================================================================  ==================
+write address handshake to write data handshake                                1
+write data handshake to ``s_axi_bvalid``                                       2
+write response handshake to ``s_axi_rvalid`` of a read held behind that write  3
+read address handshake to ``s_axi_rvalid``                                     2
+back-to-back writes, each                                                      4
+back-to-back reads, each                                                       3
+=============================================================================  ==================

@@ -166,7 +166,8 @@ in which it was a member.
 - A block that starts while the partition accumulates and before N blocks have started is counted
   and accumulated.
 - ``ready`` rises once N counted blocks have started and the last of them has ended, by its
-  128th beat or by the start of another block. It stays high until the partition's pass.
+  128th beat or by the start of another block. It stays high until the partition's pass, or
+  until N is raised above its count.
 - A block that starts when N blocks have already been counted is ignored in full.
 - A short block (a new start before the 128th beat) stays in the accumulators as far as it came:
   each bin it reached holds one more block than the others. The new start begins the next block,
@@ -181,8 +182,14 @@ in which it was a member.
 - A member is paused from the edge at which it samples ``pass_start`` (two edges after the
   sequencer's decision) until pass cycle 255. Block framing goes on through the pause, so a block that starts while the member is paused
   is ignored in full, its beats after pass cycle 255 included.
+- A counted block that is still open when a member samples ``pass_start`` is possible only when a
+  write raising ``BLOCKS`` races the pass start. It loses its beats in the pause, and its beats
+  after pass cycle 255 are accumulated into the next pass without being counted again or setting
+  a status bit.
 - ``ERR_SHORT`` and ``ERR_LONG`` are also set by blocks that are ignored because N blocks are
-  already counted. ``ERR_REPEAT`` is set only within counted blocks, when a beat index recurs.
+  already counted, and by blocks that are ignored because they started in a member's pause, for
+  their events after pass cycle 255. ``ERR_REPEAT`` is set only within counted blocks, when a beat
+  index recurs.
 - A disabled carrier's beats leave its block framing unchanged.
 
 The status bits are sticky at the top and cleared by writing ones. None of these cases can be
@@ -288,9 +295,10 @@ member, and one that starts earlier in the pass is ignored.
 The timeout counter sees the ready bits that the spine registered (from X + 3). At each edge at
 which the counter has already reached ``TIMEOUT`` and some enabled carrier is seen ready, the
 sequencer registers a start, exactly as for the all-ready condition. If the first carrier becomes
-ready with the beat at edge X, the timeout start is registered at X + 4 + ``TIMEOUT``. A member
-stays visible as ready to the sequencer until four edges after the start decision, one edge after
-the partition drops it.
+ready with the beat at edge X, the timeout start is registered at X + 4 + ``TIMEOUT``. For a start
+decision at edge D, a member samples ``pass_start`` at D + 2 and its ``ready`` drops two edges
+later (D + 4), so the sequencer sees it ready up to D + 5, and the timeout counter can be cleared
+from D + 6.
 
 Inside the top, the drained words of bin b are added by the column registers at edge b + 3, the
 column pairs at b + 4 and the halves at b + 5. The model macro samples the read address of bin b
@@ -344,7 +352,9 @@ margin. A reset of one domain alone acts as follows:
   through a timed register from the ``clk`` domain. An address held valid from the release is
   accepted at the second rising ``axi_clk`` edge after the ``clk`` edge at which ``INIT_DONE``
   rises (edge R + 135 when R + 131 is an ``axi_clk`` edge). A transfer that had already been handed to the core waits and completes after the
-  sweep, so a write lands in the reset register file and a read returns reset values.
+  sweep, so a write lands in the reset register file and a read returns reset values. A transfer
+  that the core served before the reset reached the register file can instead be answered during
+  the reset or the sweep, and a write answered then is undone by the reset.
 - AXI reset alone: the slave drops any transfer it holds, without a response, and takes no new
   address until the core has lowered its acknowledge. With the core idle, an address held valid
   from the release is accepted at the third rising ``axi_clk`` edge after the one that first

@@ -141,9 +141,8 @@ AXI order
 The axi_order run follows the AXI4-Lite rules, not one slave's choice. A slave may wait for the
 write address before it takes the write data, or it may take the data and answer a read in the
 meantime. It must not take the data and then hold a read until the write is complete, because a
-master may wait for that read before it sends the address. The slave before commit efee74d did
-so, and all four reads of the run timed out on it. The slave now waits for the address
-(doc/interface.rst, AXI transfers).
+master may wait for that read before it sends the address. The iora-pue slave waits for the
+write address (iora-pue interface, AXI transfers).
 
 In each of the four cases the master raises ``WVALID`` with its data and holds both until the
 handshake. One to three ``axi_clk`` cycles later it raises ``ARVALID`` and waits for ``RVALID``.
@@ -153,8 +152,7 @@ OKAY (SLVERR at an unmapped address), and both registers are read back. Response
 up to three cycles before ``RREADY`` and ``BREADY`` to check that the slave keeps them.
 
 A read that times out is reported as an error and the address is sent anyway, so the run ends
-with BENCH FAIL well before the watchdog. The present slave takes the data, so all four reads
-time out, and the run is listed in signoff/pending until the slave is changed.
+with BENCH FAIL well before the watchdog.
 
 Surviving mutants
 -----------------
@@ -164,9 +162,7 @@ catches it or an argument here that no input sequence at the ports can show it.
 
 With the tests below (commit 632f484, before axi_order was added), the partition catches 30 of 30
 mutants over all modules and 20 of 20 in control logic, up from 28 of 30. The top catches 29 of 30
-and 20 of 20, as before, and its one survivor is the equivalent mutant argued below. Sign-off
-draws mutants only when every run passes, so the top's figures cannot be measured again until
-the slave passes axi_order.
+and 20 of 20, as before, and its one survivor is the equivalent mutant argued below.
 
 =====  ======  ===========================================================  =======================
 Level  Number  Mutant                                                       Answer
