@@ -32,7 +32,8 @@ signoff:
 	  $(call signoff_step,signoff_iora_pue_$(variant),$(call signoff_level,iora_pue,$(variant)))\
 	  $(call signoff_step,scan_sim_pue_carrier_$(variant),$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=$(variant) scan-sim)\
 	  $(call signoff_step,scan_sim_iora_pue_$(variant),$(MAKE) --no-print-directory LEVEL=iora_pue VARIANT=$(variant) scan-sim)\
-	  $(call signoff_step,flat_timing_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) flat-timing))
+	  $(call signoff_step,flat_timing_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) flat-timing)\
+	  $(call signoff_step,slvt_share_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) slvt-share))
 	$(call signoff_step,pin_compare,$(MAKE) --no-print-directory LEVEL=iora_pue pin-compare)
 	$(call signoff_step,four_state,$(MAKE) --no-print-directory four-state)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/results || true); \
@@ -55,3 +56,13 @@ flat-timing:
 	  grep -E '^(FLAT|corner|setup_ps|hold_ps|latency|skew|mean_offset)' \
 	    $(BUILD)/iora_pue/$(VARIANT)/logs/flat_$$corner.log; \
 	done; exit $$status
+
+# SLVT SHARE
+# The final netlists of one variant, for example make slvt-share VARIANT=narrow: the partition,
+# the top's own cells and the whole design with the partition counted once per copy. The
+# netlists are read where they stand and never built from here, so a missing one fails.
+SLVT_COPIES := 8
+.PHONY: slvt-share
+slvt-share:
+	@/usr/bin/python3 scripts/slvt_share.py --limit $(SYNTH_SLVT_MAX_PCT) --copies $(SLVT_COPIES) --macros $(MACROS) \
+	  --partition $(BUILD)/pue_carrier/$(VARIANT)/8_final.v --top $(BUILD)/iora_pue/$(VARIANT)/8_final.v
