@@ -64,11 +64,11 @@
       "+test=regs",
       "+test=disabled+timeout",
       "+test=blockerr",
-      "+test=edge256",
+      "+test=edge256+projection_range",
       "+test=fullscale+saturation",
       "+test=holdoff+cut",
       "+test=terms+forward",
-      "+test=axi_order"
+      "+test=axi_order+reset_handshake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,8 +62,10 @@ First review
      - high
      - An asynchronous reset cleared a running domain's crossing registers mid-cycle, and the top
        cleared the shared bus two edges before the partitions entered reset.
-     - Only the synchronizers reset asynchronously. Equal reset depth at top and partitions. The
-       AXI slave holds its address ready signals low during the core reset and the sweep.
+     - Only the core's synchronizer is cleared asynchronously, and two register stages follow it
+       before any logic. The AXI slave's synchronizers have no clear, so its resets are asserted
+       at ``axi_clk`` edges (row 49). Equal reset depth at top and partitions. The AXI slave
+       holds its address ready signals low during the core reset and the sweep.
      - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (each reset alone, in each cycle
        of an AXI-to-core transfer, both together at minimum length from a random start, an access
        in the first cycle after each reset).
@@ -430,3 +432,37 @@ laid-out design that changed it.
        B). The adder tree's operands come from partitions about 190 um apart, so the carry
        chain and its wire share one cycle.
      - runs/route-twelfth.rst.
+   * - 48
+     - high
+     - The projection's reciprocal square root was the first-order expansion around a norm of 1,
+       which returns a norm of m(3 - m^2)/2 for an input norm m: below 0.5 from m of about 1.53
+       and zero from sqrt(3) up, with ``MODEL_FAULT`` clear. Eight full-scale blocks of
+       X_x = E_x = -128 - 128j with S_m = 0 give n = 2^30 (m = 2), so every monitor word and
+       every shared tap was zero, and the next pass reset the model to the identity.
+     - The norm is brought into [1, 4) by an even power of two and 1/sqrt is interpolated
+       between 65 table nodes, within 2^-13 for every norm up to 4 (the specification, Shared
+       model update). The projection keeps its seven cycles and the loop its 20.
+     - Bench set ``projection_range`` (every monitor word 0x000000000000C000) and the unit-norm
+       check of every monitor word in every run; model tests over every node and fraction.
+   * - 49
+     - high
+     - The AXI slave's copy of the core reset was cleared asynchronously and gated the ready
+       outputs and the handshake terms through logic, so a ``rst_n`` falling late in an
+       ``axi_clk`` cycle dropped ``s_axi_arready`` between edges. A master that samples it high
+       at the edge counts a read that the slave never holds, and waits for ever.
+     - Both resets of the AXI slave pass two-flop synchronizers on ``axi_clk`` without a clear,
+       so they are asserted and released at edges. The ready signals drop at A + 2 after the
+       first edge A that samples the reset low, and a transfer taken at A or A + 1 is answered.
+     - Bench run ``reset_handshake`` (30 cases) and the checks in every run that the ready and
+       response valid outputs change only at ``axi_clk`` edges and that master and slave see
+       the same handshakes.
+   * - 50
+     - low
+     - The AXI reset's synchronizer output was also cleared asynchronously and used as a
+       synchronous reset, so a reset falling inside the setup window of the edge that raises
+       ``request`` could set it while clearing bits of its address or data, and the register
+       file could take a word that the master never sent.
+     - As for row 49: the slave's reset is a register output of ``axi_clk``, timed as any other
+       path. The reset crossing entries of the sign-off configuration name the synchronizers'
+       flops as their only destinations.
+     - Sign-off crossings check with the narrowed entries.

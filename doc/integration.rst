@@ -169,15 +169,18 @@ the first outline before its ECO (runs/route-second.rst).
 Resets
 ------
 
-Both resets are low active, asserted asynchronously and released synchronously. Each pin reaches
-only the two-flop synchronizers beside it, whose flops stay off the scan chains.
+Both resets are low active and asynchronous at the pins. Each pin reaches only the two-flop
+synchronizers beside it, whose flops stay off the scan chains. The core's synchronizer on ``clk``
+is cleared at once and released at an edge, and two register stages follow it before any logic.
+The AXI slave's synchronizers on ``axi_clk`` have no clear, so the slave enters and leaves reset
+at ``axi_clk`` edges, and its ready signals change only at those edges.
 
 =============  ==========================================  ==================================
 Port           Synchronizers                               Minimum length, clocks running
 =============  ==========================================  ==================================
 ``rst_n``      ``u_core_reset_sync`` on ``clk``, and       4 ``clk`` cycles
                ``u_core_reset_axi_sync`` on ``axi_clk``,
-               which holds the AXI ready signals low
+               which closes the AXI slave
 ``axi_rst_n``  ``u_axi_reset_sync`` on ``axi_clk``         4 ``axi_clk`` cycles (8 ns)
 =============  ==========================================  ==================================
 
@@ -201,6 +204,8 @@ first AXI address accepted                        second rising ``axi_clk`` edge
                                                   edge)
 first AXI address after ``axi_rst_n`` alone       third rising ``axi_clk`` edge after the one
                                                   that first samples it high, core idle
+AXI ready signals low after ``rst_n`` or          A + 2, with A the first ``axi_clk`` edge
+``axi_rst_n`` is asserted                         that samples the reset low
 ================================================  ==========================================
 
 Port budgets

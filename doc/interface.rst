@@ -17,8 +17,8 @@ Port                       Width  Dir   Edge   Description
 ``clk``                    1      in    west   core clock, 1.0 GHz
 ``axi_clk``                1      in    west   AXI4-Lite clock, 500 MHz, rising edges on every
                                                other ``clk`` edge, within 20 ps of ``clk``
-``rst_n``                  1      in    west   core reset, asynchronous assertion, low active
-``axi_rst_n``              1      in    west   AXI reset, asynchronous assertion, low active
+``rst_n``                  1      in    west   core reset, asynchronous, low active
+``axi_rst_n``              1      in    west   AXI reset, asynchronous, low active
 ``grad_c<k>_data``         128    in    south  bins 2k and 2k+1 of carrier k, k = 0 to 7
 ``grad_c<k>_bin``          7      in    south  beat index k (bins 2k and 2k+1)
 ``grad_c<k>_start``        1      in    south  first beat of a block
@@ -210,8 +210,10 @@ register file has taken its data, and a read answers with the register value. Bo
 paths, so a transfer takes a few ``axi_clk`` cycles and its length does not depend on traffic in
 the core.
 
-The ready signals come from ``axi_clk`` registers only, because the port budgets leave no time
-for a path from a valid to a ready. ``s_axi_awready`` and ``s_axi_arready`` are high while the
+The ready signals are decoded from ``axi_clk`` registers only, so they change only at
+``axi_clk`` edges. The port budgets leave no time for a path from a valid to a ready, and a reset
+reaches the ready signals only through its synchronizer's last flop (see the specification,
+Clocks, resets and modes). ``s_axi_awready`` and ``s_axi_arready`` are high while the
 slave is idle. ``s_axi_wready`` is high only while the slave holds a write address and no data,
 so the slave waits for the write address before it takes write data. Write data that arrives
 first stays on the bus with ``s_axi_wready`` low, and the slave remains free to take and answer

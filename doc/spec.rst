@@ -26,20 +26,20 @@ The clocks are ``clk`` (core, 1.0 ns) and ``axi_clk`` (AXI4-Lite, 2.0 ns). The r
 ``rst_n`` and ``axi_rst_n``. The modes are ``func`` and ``shift``. The two layout revisions are
 the variants ``base`` and ``narrow``, built from one synthesized netlist.
 
-The planned size of each level is its size after synthesis, counted without buffers and tie
-cells. The top's plan of about 19,000 cells did not hold once its projection and model update
-were written. Its measured size after the reset change (synthesis of commit 0de320c) is its
-planned size now.
+The requirements give the partition as about 24,000 cells, the top as about 19,000 and the whole
+design as about 211,000 (counts are estimates). We count each level after synthesis, without
+buffers and tie cells, which the later stages add and remove.
 
 ============  ==============================  ======
 Level         Cells                           Flops
 ============  ==============================  ======
 partition     24,853                          4,662
-top           22,666                          3,322
-whole design  221,490 (8 x 24,853 + 22,666)   40,618
+top           24,362                          3,356
+whole design  223,186 (8 x 24,853 + 24,362)   40,652
 ============  ==============================  ======
 
-The whole design is 5% above the specification's figure of about 211,000 cells.
+The partition is 4% above its figure, the whole design 6% above it, and the top 28% above it,
+because its projection and model update are larger than the plan allowed for.
 
 Normal operation
 ----------------
@@ -127,21 +127,34 @@ saturates to the stored width::
     pa.re = sat_16((m11.re + m22.re) >>> 1)      pa.im = sat_16((m11.im - m22.im) >>> 1)
     pb.re = sat_16((m21.re - m12.re) >>> 1)      pb.im = sat_16((m21.im + m12.im) >>> 1)
 
-With no gradient this returns a and b unchanged. The norm is then restored. Because each pass
-moves the norm only slightly, the reciprocal square root is the first-order expansion around 1,
-which needs no table and no divide::
+With no gradient this returns a and b unchanged. The norm is then restored by a reciprocal square
+root. The norm n is brought into [1, 4) by an even power of two, and 1/sqrt of the result is
+interpolated linearly between 65 table nodes (32 over [1, 2) and 32 over [2, 4)), so no divide is
+needed and a single short multiply is added::
 
     n = pa.re^2 + pa.im^2 + pb.re^2 + pb.im^2          (Q4.28, 1.0 is 2^28)
     if n < 2^26:                                        (norm below 0.5)
         a' = 16384, b' = 0, and MODEL_FAULT is set
     else:
-        y  = max((3 * 2^28 - n) >>> 15, 0)              (Q2.14, at most 22528 here)
-        a'.re = sat_16((pa.re * y + 2^13) >>> 14), and likewise a'.im, b'.re, b'.im
+        e = -1, 0, 1 or 2, the smallest with n < 2^(30 + 2e)
+        u = n << 2 if e = -1, else n >>> 2e             (2^28 <= u < 2^30)
+        i = (u >>> 23) - 32, f = (u >>> 13) mod 1024    if u < 2^29
+        i = u >>> 24,        f = (u >>> 14) mod 1024    otherwise
+        y = C[i] - ((D[i] * f) >>> 10)                   (Q1.16, 1.0 is 65536)
+        a'.re = (pa.re * y + 2^(15 + e)) >>> (16 + e), and likewise a'.im, b'.re, b'.im
 
-So the projection holds two multiplies in series, the squares and the final scaling. At norm 1
-the result is exact. Away from 1 the error after one pass is about 3(n-1)^2/8 of the norm, and the
-next pass removes most of what remains, so a sustained small rotation is tracked without drift.
-An input of zero, or any norm below 0.5, returns the identity and sets a sticky status bit.
+The nodes are x_i = 1 + i/32 for i below 32 and x_i = 2 + (i - 32)/16 from 32 to 64, with
+C[i] = round(65536 / sqrt(x_i)) and D[i] = C[i] - C[i+1]. C[0] is 65536, C[32] is 46341 and C[64]
+is 32768. The scale y * 2^-(16+e) is within 2^-13 of 1/sqrt(n), and exact at n = 1, so the result's
+norm is within 2^-12 of 1 (a'.re^2 + a'.im^2 + b'.re^2 + b'.im^2 within 2^17 of 2^28) for every n
+from 2^26 up to 2^32, the largest that pa and pb can hold. No part of the result can leave the
+16-bit range. Near n = 1 the interpolation removes all but about 1% of the norm's deviation in one
+pass, so a sustained small rotation is tracked without drift. An input of zero, or any norm below
+0.5, returns the identity and sets a sticky status bit.
+
+The projection takes seven cycles: the average, the squares, the norm, the range and table
+look-up, the interpolation, and the final scaling in two. Each 16-bit multiply is split into a
+high and a low partial product in one cycle, which are added in the next.
 
 Tap combiner
 ~~~~~~~~~~~~
@@ -326,11 +339,14 @@ request and acknowledge are timed as synchronous paths. The integrator must deli
 within 20 ps of ``clk`` at the pins, and the constraints add this skew to the uncertainty between
 the two clocks, on top of 30 ps for setup and 8 ps for hold.
 
-Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their own
-domain (asynchronous assertion, synchronous release). Every other flop that has a reset takes it
-synchronously from the synchronizer's output. The core reset reaches the top's logic and every
-partition through the same number of register stages, so they enter and leave reset on the same
-edge.
+Both resets are asynchronous at the pins. In the ``clk`` domain ``rst_n`` passes a two-flop
+synchronizer (asynchronous assertion, synchronous release) and then two register stages before
+any logic uses it, so its assertion is synchronized as well. The core reset reaches the top's
+logic and every partition through the same number of register stages, so they enter and leave
+reset on the same edge. The AXI slave takes ``axi_rst_n``, and its own copy of ``rst_n``, through
+two-flop synchronizers in the ``axi_clk`` domain without an asynchronous clear, so both resets are
+asserted and released at ``axi_clk`` edges. Every flop that has a reset takes it synchronously,
+and no asynchronously asserted reset reaches logic.
 
 ==============  =====================================================  ==========================
 Reset           Clears                                                 Minimum length
@@ -346,17 +362,20 @@ margin. A reset of one domain alone acts as follows:
 
 - Core reset alone: the register file returns to its reset values, any pass is abandoned, tap and
   monitor outputs drop within the reset pipeline's depth, and the sweep runs again. The AXI slave
-  holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the sweep ends. It
-  takes ``rst_n`` through a third synchronizer in the ``axi_clk`` domain, which drives only these
-  ready signals, so they drop as soon as the reset is asserted; the end of the sweep reaches it
-  through a timed register from the ``clk`` domain. An address held valid from the release is
+  holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the sweep ends. With
+  A the first ``axi_clk`` edge that samples ``rst_n`` low, they can still be high, and take a
+  transfer, at A and A + 1, and they are low from A + 2. A transfer taken up to A + 1 is held and
+  answered after the sweep. The end of the sweep reaches the slave through a timed register from
+  the ``clk`` domain. An address held valid from the release is
   accepted at the second rising ``axi_clk`` edge after the ``clk`` edge at which ``INIT_DONE``
   rises (edge R + 135 when R + 131 is an ``axi_clk`` edge). A transfer that had already been handed to the core waits and completes after the
   sweep, so a write lands in the reset register file and a read returns reset values. A transfer
   that the core served before the reset reached the register file can instead be answered during
   the reset or the sweep, and a write answered then is undone by the reset.
 - AXI reset alone: the slave drops any transfer it holds, without a response, and takes no new
-  address until the core has lowered its acknowledge. With the core idle, an address held valid
+  address until the core has lowered its acknowledge. With A the first ``axi_clk`` edge that
+  samples ``axi_rst_n`` low, the three ready signals are low from A + 2, and ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` from A + 3. With the core idle, an address held valid
   from the release is accepted at the third rising ``axi_clk`` edge after the one that first
   samples ``axi_rst_n`` high. The core completes a request that it had already seen. The
   register file and the datapath are not affected.

@@ -48,39 +48,42 @@ holds 2048 words a pass.
 Sets
 ----
 
-=============  ===================================================================================
-Set            Content
-=============  ===================================================================================
-workload       all eight carriers, N = 2, four passes, blocks back to back, each carrier's next
-               block starting in pass cycle 256
-disabled       carrier 3 disabled and still sending, N = 2, two passes
-timeout        N = 4, carrier 5 stops after three blocks; the timeout starts the pass without it;
-               carrier 5 then sends its fourth block, counted, and joins the next pass
-blockerr       a short block on carrier 1, a long block on carrier 2, a repeated bin on carrier 4;
-               carrier 7 sends 28 valid beats without a start before its first block, which must
-               set no status bit, since no block has ended at its 128th beat since the reset
-edge256        N = 1; after the first pass the even carriers start a block in pass cycle 256
-               (counted) and the odd carriers in pass cycle 255 (ignored, followed by a counted
-               block), and after the second pass the other way round
-fullscale      N = 8, every input at full scale, so the accumulators saturate
-saturation     N = 8, S_r = 0, S_m = 3; the xy term alone, large and with a negative imaginary
-               part, on every carrier for two passes, so the imaginary parts of the xy residual
-               and of the shared b grow positive and tap xy's imaginary part saturates at +2047
-               (in 1918 of 2048 tap words of the first pass and in all of the second)
-holdoff        N = 1, ``TIMEOUT`` = 40; the timeout starts a pass without carrier 7, which is seen
-               ready 20 cycles after the decision and starts the second pass exactly 288 cycles
-               after the first; ``STEP`` is written in pass cycle 100 of the first pass, which
-               keeps the old steps, and the second pass uses the new ones
-terms          N = 1, S_m = 0; four passes, each with one gradient term alone (xx, xy, yx, yy)
-               from small random spectra, so the low bits of the sum reach the model
-cut            N = 1, ``TIMEOUT`` = 500; three times, a timeout pass starts while carrier 7 is
-               in its block, at beats 1, 64 and 111, and the next pass drains the whole block
-               with all eight carriers
-forward        N = 2, full-range random spectra; every block on every carrier repeats bins at
-               distances 1, 2 and 3 and once three times in a row, four times a block, and the
-               first beats of the second block repeat the last bin of the first at distance 1, 2
-               or 3 (each over the three passes); ``ERR_REPEAT`` reads 0xFF
-=============  ===================================================================================
+================  ===================================================================================
+Set               Content
+================  ===================================================================================
+workload          all eight carriers, N = 2, four passes, blocks back to back, each carrier's next
+                  block starting in pass cycle 256
+disabled          carrier 3 disabled and still sending, N = 2, two passes
+timeout           N = 4, carrier 5 stops after three blocks; the timeout starts the pass without it;
+                  carrier 5 then sends its fourth block, counted, and joins the next pass
+blockerr          a short block on carrier 1, a long block on carrier 2, a repeated bin on carrier 4;
+                  carrier 7 sends 28 valid beats without a start before its first block, which must
+                  set no status bit, since no block has ended at its 128th beat since the reset
+edge256           N = 1; after the first pass the even carriers start a block in pass cycle 256
+                  (counted) and the odd carriers in pass cycle 255 (ignored, followed by a counted
+                  block), and after the second pass the other way round
+fullscale         N = 8, every input at full scale, so the accumulators saturate
+saturation        N = 8, S_r = 0, S_m = 3; the xy term alone, large and with a negative imaginary
+                  part, on every carrier for two passes, so the imaginary parts of the xy residual
+                  and of the shared b grow positive and tap xy's imaginary part saturates at +2047
+                  (in 1918 of 2048 tap words of the first pass and in all of the second)
+holdoff           N = 1, ``TIMEOUT`` = 40; the timeout starts a pass without carrier 7, which is seen
+                  ready 20 cycles after the decision and starts the second pass exactly 288 cycles
+                  after the first; ``STEP`` is written in pass cycle 100 of the first pass, which
+                  keeps the old steps, and the second pass uses the new ones
+terms             N = 1, S_m = 0; four passes, each with one gradient term alone (xx, xy, yx, yy)
+                  from small random spectra, so the low bits of the sum reach the model
+cut               N = 1, ``TIMEOUT`` = 500; three times, a timeout pass starts while carrier 7 is
+                  in its block, at beats 1, 64 and 111, and the next pass drains the whole block
+                  with all eight carriers
+forward           N = 2, full-range random spectra; every block on every carrier repeats bins at
+                  distances 1, 2 and 3 and once three times in a row, four times a block, and the
+                  first beats of the second block repeat the last bin of the first at distance 1, 2
+                  or 3 (each over the three passes); ``ERR_REPEAT`` reads 0xFF
+projection_range  N = 8, S_r = 4, S_m = 0; every beat carries X_x = E_x = -128 - 128j, so every
+                  accumulator's xx.re saturates, pa.re = -32768 and n = 2^30, and every monitor
+                  word must be a = -1.0 (0x000000000000C000) with ``MODEL_FAULT`` clear
+================  ===================================================================================
 
 The model's unit tests also cover a small sustained rotation that the shared model must track,
 each gradient term alone in the model update, the earliest possible second pass, and a timeout
@@ -90,40 +93,56 @@ Bench runs
 ----------
 
 At most twelve runs, under 40 seconds together in Verilator, each with a watchdog. The partition
-does not contain the AXI slave, so only the top runs axi_order, and it runs disabled and timeout
-as one run to stay within twelve.
+does not contain the AXI slave, so only the top runs axi_order and reset_handshake, and it runs
+them as one run, and disabled and timeout as one run, to stay within twelve.
 
-====================  ============================================================================
-Run                   What it shows
-====================  ============================================================================
-workload              sustained traffic over four passes against the model; prints the loop and
-                      pass figures and gives the activity for power
-reset_core            core reset alone in mid-traffic and mid-pass, a gradient beat and an AXI
-                      access in the first cycle after it ends, then the workload again against the
-                      model
-reset_axi             AXI reset alone in mid-traffic and in each cycle of an AXI-to-core write and
-                      read, an AXI access in the first cycle after it ends
-reset_both            both resets together at their minimum length from a random start, then the
-                      workload
-regs                  the register map: reset values, read and write, byte strobes, W1C, SLVERR,
-                      write and read together; after a last core reset, a block start on every
-                      carrier one edge before the first edge that can accept it (ignored) and a
-                      block from that edge, whose pass must start exactly on time with no
-                      ``ERR_SHORT``
-disabled              the disabled set (partition only)
-timeout               the timeout set (partition only)
-disabled+timeout      the disabled set, then the timeout set after a core reset (top only)
-blockerr              the blockerr set and its status bits
-edge256               the edge256 set
-fullscale+saturation  the fullscale set, then the saturation set after a core reset
-holdoff+cut           the holdoff set, then the cut set after a core reset; also checks the 288
-                      cycles between the first two passes of holdoff
-terms+forward         the terms set, then the forward set after a core reset
-axi_order             write data sent ahead of a read whose answer the master waits for before it
-                      sends the write address, four times over (the register being written,
-                      another register, an unmapped read and an unmapped write); every read is
-                      checked against the bench's register model (top only)
-====================  ============================================================================
+Every run checks that each monitor word is of unit norm (a.re^2 + a.im^2 + b.re^2 + b.im^2
+within 2^17 of 2^28), that ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` change only in the time step of a rising ``axi_clk`` edge,
+and that every handshake that the bench's master counts was also sampled by the slave at that
+edge.
+
+========================  ============================================================================
+Run                       What it shows
+========================  ============================================================================
+workload                  sustained traffic over four passes against the model; prints the loop and
+                          pass figures and gives the activity for power
+reset_core                core reset alone in mid-traffic and mid-pass, a gradient beat and an AXI
+                          access in the first cycle after it ends, then the workload again against the
+                          model
+reset_axi                 AXI reset alone in mid-traffic and in each cycle of an AXI-to-core write and
+                          read, an AXI access in the first cycle after it ends
+reset_both                both resets together at their minimum length from a random start, then the
+                          workload
+regs                      the register map: reset values, read and write, byte strobes, W1C, SLVERR,
+                          write and read together; after a last core reset, a block start on every
+                          carrier one edge before the first edge that can accept it (ignored) and a
+                          block from that edge, whose pass must start exactly on time with no
+                          ``ERR_SHORT``
+disabled                  the disabled set (partition only)
+timeout                   the timeout set (partition only)
+disabled+timeout          the disabled set, then the timeout set after a core reset (top only)
+blockerr                  the blockerr set and its status bits
+edge256                   the edge256 set (partition only)
+edge256+projection_range  the edge256 set, then the projection_range set after a core reset (top only)
+fullscale+saturation      the fullscale set, then the saturation set after a core reset
+holdoff+cut               the holdoff set, then the cut set after a core reset; also checks the 288
+                          cycles between the first two passes of holdoff
+terms+forward             the terms set, then the forward set after a core reset
+axi_order                 write data sent ahead of a read whose answer the master waits for before it
+                          sends the write address, four times over (the register being written,
+                          another register, an unmapped read and an unmapped write); every read is
+                          checked against the bench's register model (top only, run with
+                          reset_handshake as axi_order+reset_handshake)
+reset_handshake           a read of STATUS, and in other cases a write of TIMEOUT with its data,
+                          offered at the edge A that first samples rst_n low, at A + 1 or at A + 2,
+                          with rst_n falling 0.3, 0.7, 1.0, 1.2 or 1.7 clk cycles before A (30 cases);
+                          the address must be taken at A or A + 1, or else at the first address edge
+                          after the sweep, and every transfer taken is answered, after the sweep or,
+                          for one that the core served before the reset reached the register file,
+                          within the idle-core latency with the value from before the reset (top
+                          only, after axi_order)
+========================  ============================================================================
 
 Every run that plays a set checks that the first register write after the reset is accepted at
 exactly the edge that the specification gives for the end of the sweep. The reset_axi run checks

@@ -1,4 +1,5 @@
 import dataclasses
+import math
 
 # GEOMETRY AND TIMING
 
@@ -163,17 +164,41 @@ def norm(pa, pb):
     return pa[0] * pa[0] + pa[1] * pa[1] + pb[0] * pb[0] + pb[1] * pb[1]
 
 
+# Reciprocal square root: n is brought into [1, 4) by an even power of two, and 1/sqrt of that
+# is interpolated between 65 table nodes, 32 over [1, 2) and 32 over [2, 4).
+RSQRT_NODES = [1 + index / 32 for index in range(32)] + [2 + index / 16 for index in range(33)]
+RSQRT_TABLE = [round(65536 / math.sqrt(node)) for node in RSQRT_NODES]
+RSQRT_SLOPE = [RSQRT_TABLE[index] - RSQRT_TABLE[index + 1] for index in range(64)]
+
+
+def norm_exponent(n):
+    for exponent in (-1, 0, 1):
+        if n < 1 << (30 + 2 * exponent):
+            return exponent
+    return 2
+
+
 def scale(n):
-    return min(max((3 * NORM_ONE - n) >> 15, 0), 32767)
+    exponent = norm_exponent(n)
+    u = n << 2 if exponent < 0 else n >> (2 * exponent)
+    if u < 1 << 29:
+        index = (u >> 23) - 32
+        fraction = (u >> 13) & 1023
+    else:
+        index = (u >> 24)
+        fraction = (u >> 14) & 1023
+    return RSQRT_TABLE[index] - ((RSQRT_SLOPE[index] * fraction) >> 10), exponent
 
 
 def normalize(pa, pb):
     n = norm(pa, pb)
     if n < NORM_FLOOR:
         return IDENTITY, ZERO, True
-    y = scale(n)
-    a = tuple(sat((value * y + (1 << 13)) >> 14, 16) for value in pa)
-    b = tuple(sat((value * y + (1 << 13)) >> 14, 16) for value in pb)
+    y, exponent = scale(n)
+    shift = 16 + exponent
+    a = tuple((value * y + (1 << (shift - 1))) >> shift for value in pa)
+    b = tuple((value * y + (1 << (shift - 1))) >> shift for value in pb)
+    assert all(fits(value, 16) for value in a + b)
     return a, b, False
 
 

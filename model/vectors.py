@@ -19,6 +19,7 @@ CHANNEL_B = (105, 140)
 SCALE = 625
 
 FULL_SCALE_BEAT = int('80' * 16, 16)
+XX_BEAT = int('00008080' * 4, 16)      # X_x = E_x = -128 - 128j, X_y = E_y = 0 in both bins
 ZERO = (0, 0)
 
 # (error, spectrum) polarization of each gradient term, 0 for x and 1 for y
@@ -330,6 +331,18 @@ def fullscale(lanes):
     return case
 
 
+# The xx term saturates in every accumulator, so pa.re rails at -32768 and the norm is 4.0.
+def projection_range(lanes):
+    case = Case('projection_range', lanes, [(pue.BLOCKS, 7), (pue.STEP, 4)])
+    for carrier in range(pue.CARRIERS):
+        cycle = 0
+        for _ in range(case.needed(8)):
+            for index in range(pue.BEATS):
+                case.beats.append(pue.Beat(cycle, carrier, index == 0, index, XX_BEAT))
+                cycle += 1
+    return case
+
+
 # xy term alone, large and with a negative imaginary part
 def rail_spectrum(rng):
     x_y = (rng.randint(-128, -96), rng.randint(-128, -96))
@@ -456,7 +469,7 @@ def forward(lanes):
 
 
 SETS = [workload, disabled, timeout, blockerr, edge256, fullscale, saturation, holdoff, terms, cut,
-        forward]
+        forward, projection_range]
 
 
 # MARGINS

@@ -110,8 +110,8 @@ module iora_pue (
   logic                 broadcast_reset_n;
   logic                 monitor_reset_n;
   logic [3:0]           column_reset_n;       // partitions, one stage here and one inside
-  logic                 axi_reset_n;
-  logic                 core_reset_axi_n;     // gates the AXI ready signals only
+  logic                 axi_reset_sync_n;
+  logic                 core_reset_axi_sync_n;  // closes the AXI slave
 
   // PARTITION OUTPUTS
   logic [7:0][127:0]    drain_data;
@@ -204,18 +204,25 @@ module iora_pue (
     monitor_reset_n <= core_reset_stage_n;
   end
 
-  pue_reset_sync u_axi_reset_sync (
+  // AXI RESETS
+  // Both resets of the AXI slave are asserted and released at axi_clk edges, two flops after the
+  // pin. A reset asserted between edges would otherwise reach the ready outputs and the
+  // handshake registers within the cycle, and master and slave could disagree on a transfer.
+  pue_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_axi_reset_sync (
     .clk       (axi_clk),
     .rst_in_n  (axi_rst_n),
-    .rst_out_n (axi_reset_n)
+    .rst_out_n (axi_reset_sync_n)
   );
 
-  // The AXI slave takes no address while the core is in reset. Its own copy of the core reset
-  // drops the ready signals as soon as rst_n falls and launches on axi_clk.
-  pue_reset_sync u_core_reset_axi_sync (
+  // The AXI slave takes no address while the core is in reset.
+  pue_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset_axi_sync (
     .clk       (axi_clk),
     .rst_in_n  (rst_n),
-    .rst_out_n (core_reset_axi_n)
+    .rst_out_n (core_reset_axi_sync_n)
   );
 
   // CARRIER PARTITIONS
@@ -585,8 +592,8 @@ module iora_pue (
   // AXI SLAVE AND REGISTER FILE
   pue_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
-    .axi_rst_n       (axi_reset_n),
-    .core_reset_n    (core_reset_axi_n),
+    .axi_rst_n       (axi_reset_sync_n),
+    .core_reset_n    (core_reset_axi_sync_n),
     .core_init_done  (init_done),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),

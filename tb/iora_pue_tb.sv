@@ -54,11 +54,15 @@ module iora_pue_tb;
   // at the first three edges after rst_n falls, and must stop from the fourth.
   localparam int CORE_RESET_DEPTH = 3;
 
-  // The AXI slave sees the core reset through the core pipeline and one register of its own,
-  // so its address ready signals are judged from the sixth clk edge of a core reset and from
-  // the second axi_clk edge of an AXI reset.
-  localparam int CORE_READY_DEPTH = 5;
-  localparam int AXI_RESET_DEPTH  = 1;
+  // Both resets reach the AXI slave through two-flop synchronizers on axi_clk. Counted from
+  // the first rising axi_clk edge that samples a reset low, the three ready signals must be low
+  // from the second edge after it and BVALID and RVALID from the third.
+  localparam int READY_RESET_EDGES    = 2;
+  localparam int RESPONSE_RESET_EDGES = 3;
+
+  // MONITOR WORD NORM
+  localparam longint NORM_ONE       = 64'd1 << 28;
+  localparam longint NORM_TOLERANCE = 64'd1 << 17;
 
   localparam logic [191:0] BEAT_END = '1;
   localparam logic [95:0]  TAP_END  = '1;
@@ -300,6 +304,31 @@ module iora_pue_tb;
     finish_fail();
   endtask
 
+  // AXI EDGE SAMPLES
+  // Taken by the clock process just before each rising axi_clk edge, so they are exactly what
+  // the slave samples there. The bench never changes a reset at a rising axi_clk edge.
+  realtime    axi_edge_time = -1.0;
+  logic [4:0] edge_handshake = '0;      // AW, W, AR, B and R taken at the last edge
+  int         core_low_axi_edges = 0;   // edges in a row, up to the last, that sampled rst_n low
+  int         core_reset_axi_edge = 0;  // first of them
+  int         axi_low_axi_edges = 0;    // the same for axi_rst_n
+  bit         axi_reset_seen = 1'b0;
+
+  task automatic sample_axi_edge();
+    axi_edge_time = $realtime;
+    edge_handshake = {s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready,
+                      s_axi_arvalid && s_axi_arready, s_axi_bvalid && s_axi_bready,
+                      s_axi_rvalid && s_axi_rready};
+    if (!rst_n && core_low_axi_edges == 0) begin
+      core_reset_axi_edge = edge_count;
+    end
+    core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
+    axi_low_axi_edges = axi_rst_n ? 0 : axi_low_axi_edges + 1;
+    if (!axi_rst_n) begin
+      axi_reset_seen = 1'b1;
+    end
+  endtask
+
   // CLOCKS
   // axi_clk toggles on every rising clk edge, so it rises on the even edges. The clock starts
   // high and falls first, so that the checkers also see the inputs of the first rising edge.
@@ -311,6 +340,9 @@ module iora_pue_tb;
     forever begin
       #(period_ns / 2.0);
       edge_count = edge_count + 1;
+      if (!axi_clk) begin
+        sample_axi_edge();
+      end
       axi_clk = ~axi_clk;
       clk = 1'b1;
       #(period_ns / 2.0);
@@ -397,8 +429,10 @@ module iora_pue_tb;
     bit any_valid;
     bit quiet;
     bit grace;
+    longint norm;
 
     next_edge = edge_count + 1;
+    bin = -1;
     if (!rst_n) begin
       output_low_edges = output_low_edges + 1;
       output_high_edges = 0;
@@ -503,37 +537,32 @@ module iora_pue_tb;
           end
         end
       end
+
+      // unit norm of every monitor word, the identity after a fault included
+      if (mon_valid && !$isunknown(mon_data)) begin
+        norm = 0;
+        for (int i = 0; i < 4; i++) begin
+          norm = norm + longint'($signed(mon_data[16 * i +: 16])) * longint'($signed(mon_data[16 * i +: 16]));
+        end
+        if (norm - NORM_ONE > NORM_TOLERANCE || NORM_ONE - norm > NORM_TOLERANCE) begin
+          fail($sformatf("%s: monitor word %h has norm %0d, more than 2^17 from 2^28", bin < 0 ? "outside a pass" : $sformatf("pass %0d bin %0d", window_pass, bin), mon_data, norm));
+        end
+      end
     end
   end
 
   // AXI CHECKER
-  // Acts on the falling clk edge before each rising axi_clk edge.
-  int axi_core_low_edges = 0;
-  int axi_core_high_edges = 0;
-  bit axi_core_reset_seen = 1'b0;
-  int axi_low_edges = 0;
-  bit axi_reset_seen = 1'b0;
-
+  // Acts on the falling clk edge before each rising axi_clk edge, with the resets as sampled up
+  // to the axi_clk edge before.
   always @(negedge clk) begin : axi_checker
+    int next_edge;
+    bit hold_ready;
     bit hold_address;
+    bit hold_response;
 
-    if (!rst_n) begin
-      axi_core_low_edges = axi_core_low_edges + 1;
-      axi_core_high_edges = 0;
-      axi_core_reset_seen = 1'b1;
-    end else begin
-      axi_core_low_edges = 0;
-      axi_core_high_edges = axi_core_high_edges + 1;
-    end
-
+    next_edge = edge_count + 1;
     if (!axi_clk) begin
-      if (!axi_rst_n) begin
-        axi_low_edges = axi_low_edges + 1;
-        axi_reset_seen = 1'b1;
-      end else begin
-        axi_low_edges = 0;
-      end
-      if (axi_low_edges > AXI_RESET_DEPTH + 1 || (axi_rst_n && axi_reset_seen)) begin
+      if (axi_low_axi_edges >= RESPONSE_RESET_EDGES || (axi_rst_n && axi_reset_seen)) begin
         axi_checks_on = 1'b1;
       end
 
@@ -548,14 +577,21 @@ module iora_pue_tb;
           fail($sformatf("RDATA %h or RRESP %b is unknown while RVALID", s_axi_rdata, s_axi_rresp));
         end
 
-        hold_address = (!axi_rst_n && axi_low_edges > AXI_RESET_DEPTH);
-        hold_address = hold_address || (!rst_n && axi_core_low_edges > CORE_READY_DEPTH);
-        hold_address = hold_address || (rst_n && axi_core_reset_seen && axi_core_high_edges <= SWEEP_CYCLES);
+        // WREADY stays low until the sweep ends, the address ready signals until the first
+        // address edge after it.
+        hold_ready = core_low_axi_edges >= READY_RESET_EDGES || axi_low_axi_edges >= READY_RESET_EDGES;
+        hold_ready = hold_ready || (next_edge >= core_release_edge && next_edge < core_release_edge + INIT_EDGES);
+        hold_ready = hold_ready || (next_edge >= axi_release_edge && next_edge < axi_first_address());
+        hold_address = hold_ready || (next_edge >= core_release_edge && next_edge < core_first_address());
+        hold_response = axi_low_axi_edges >= RESPONSE_RESET_EDGES;
         if (hold_address && (s_axi_awready || s_axi_arready)) begin
           fail($sformatf("address ready high during a reset or the sweep (awready %0d arready %0d)", s_axi_awready, s_axi_arready));
         end
-        if (!axi_rst_n && axi_low_edges > AXI_RESET_DEPTH && (s_axi_wready || s_axi_bvalid || s_axi_rvalid)) begin
-          fail("WREADY, BVALID or RVALID high during the AXI reset");
+        if (hold_ready && s_axi_wready) begin
+          fail("WREADY high during a reset or the sweep");
+        end
+        if (hold_response && (s_axi_bvalid || s_axi_rvalid)) begin
+          fail($sformatf("BVALID or RVALID high during the AXI reset (bvalid %0d rvalid %0d)", s_axi_bvalid, s_axi_rvalid));
         end
         if (axi_rst_n && s_axi_bvalid && !write_open) begin
           fail("BVALID with no write outstanding");
@@ -564,6 +600,13 @@ module iora_pue_tb;
           fail("RVALID with no read outstanding");
         end
       end
+    end
+  end
+
+  // The slave's ready and response valid outputs change only at a rising axi_clk edge.
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid) begin
+    if ($realtime > 0.0 && $realtime != axi_edge_time) begin
+      fail($sformatf("AXI ready or valid output changed %0.3f ns after the last rising axi_clk edge (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)", $realtime - axi_edge_time, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     end
   end
 
@@ -578,6 +621,14 @@ module iora_pue_tb;
       do begin
         @(negedge clk);
       end while (!axi_clk);
+    end
+  endtask
+
+  // The master takes its handshakes from the values before the edge, and the slave must have
+  // seen the same at the edge.
+  task automatic check_edge_view(input logic [4:0] taken);
+    if (taken != edge_handshake) begin
+      fail($sformatf("handshakes at edge %0d (AW W AR B R): master saw %b, slave sampled %b", edge_count, taken, edge_handshake));
     end
   endtask
 
@@ -735,6 +786,7 @@ module iora_pue_tb;
 
       // drive point after the handshake edge
       @(negedge clk);
+      check_edge_view({aw_take, w_take, ar_take, b_take, r_take});
       if (aw_done && w_done && b_done && ar_done && r_done) begin
         break;
       end
@@ -938,6 +990,7 @@ module iora_pue_tb;
 
       // drive point after the handshake edge
       @(negedge clk);
+      check_edge_view({aw_take, w_take, ar_take, b_take, r_take});
       if (aw_done && w_done && b_done && ar_done && r_done) begin
         break;
       end
@@ -1516,6 +1569,124 @@ module iora_pue_tb;
     expected_passes = 0;
   endtask
 
+  // CORE RESET AGAINST A HANDSHAKE
+  // The master offers a read of STATUS, or a write of TIMEOUT with its data, to the idle slave
+  // and rst_n falls between two axi_clk edges. Edge A is the first rising axi_clk edge that
+  // samples rst_n low. The slave may take the address at A or A + 1, and otherwise takes it at
+  // the first address edge after the sweep. A transfer that the core served before the reset
+  // reached the register file may be answered early, with the old value or with a write that
+  // the reset undoes. Every other one is answered after the sweep, against the reset values.
+  // axi_clk cycles from the address handshake to the answer, idle core
+  localparam int READ_ANSWER_CYCLES  = 2;
+  localparam int WRITE_ANSWER_CYCLES = 3;
+
+  task automatic handshake_across_reset(input bit do_write, input real lead, input int late);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_value;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          aborted;
+    bit          swept;
+    int          cycles;
+    int          start;
+    int          edge_a;
+    int          taken;
+    int          answer_edge;
+    string       kind;
+
+    kind = do_write ? "write" : "read";
+    phase = $sformatf("%s offered at A + %0d, rst_n %0.1f clk cycles before A", kind, late, lead);
+    value = 32'h0000_0100 + 32'(int'(lead * 10.0)) * 32'h10 + 32'(late);
+
+    // Carrier 0 alone is made ready, so STATUS before the reset differs from its reset value.
+    if (!do_write) begin
+      beat_total = 0;
+      beats[0] = BEAT_END;
+      start = set_cycle(edge_count) + 4;
+      for (int i = 0; i < 128; i++) begin
+        add_beat(start + i, 0, i == 0, i, '0);
+      end
+      to_quarter_after(cycle0_edge + start + 136);
+      expect_register(REG_STATUS, 32'h0000_0101, ALL);
+      beat_total = 0;
+      beats[0] = BEAT_END;
+    end
+
+    align_drive();
+    if (!s_axi_awready || !s_axi_arready || s_axi_wready || s_axi_bvalid || s_axi_rvalid) begin
+      fatal("slave not idle before the reset");
+    end
+    edge_a = edge_count + 4;
+    fork
+      begin
+        repeat (2 * late + 2) begin
+          @(negedge clk);
+        end
+        axi_transfer(do_write, REG_TIMEOUT, value, 4'hF, !do_write, REG_STATUS, 0, 0, 0, write_response, read_response, read_value, aborted, cycles);
+        answer_edge = edge_count;
+      end
+      begin
+        #(period_ns * (3.5 - lead));
+        reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, AXI_RESET_MIN, 1'b0);
+      end
+    join
+
+    if (core_reset_axi_edge != edge_a) begin
+      fatal($sformatf("rst_n first sampled low at edge %0d, not at edge A %0d", core_reset_axi_edge, edge_a));
+    end
+    taken = (last_address_edge - edge_a) / 2;
+    swept = answer_edge >= core_release_edge + INIT_EDGES;
+    if (swept) begin
+      $display("%s: taken at A + %0d, answered %0d clk cycles after INIT_DONE", phase, taken, answer_edge - core_release_edge - INIT_EDGES);
+    end else begin
+      $display("%s: taken at A + %0d, answered at A + %0d, before the sweep", phase, taken, (answer_edge - edge_a) / 2);
+    end
+    if (aborted) begin
+      fail("transfer aborted by a core reset");
+    end
+    if (last_address_edge < edge_a || (taken > 1 && last_address_edge != core_first_address())) begin
+      fail($sformatf("address taken at A + %0d, expected A, A + 1 or the first address edge after the sweep (A + %0d)", taken, (core_first_address() - edge_a) / 2));
+    end
+    if (!swept && answer_edge - last_address_edge > 2 * (do_write ? WRITE_ANSWER_CYCLES : READ_ANSWER_CYCLES)) begin
+      fail($sformatf("answered during the reset or the sweep %0d axi_clk cycles after the address, later than an idle core answers", (answer_edge - last_address_edge) / 2));
+    end
+    if (do_write) begin
+      if (write_response != OKAY) begin
+        fail($sformatf("BRESP %0d", write_response));
+      end
+      expect_register(REG_TIMEOUT, swept ? value : 32'h0, ALL);
+    end else begin
+      expected = swept ? 32'h0000_0001 : 32'h0000_0101;
+      reads_checked = reads_checked + 1;
+      if (read_response != OKAY || read_value != expected) begin
+        fail($sformatf("STATUS read: RRESP %0d value %h, expected OKAY and %h", read_response, read_value, expected));
+      end
+      expect_register(REG_STATUS, 32'h0000_0001, ALL);
+    end
+  endtask
+
+  // Leads in clk cycles before edge A, in both halves of both clk cycles of the axi_clk cycle
+  // and on the clk edge between them.
+  task automatic run_reset_handshake();
+    real leads [5] = '{0.3, 0.7, 1.0, 1.2, 1.7};
+
+    beat_total = 0;
+    beats[0] = BEAT_END;
+    play_on = 1'b1;
+    expected_passes = 0;
+    watchdog_limit = 30000;
+    power_on(POWER_ON_EDGES, POWER_ON_EDGES / 2, 1'b0);
+    expect_register(REG_STATUS, 32'h1, ALL);
+    for (int write = 0; write < 2; write++) begin
+      foreach (leads[i]) begin
+        for (int late = 0; late < 3; late++) begin
+          handshake_across_reset(write == 1, leads[i], late);
+        end
+      end
+    end
+  endtask
+
   // REGISTER RUN
   // Tap word with the real parts of taps xx and yy set, the others zero.
   function automatic logic [95:0] tap_word(input int xx_real, input int yy_real);
@@ -1959,9 +2130,9 @@ module iora_pue_tb;
 
     if (test_name == "workload") begin
       run_set("workload", 1'b1);
-    end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale") begin
+    end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale" || test_name == "projection_range") begin
       run_set(test_name, 1'b0);
-    end else if (test_name == "holdoff+cut" || test_name == "terms+forward" || test_name == "fullscale+saturation" || test_name == "disabled+timeout") begin
+    end else if (test_name == "holdoff+cut" || test_name == "terms+forward" || test_name == "fullscale+saturation" || test_name == "disabled+timeout" || test_name == "edge256+projection_range") begin
       run_sets(test_name);
     end else if (test_name == "reset_core") begin
       run_reset_core();
@@ -1973,6 +2144,11 @@ module iora_pue_tb;
       run_regs();
     end else if (test_name == "axi_order") begin
       run_axi_order();
+    end else if (test_name == "reset_handshake") begin
+      run_reset_handshake();
+    end else if (test_name == "axi_order+reset_handshake") begin
+      run_axi_order();
+      run_reset_handshake();
     end else begin
       fatal({"unknown test ", test_name});
     end

@@ -71,5 +71,6 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # rst_n and axi_rst_n are asynchronous and reach only the two-flop synchronizers beside their
 # pins. The bound is the one of the functional mode.
 set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_n axi_rst_n}]
-# Release passes the synchronizers, so the reset pins need no hold or removal check.
+# Every edge that a synchronizer's first flop takes from a reset pin, at its clear or at its D
+# input, passes a second flop before any logic, so the reset pins need no hold or removal check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,3 +1,5 @@
+import math
+import random
 from model import pue
 
 
@@ -80,12 +82,13 @@ def test_model_update_worked():
     assert pa == (16379, 0)
     assert pb == (0, 0)
 
-    # n = 16379^2 = 268271641, y = (3 * 2^28 - n) >>> 15 = 16388
+    # n = 16379^2 = 268271641 is below 2^28, so u = 4n = 1073086564 lies in [2, 4): node 63,
+    # fraction (u >>> 14) mod 1024 = 983, y = 33027 - ((259 * 983) >>> 10) = 32779
     assert pue.norm(pa, pb) == 268271641
-    assert pue.scale(268271641) == 16388
+    assert pue.scale(268271641) == (32779, -1)
 
-    # (16379 * 16388 + 2^13) >>> 14 = 16383
-    assert pue.project(pue.IDENTITY, pue.ZERO, total, 6) == ((16383, 0), (0, 0), False)
+    # (16379 * 32779 + 2^14) >>> 15 = 16384
+    assert pue.project(pue.IDENTITY, pue.ZERO, total, 6) == ((16384, 0), (0, 0), False)
 
 
 def test_negation_of_most_negative():
@@ -102,8 +105,17 @@ def test_averaging_saturates():
     assert pue.average(*m)[0] == (32767, 0)
 
 
+def test_rsqrt_table():
+    assert len(pue.RSQRT_TABLE) == 65
+    assert pue.RSQRT_TABLE[0] == 65536
+    assert pue.RSQRT_TABLE[32] == 46341
+    assert pue.RSQRT_TABLE[64] == 32768
+    assert max(pue.RSQRT_SLOPE) == 1001
+    assert min(pue.RSQRT_SLOPE) > 0
+
+
 def test_unit_norm_is_exact():
-    assert pue.scale(1 << 28) == 16384
+    assert pue.scale(1 << 28) == (65536, 0)
     pa = (8192, 8192)
     pb = (8192, -8192)
     assert pue.norm(pa, pb) == 1 << 28
@@ -115,33 +127,65 @@ def test_norm_below_half():
     assert pue.normalize((8191, 0), (0, 0)) == (pue.IDENTITY, pue.ZERO, True)
     assert pue.normalize((0, 0), (0, 0)) == (pue.IDENTITY, pue.ZERO, True)
 
-    # n = 2^26 exactly is kept: y = 22528, (8192 * 22528 + 2^13) >>> 14 = 11264
-    assert pue.scale(1 << 26) == 22528
-    assert pue.normalize((8192, 0), (0, 0)) == ((11264, 0), (0, 0), False)
+    # n = 2^26 exactly is kept: u = 4n = 2^28, y = 65536, (8192 * 65536 + 2^14) >>> 15 = 16384
+    assert pue.scale(1 << 26) == (65536, -1)
+    assert pue.normalize((8192, 0), (0, 0)) == ((16384, 0), (0, 0), False)
 
 
-def test_scale_clamps():
-    assert pue.scale(0) == 24576
-    assert pue.scale(3 * (1 << 28) - 32768) == 1
-    assert pue.scale(3 * (1 << 28) - 1) == 0
-    assert pue.scale(3 * (1 << 28)) == 0
+def test_large_norms():
+    # A component at -2.0 alone: n = 2^30, u = 2^28, y = 65536, a' = -2^31 >>> 17 = -16384
+    assert pue.scale(1 << 30) == (65536, 1)
+    assert pue.normalize((-32768, 0), (0, 0)) == ((-16384, 0), (0, 0), False)
 
-    # n = 4 * 32767^2 = 4294705156 is above 3 * 2^28, so y = 0 and every output rounds to 0
+    # Every component at full scale: n = 4 * 32767^2 = 4294705156, u = n >>> 2 = 1073676289,
+    # node 63, fraction 1019, y = 33027 - ((259 * 1019) >>> 10) = 32770
     pa = (32767, 32767)
     assert pue.norm(pa, pa) == 4294705156
-    assert pue.scale(4294705156) == 0
-    assert pue.normalize(pa, pa) == ((0, 0), (0, 0), False)
+    assert pue.scale(4294705156) == (32770, 1)
+    assert pue.normalize(pa, pa) == ((8192, 8192), (8192, 8192), False)
+
+    # The largest norm that pa and pb can hold, 4 * 2^30 = 2^32
+    pa = (-32768, -32768)
+    assert pue.scale(1 << 32) == (65536, 2)
+    assert pue.normalize(pa, pa) == ((-8192, -8192), (-8192, -8192), False)
+
+
+def test_scale_error():
+    # Every node and fraction, at both ends of the fraction's range of u
+    worst = 0.0
+    for u in range(1 << 28, 1 << 30, 1 << 13):
+        for end in (u, u + (1 << 13) - 1):
+            y, exponent = pue.scale(end)
+            assert exponent == 0
+            worst = max(worst, abs(y / 65536 * math.sqrt(end / (1 << 28)) - 1))
+    assert worst < 2 ** -13
+
+
+def test_result_norm():
+    rng = random.Random(7)
+    for _ in range(20000):
+        size = math.exp(rng.uniform(math.log(0.5), math.log(4.0)))
+        vector = [rng.gauss(0, 1) for _ in range(4)]
+        factor = size * 16384 / math.sqrt(sum(value * value for value in vector))
+        parts = [pue.sat(round(value * factor), 16) for value in vector]
+        a, b, fault = pue.normalize(tuple(parts[:2]), tuple(parts[2:]))
+        if pue.norm(tuple(parts[:2]), tuple(parts[2:])) < pue.NORM_FLOOR:
+            assert fault
+            continue
+        assert not fault
+        assert abs(pue.norm(a, b) - (1 << 28)) <= 1 << 17
 
 
 def test_normalize_rounding():
-    # n = 299000000, y = 15451
+    # n = 299000000 lies in [1, 2): node 3, fraction (n >>> 13) mod 1024 = 659,
+    # y = 62664 - ((876 * 659) >>> 10) = 62101
     pa = (12000, -5000)
     pb = (-7000, 9000)
     assert pue.norm(pa, pb) == 299000000
-    assert pue.scale(299000000) == 15451
+    assert pue.scale(299000000) == (62101, 0)
 
-    # 185420192, -77246808, -108148808 and 139067192 over 2^14, towards minus infinity
-    assert pue.normalize(pa, pb) == ((11317, -4715), (-6601, 8487), False)
+    # (value * 62101 + 2^15) >>> 16, towards minus infinity
+    assert pue.normalize(pa, pb) == ((11371, -4738), (-6633, 8528), False)
 
 
 # TAP COMBINER

@@ -87,14 +87,15 @@ def test_pass_arithmetic():
     run = engine.passes[0]
     assert run.totals[9] == [128, 0, 0, 0, 0, 0, 0, 0]
 
-    # (128 >>> 6) moves m11.re to 16382, pa.re = 16383, y = 16384, a' = 16383
-    assert set(run.monitor) == {pue.model_word((16383, 0), pue.ZERO)}
+    # (128 >>> 6) moves m11.re to 16382, pa.re = 16383, u = 4 * 16383^2 at node 63, fraction
+    # 1016, y = 32771, a' = (16383 * 32771 + 2^14) >>> 15 = 16384
+    assert set(run.monitor) == {pue.model_word((16384, 0), pue.ZERO)}
 
-    # member residual xx.re = -(64 >>> 2) = -16, so (16383 - 16) >>> 4 = 1022
-    assert run.taps[0][9] == pue.tap_word([1022, 0, 0, 0, 0, 0, 1023, 0])
+    # member residual xx.re = -(64 >>> 2) = -16, so (16384 - 16) >>> 4 = 1023
+    assert run.taps[0][9] == pue.tap_word([1023, 0, 0, 0, 0, 0, 1024, 0])
 
     # carrier 2 is disabled and keeps a zero residual
-    assert run.taps[2][9] == pue.tap_word([1023, 0, 0, 0, 0, 0, 1023, 0])
+    assert run.taps[2][9] == pue.tap_word([1024, 0, 0, 0, 0, 0, 1024, 0])
 
 
 def test_pass_active():

@@ -51,10 +51,10 @@ def test_each_term_survives_normalization():
         total[2 * position] = 3200
         results.append(pue.project(pue.IDENTITY, pue.ZERO, total, MODEL_SHIFT))
 
-    # xx and yy: pa = 16284, y = 16483
-    assert results[0] == ((16382, 0), pue.ZERO, False)
-    assert results[3] == ((16382, 0), pue.ZERO, False)
+    # xx and yy: pa = 16284, u = 4 * 16284^2 at node 63, fraction 226, y = 32970
+    assert results[0] == ((16384, 0), pue.ZERO, False)
+    assert results[3] == ((16384, 0), pue.ZERO, False)
 
-    # xy and yx: pb = +-100, n = 2^28 + 10000, y = 16383
-    assert results[1] == ((16383, 0), (100, 0), False)
-    assert results[2] == ((16383, 0), (-100, 0), False)
+    # xy and yx: pb = +-100, n = 2^28 + 10000 at node 0, fraction 1, y = 65536
+    assert results[1] == ((16384, 0), (100, 0), False)
+    assert results[2] == ((16384, 0), (-100, 0), False)

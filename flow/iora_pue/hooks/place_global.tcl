@@ -29,7 +29,7 @@ set west_units {u_model_update u_projection u_sequencer u_axi_regs u_axi_slave u
 set west_outputs {matrix matrix_bin matrix_valid result result_bin result_valid init_done
   model_fault cfg_[a-z_]+ pass_active pass_start pass_member missed error_[a-z]+ ready_seen
   acknowledge request request_[a-z]+ response_[a-z]+ s_axi_[a-z]+ read_bin read_valid
-  axi_reset_n core_reset_[a-z_]+}
+  axi_reset_sync_n core_reset_[a-z_]+}
 set west_unit_pattern "^([join $west_units |])\[./\]|^u_broadcast\[./\]west_"
 set west_output_pattern "^([join $west_outputs |])(\\\[\[0-9\]+\\\])?_reg\$"
 

@@ -1,0 +1,71 @@
+Projection range and AXI reset assertion: RTL change after freeze
+=================================================================
+
+Runs: the bench of the sign-off command on the top (``signoff run signoff/iora_pue.toml --only
+lock,design,bench,coverage,mutants``) on the RTL of commit 9d6976b and on the changed RTL, and
+the top's synthesis before and after. The change is made for failing bench cases, listed below.
+
+Projection returned a zero model
+--------------------------------
+
+The reciprocal square root was the first-order expansion around a norm of 1, ``y = (3 * 2^28 -
+n) >>> 15`` clamped at 0. For an input norm m it returns a norm of m(3 - m^2)/2, which falls
+below 0.5 from m of about 1.53 and is exactly zero from sqrt(3) up, while ``MODEL_FAULT`` covered
+only n below 2^26. The set ``projection_range`` (eight full-scale blocks of X_x = E_x = -128 -
+128j with S_m = 0) gives pa.re = -32768 and n = 2^30 in every bin. On the old RTL::
+
+    ERROR [play] edge 1268 (cycle 1051): pass 0 bin 0: monitor expected 000000000000c000 got 0000000000000000
+    ERROR [play] edge 1268 (cycle 1051): pass 0 bin 0: monitor word 0000000000000000 has norm 0, more than 2^17 from 2^28
+
+The new projection brings n into [1, 4) by an even power of two and interpolates 1/sqrt between
+65 table nodes (the specification, Shared model update). It keeps seven cycles: the range
+select and table look-up take the old scale cycle, the interpolation multiply (10 by 10 bits)
+takes the cycle of the old product sum, and the result cycle adds the two partial products,
+rounds and shifts. The update loop stays at 20 cycles, so the partition's schedule is unchanged.
+The scale is within 2^-13 of 1/sqrt(n) over every node and fraction, and exact at n = 1 (model
+test ``test_scale_error``). Every data set's expected taps and monitor words change, since a
+norm near 1 is now restored to within rounding rather than to the first-order error.
+
+AXI ready signals fell between edges
+------------------------------------
+
+``u_core_reset_axi_sync`` and ``u_axi_reset_sync`` cleared both their flops at once, and their
+outputs fed the slave's ready decode and the ``*_taken`` terms of its handshake registers. A
+``rst_n`` falling late in an ``axi_clk`` cycle dropped ``s_axi_arready`` within the cycle, so a
+master that samples it high at the edge counts a read that the slave does not hold. The run
+``reset_handshake`` (a read of STATUS or a write of TIMEOUT offered while ``rst_n`` falls 0.3 to
+1.7 ``clk`` cycles before an ``axi_clk`` edge, 30 cases) on the old RTL::
+
+    ERROR [read offered at A + 0, rst_n 0.3 clk cycles before A] edge 305 (cycle 88): AXI ready or valid output changed 1.700 ns after the last rising axi_clk edge (awready 0 wready 0 arready 0 bvalid 0 rvalid 0)
+    ERROR [read offered at A + 0, rst_n 0.3 clk cycles before A] edge 307 (cycle 90): handshakes at edge 306 (AW W AR B R): master saw 00100, slave sampled 00000
+    ERROR [read offered at A + 0, rst_n 0.3 clk cycles before A] edge 2306 (cycle 1795): AXI transfer (write 0 to 010, read 1 of 014) not finished after 1000 axi_clk cycles
+
+In zero-delay simulation the bench's master samples the ready after it fell, so the lost read
+shows as the change between edges and the master's and slave's views of edge 306 disagreeing.
+The AXI reset's synchronizer had the same structure and reached the D inputs of ``request`` and
+its address and data registers through their synchronous reset, which cannot show in zero-delay
+simulation.
+
+Both synchronizers on ``axi_clk`` are now two flops without a clear (``pue_reset_sync`` with
+``ASYNC_ASSERT`` clear), so the slave's resets are asserted and released at ``axi_clk`` edges.
+The ready signals drop at A + 2 after the first edge A that samples the reset low, and BVALID
+and RVALID at A + 3 under an AXI reset. The output flops are named ``axi_reset_sync_n`` and
+``core_reset_axi_sync_n``, so that the scan insertion keeps them off the chains with the other
+synchronizer flops.
+
+Bench and synthesis
+-------------------
+
+=====================================  ==================  ==================
+Figure                                 Before (9d6976b)    After
+=====================================  ==================  ==================
+bench runs on the new tests            fail                pass
+top cells after synthesis              23,799              25,620
+top cells without buffers and ties     22,666              24,362
+top flops                              3,322               3,356
+top SLVT share after synthesis         22.2%               20.1%
+=====================================  ==================  ==================
+
+The projection's new cells are the table (64 entries of 17 and 10 bits), the interpolation
+multiply, the wider scaling multiply (9 bits of scale in the high product) and the variable
+shift of the result.
