@@ -34,8 +34,8 @@ buffers and tie cells, which the later stages add and remove.
 Level         Cells                           Flops
 ============  ==============================  ======
 partition     24,853                          4,662
-top           24,362                          3,356
-whole design  223,186 (8 x 24,853 + 24,362)   40,652
+top           24,293                          3,356
+whole design  223,117 (8 x 24,853 + 24,293)   40,652
 ============  ==============================  ======
 
 The partition is 4% above its figure, the whole design 6% above it, and the top 28% above it,

@@ -60,10 +60,10 @@ Bench and synthesis
 Figure                                 Before (9d6976b)    After
 =====================================  ==================  ==================
 bench runs on the new tests            fail                pass
-top cells after synthesis              23,799              25,620
-top cells without buffers and ties     22,666              24,362
+top cells after synthesis              23,799              25,554
+top cells without buffers and ties     22,666              24,293
 top flops                              3,322               3,356
-top SLVT share after synthesis         22.2%               20.1%
+top SLVT share after synthesis         22.2%               21.7%
 =====================================  ==================  ==================
 
 The projection's new cells are the table (64 entries of 17 and 10 bits), the interpolation

@@ -1,5 +1,7 @@
 import math
+import pathlib
 import random
+import re
 from model import pue
 
 
@@ -112,6 +114,16 @@ def test_rsqrt_table():
     assert pue.RSQRT_TABLE[64] == 32768
     assert max(pue.RSQRT_SLOPE) == 1001
     assert min(pue.RSQRT_SLOPE) > 0
+
+
+def test_rtl_table_matches():
+    text = (pathlib.Path(__file__).resolve().parents[2] / 'rtl' / 'pue_projection.sv').read_text()
+    for name, width, values in (('RSQRT_TABLE', 17, pue.RSQRT_TABLE[:64]),
+                                ('RSQRT_SLOPE', 10, pue.RSQRT_SLOPE)):
+        body = re.search(name + r' = \{(.*?)\};', text, re.S).group(1)
+        entries = re.findall(r"(\d+)'d(\d+)", body)
+        assert all(int(size) == width for size, _ in entries)
+        assert [int(value) for _, value in reversed(entries)] == values
 
 
 def test_unit_norm_is_exact():
