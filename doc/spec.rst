@@ -584,14 +584,14 @@ RTL freeze
 ----------
 
 The RTL and the macro models are frozen as of commit 63ac204. From here an RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit. The one change
-since is the top's reset distribution (Reset distribution), made for the placed top's timing
-report. At the freeze the benches cover 100% of the partition's lines (266) and branches (84),
-and 99.7% of the top's lines (749 of 751) and 99.3% of its branches (267 of 269); the points
-left uncovered are the upper clamp of the projection's scale (rtl/pue_projection.sv, lines 145
-and 146) and the timeout counter holding at its limit (rtl/pue_sequencer.sv, line 60), as the
-sign-off coverage check found at both levels on commit 33a49a3. With the reset change, which
-removes the reset branches of the datapath registers, the top's benches cover 701 of 703 lines
-and 246 of 248 branches, and the same two points are left (rtl/pue_projection.sv, lines 119 and
-120, and rtl/pue_sequencer.sv, line 60). Known and left as it is: the AXI
+reason from a report, a review finding or a failing test, named in its commit. The changes since
+are the top's reset distribution (Reset distribution), made for the placed top's timing report;
+the AXI slave's wait for the write address, made for the axi_order run; and the projection's
+reciprocal square root and the AXI slave's reset synchronizers (6728790), made for the
+projection_range and reset_handshake runs. At the freeze the benches cover 100% of the
+partition's lines (266) and branches (84). On the RTL of ccc42d0 the top's benches cover 718 of
+727 lines and 249 of 254 branches. The points left are the clamp of the conjugate-pair average
+(rtl/pue_projection.sv, lines 43 to 46), the norm range from 2^32 up (line 147), which only a
+model whose four parts are all -32768 reaches, and the timeout counter holding at its limit
+(rtl/pue_sequencer.sv, line 60). Known and left as it is: the AXI
 slave serves a read that arrives with a write after the write (doc/interface.rst).

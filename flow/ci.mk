@@ -20,6 +20,7 @@ ci_bench_iora_pue = $(SIGNOFF) run signoff/iora_pue.toml -j $(CI_THREADS) \
   --only lock,design,bench,coverage,mutants
 ci_synth_pue_carrier = $(MAKE) --no-print-directory synth-pue_carrier
 ci_synth_iora_pue = $(MAKE) --no-print-directory synth-iora_pue
+ci_reset_fanout = $(MAKE) --no-print-directory reset-fanout
 ci_place_pue_carrier = $(MAKE) --no-print-directory place LEVEL=pue_carrier VARIANT=$(CI_VARIANT)
 ci_early_pue_carrier = $(SIGNOFF) run signoff/pue_carrier.toml -j $(CI_THREADS) \
   --early $(BUILD)/pue_carrier/$(CI_VARIANT)/5_place.odb
@@ -29,7 +30,7 @@ ci_pin_compare = $(MAKE) --no-print-directory pin-compare-check
 ci_floorplan = $(MAKE) --no-print-directory check-floorplan check-floorplan-broken LEVEL=pue_carrier VARIANT=$(CI_VARIANT)
 
 CI_STEPS := model_tests flow_tests vectors lock four_state bench_pue_carrier bench_iora_pue synth_pue_carrier \
-  synth_iora_pue place_pue_carrier early_pue_carrier early_iora_pue floorplan \
+  synth_iora_pue reset_fanout place_pue_carrier early_pue_carrier early_iora_pue floorplan \
   pin_compare
 
 # $(call ci_step,NAME) runs ci_NAME with its output in $(CI_DIR)/NAME.log.

@@ -33,7 +33,9 @@ signoff:
 	  $(call signoff_step,scan_sim_pue_carrier_$(variant),$(MAKE) --no-print-directory LEVEL=pue_carrier VARIANT=$(variant) scan-sim)\
 	  $(call signoff_step,scan_sim_iora_pue_$(variant),$(MAKE) --no-print-directory LEVEL=iora_pue VARIANT=$(variant) scan-sim)\
 	  $(call signoff_step,flat_timing_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) flat-timing)\
-	  $(call signoff_step,slvt_share_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) slvt-share))
+	  $(call signoff_step,slvt_share_$(variant),$(MAKE) --no-print-directory VARIANT=$(variant) slvt-share)\
+	  $(call signoff_step,reset_fanout_$(variant),$(MAKE) --no-print-directory reset-fanout \
+	    NETLIST=$(BUILD)/iora_pue/$(variant)/8_final.v))
 	$(call signoff_step,pin_compare,$(MAKE) --no-print-directory LEVEL=iora_pue pin-compare)
 	$(call signoff_step,four_state,$(MAKE) --no-print-directory four-state)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/results || true); \
@@ -66,3 +68,12 @@ SLVT_COPIES := 8
 slvt-share:
 	@/usr/bin/python3 scripts/slvt_share.py --limit $(SYNTH_SLVT_MAX_PCT) --copies $(SLVT_COPIES) --macros $(MACROS) \
 	  --partition $(BUILD)/pue_carrier/$(VARIANT)/8_final.v --top $(BUILD)/iora_pue/$(VARIANT)/8_final.v
+
+# RESET FANOUT
+# The sign-off crossings check looks only at which flops a reset pin reaches. This check follows
+# the outputs of the top's asynchronously cleared flops through buffers and inverters, and fails
+# on any load other than a flop's D pin.
+NETLIST ?= $(BUILD)/iora_pue/1_synth.v
+.PHONY: reset-fanout
+reset-fanout:
+	@/usr/bin/python3 scripts/reset_fanout.py $(NETLIST)

@@ -53,6 +53,34 @@ and RVALID at A + 3 under an AXI reset. The output flops are named ``axi_reset_s
 ``core_reset_axi_sync_n``, so that the scan insertion keeps them off the chains with the other
 synchronizer flops.
 
+Reset crossings
+---------------
+
+The reset entries of the sign-off configuration now name their destinations, ``to =
+["*reset*sync*"]``, the synchronizers' own flops. The crossings check was run with them
+(``--only crossings``) on two databases that hold only the linked synthesized netlist, one of
+9d6976b's RTL and one of the changed RTL, with the base partition's views of this session::
+
+    9d6976b  FAIL  crossings    4 of 6 items passed
+             fail unlisted/func: 2 crossings with no [[crossing]] entry: axi_rst_n (asynchronous)
+             to axi_reset_n_reg (clk), rst_n (asynchronous) to core_reset_axi_n_reg (clk)
+    changed  PASS  crossings    6 of 6 items passed
+
+The old netlist fails only because the second flops of its AXI synchronizers carry the names of
+their output nets (``axi_reset_n``, ``core_reset_axi_n``), which the narrowed entries do not
+match. The check lists where a reset pin lands, and it does not follow the output of an
+asynchronously cleared flop, so it cannot report the paths of the fault itself (the cleared
+synchronizer output into the ready decode and into the D logic of ``request`` and its address
+and data). That stays open as a limit of the check, and the netlist check
+``make reset-fanout`` (scripts/reset_fanout.py) stands in: every output of a flop with an
+asynchronous clear or set may reach only flop D inputs, through buffers and inverters.
+
+The new output flops are named ``axi_reset_sync_n`` and ``core_reset_axi_sync_n``, and the top's
+scan insertion leaves every flop whose name matches ``*reset*sync*`` off the chains. The scan
+stage of this session's top run left exactly the six synchronizer flops off::
+
+    scan: 3350 flops swapped, 6 left off the chains
+
 Bench and synthesis
 -------------------
 

@@ -81,12 +81,14 @@ output_ns = [0.0, 1.1]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
+to = ["*reset*sync*"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+reason = "each reset pin reaches only its two-flop synchronizers: rst_n the clear pins of both flops of u_core_reset_sync on clk and the D input of the first flop of u_core_reset_axi_sync on axi_clk, axi_rst_n the D input of the first flop of u_axi_reset_sync on axi_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
+to = ["*reset*sync*"]
 modes = ["shift"]
 reason = "synchronizer flops are kept off the chains and no reset is bypassed for test, so shift keeps the functional structure"
 

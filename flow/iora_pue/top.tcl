@@ -76,7 +76,7 @@ lappend cts_args -sink_clustering_max_diameter 25
 # Chains 0 to 31 run through the partitions and are joined in the RTL. The top's own flops
 # form three core chains and one AXI chain.
 set scan_chains {clk {32 33 34} axi_clk {35}}
-set scan_exclude {*reset_sync*}
+set scan_exclude {*reset*sync*}
 
 # PLACEMENT
 set max_routing_layer M7

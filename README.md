@@ -176,6 +176,7 @@ Other targets:
     make scan-sim LEVEL=... VARIANT=...            # every chain of the routed netlist
     make flat-timing VARIANT=...                   # the routed top with its partitions, flat
     make slvt-share VARIANT=...                    # SLVT share of both final netlists
+    make reset-fanout NETLIST=...                  # asynchronous reset outputs reach only flop D inputs
     make signoff                                   # every level and variant, sign-off and own checks
     make check-floorplan LEVEL=... VARIANT=...
     make picture LEVEL=... VARIANT=... PICTURE_STAGE=8_final
