@@ -64,6 +64,8 @@ route-twelfth iora_pue base     96628b7     ECO, extr.   -215.6     -7,572.3  -5
 route-twelfth iora_pue base     (23)        ECO, extr.   -153.8     -6,144.6  -68.0   0               13     --
 route-twelfth iora_pue base     5646bd8     fix (24)     -237.1     -3,649.7  -48.3   0               9      --
 route-twelfth iora_pue base     565d33f     ECO, extr.   -160.0     -6,929.2  -48.6   0               1      --
+projection-reset pue_carrier b. ccc42d0     final (25)   +16.6      0         +8.9    0               0      57.31%
+projection-reset iora_pue base  5505024     placement    -45.6      -212.0    --      0               --     50.54%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -101,8 +103,10 @@ change of 2c13f3f and 565d33f, without the reroute of the edited nets), in a bui
 own; the database it kept at 13 violations, extracted and read by hand. (24) The database that
 the fix stage kept when its route stopped at 9 violations, extracted and read by hand in a
 build folder of its own.
+(25) The base partition built again from an empty build folder (flow of ccc42d0), with flow
+figures equal to those of the build of cda98ec.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
-route-tenth.rst, route-eleventh.rst, route-twelfth.rst.
+route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst.

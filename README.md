@@ -21,20 +21,29 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass took the base top's ECO to a clean route and its fix
-stage to 9 violations, and measured the top's timing on its own routed wires by class
-(runs/route-twelfth.rst). With the M4 pieces beside the model memories' pins ending 56 nm from
-the edge, the ECO's detailed route ended clean (96628b7); on its own extracted wires its
-database reads -215.6 ps setup and -52.3 ps hold. The ECO's repair had reported -15.3 ps: it
-timed every net that an edit or the resizer changed as an ideal wire. The fix stage and the ECO
-now repair on merged parasitics, extracted for the nets the edits leave alone and placement
-estimates for the others (2c13f3f, 565d33f); a trial of the ECO repairing that way reported
--115.9 ps and its database reads -153.8 ps. The ECO's balance had also left three clock nets
-open, which the reroute now routes again (5646bd8). The fix stage on the clean ECO ended its
-route at 9 violations in a crowd of its buffers in the spine, and its kept database reads
--237.1 ps setup and -48.3 ps hold (TNS -3,649.7 ps, against -7,572.3 ps). The top's failing
-paths are the adder tree's carry chains along the spine, with up to 132.5 ps of clock skew
-between their registers, and the scan chains of columns 2 and 3 across the die.
+The design is not signed off. This pass changed the top's RTL for two failing bench cases and
+laid the top out again from the new netlist (runs/projection-reset.rst):
+
+- The projection's reciprocal square root was a first-order expansion around a norm of 1, which
+  returned a zero model for a norm of 2 or more with ``MODEL_FAULT`` clear (bench set
+  projection_range). It now interpolates 1/sqrt between 65 table nodes after an even power of
+  two, within 2^-13 for every norm the projection can hold, in the same seven cycles (6728790,
+  ccc42d0).
+- The AXI slave's reset synchronizers were cleared asynchronously and their outputs reached the
+  ready outputs and handshake registers within a cycle, so a core reset could split a handshake
+  (bench run reset_handshake). Both are now two-flop synchronizers without a clear, and the
+  ready signals change only at ``axi_clk`` edges (6728790, 5505024). The sign-off crossings
+  check cannot see this fault, so ``make reset-fanout`` stands in for it (signoff/pending,
+  reset_crossings).
+- The SLVT share is counted on the final netlists (``make slvt-share``), and the top's size is
+  reported against the requirements' figure of about 19,000 cells.
+
+The build folder was empty at the start of this pass, so the base partition was built again
+from a clean folder at the commits of this pass. Its final flow timing (+16.6 ps setup at SS,
++8.9 ps hold at FF, 57.31%) is the same as the signed-off build of cda98ec. The top's new
+netlist places at 50.54% and -45.6 ps (global route estimate -250.6 ps), against 50.10% and
+-49.3 ps (-140.6 ps) for the netlist before; its tree and routing stages were running at this
+commit. The top's routed figures below are of the netlist before the change.
 
 ![Base top after its ECO's clean detailed route at commit 96628b7 (run route-twelfth): the partitions under the top's M6 and M7 wires, the keep-out at column 1](runs/images/iora_pue_base_eco.png)
 
@@ -63,12 +72,14 @@ between their registers, and the scan chains of columns 2 and 3 across the die.
   centre (72bdbc9) the registers come within 40 ps at SS and 62 ps at FF, and the stage ends
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
-The figures of this pass come from the runs named in the table, at the commits named there:
-the base top's ECO database from 96628b7 and its fix stage from 5646bd8. The ECO of 565d33f
+The figures come from the runs named in the table, at the commits named there: the new top
+netlist's placement and the base partition's rebuild from the build of 5505024 (flow of
+ccc42d0 for the partition), the base top's ECO database from 96628b7 and its fix stage from
+5646bd8, both of the netlist before the RTL change. The ECO of 565d33f
 (merged parasitics, edited nets routed again) ended at one M4 short in the spine, and its
 database reads -160.0 ps and -48.6 ps on its own wires.
 The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
-at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
+at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -77,8 +88,8 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline: the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
-| Core clock at SS, top | 1.0 GHz | base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again (placed at 50.54%, -45.6 ps); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
+| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -250.6 ps at the place stage's global route estimate; netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
 | Hold at FF, top | no negative slack | base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
 | Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
@@ -86,8 +97,8 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
 | Partition size | about 24,000 cells | 24,853 cells without buffers and ties | runs/route-fifth.rst | met |
-| Top size | its synthesized size after the reset change | 22,666 cells (was 24,764) | runs/reset.rst | met |
-| Whole design | about 211,000 cells | 221,490 (8 x 24,853 + 22,666) | runs/reset.rst | 5% over |
+| Top size | about 19,000 cells | 24,293 cells without buffers and ties (synthesis of ccc42d0) | runs/projection-reset.rst | 28% over |
+| Whole design | about 211,000 cells | 223,117 (8 x 24,853 + 24,293) | runs/projection-reset.rst | 6% over |
 | Die area | at most 116,500 um2 top, 12,900 um2 partition | 116,490 um2 and 12,817 um2 | runs/outline.rst | met in the layout, not yet signed off at the top |
 | Outline ratio | about 2.2:1 | 2.25:1 base | make check-floorplan | met |
 | East edge step | 9% of the width | 9.00% | make check-floorplan | met |
@@ -95,10 +106,11 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 | Partition utilization | 52% base, at most 56% narrow | 52.05% base, 55.79% narrow placed | runs/outline.rst | met |
 | Channels | at most 12 um | spine 7.02 um, channels 0.432 um narrow and 4.32 um base | make check-floorplan | met |
 | Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
-| SLVT share | at most 32% | 13.4% partition, 22.2% top (synthesis) | runs/synth-first.rst, build reports | met so far |
-| Bench | every run passes on the RTL | 16 of 16 checks at the top, with axi_order | sign-off bench check | met |
-| Coverage | 90% of lines and branches | 100% partition; 99.7% and 99.2% top | sign-off coverage check, in CI | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30; top 29 of 30 (the survivor argued equivalent, doc/verification.rst) | sign-off mutant check | met |
+| SLVT share | at most 32% | final netlist: base partition 7.6% (rebuild of this pass); synthesis: partition 13.3%, top 21.7% (ccc42d0); the top has no final netlist of its current RTL | make slvt-share, runs/projection-reset.rst | open on the top's final netlist |
+| Bench | every run passes on the RTL | 16 of 16 checks at the top (12 runs, with projection_range and reset_handshake), ccc42d0 | sign-off bench check | met |
+| Coverage | 90% of lines and branches | 100% partition; top 98.8% of lines and 98.0% of branches (ccc42d0) | sign-off coverage check, in CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30; top 29 of 30 at ccc42d0 (the survivor argued equivalent, doc/verification.rst) | sign-off mutant check | met |
+| Asynchronous reset outputs | reach only flop D inputs | 0 violations on the top's netlist of ccc42d0 (97 before) | make reset-fanout, in CI | met on the netlist |
 | Four-state simulation | no control output unknown after reset | none | make four-state | met |
 | Scan shift simulation | every chain shifts | narrow partition on the new outline: 4 chains, 4,662 bits, broken copy fails; base partition and tops on the first outline only | runs/route-eighth.rst, runs/route-fifth.rst | open for the tops on the new outline |
 
@@ -106,7 +118,15 @@ at 63ac204, and two RTL changes followed it, each with its reason (doc/spec.rst,
 
 signoff/pending lists every open item with its figure. In short:
 
-- The base top's fix stage: its detailed route stops at 9 violations after 20 iterations, 8 of
+- The top's netlist of ccc42d0 has to be routed, repaired and signed off. At placement its
+  projection adds a new near-critical path, the interpolation cycle into
+  ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains. The
+  SLVT share of the top and of the whole design on final netlists waits for that layout.
+- The sign-off crossings check does not follow the output of an asynchronously cleared
+  synchronizer flop; ``make reset-fanout`` stands in for it (pending row reset_crossings).
+- The bench does not reach the top of the projection's norm range (2^32) or the clamp of the
+  conjugate-pair average (doc/spec.rst, RTL freeze).
+- Before the RTL change, the base top's fix stage: its detailed route stops at 9 violations after 20 iterations, 8 of
   them shorts and end-of-line keep-outs within 3 um of (114, 113) um in the spine, where its
   buffers crowd in, and 1 beside the keep-out (5646bd8). The base top has no final database,
   sign-off, flat timing or scan shift simulation on the new outline.
