@@ -66,7 +66,7 @@ fullscale         N = 8, every input at full scale, so the accumulators saturate
 saturation        N = 8, S_r = 0, S_m = 3; the xy term alone, large and with a negative imaginary
                   part, on every carrier for two passes, so the imaginary parts of the xy residual
                   and of the shared b grow positive and tap xy's imaginary part saturates at +2047
-                  (in 1918 of 2048 tap words of the first pass and in all of the second)
+                  (in 2042 of 2048 tap words of the first pass and in all of the second)
 holdoff           N = 1, ``TIMEOUT`` = 40; the timeout starts a pass without carrier 7, which is seen
                   ready 20 cycles after the decision and starts the second pass exactly 288 cycles
                   after the first; ``STEP`` is written in pass cycle 100 of the first pass, which
