@@ -73,15 +73,6 @@ foreach inst [$block getInsts] {
 # Blocked on every layer of the stack, not just those the top routes on.
 block_region $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1 Pad
 
-# SPINE EAST OF THE KEEP-OUT
-# The spine's nets that pass the keep-out over the partitions come back into the spine at its
-# east edge, where the adder tree's cells filled 78% of the spine. The routing stage's global
-# route of 5505024 overflowed there (M5 and M6, x = 203.5 um). The placer keeps that stretch of
-# the spine at half density.
-set spine_relief_width 20.0
-create_blockage -region [list $keepout_x1 $spine_y [expr {$keepout_x1 + $spine_relief_width}] \
-  [expr {$spine_y + $spine_height}]] -max_density 50
-
 # PIN LISTS
 set ports {}
 foreach bterm [$block getBTerms] {
