@@ -66,6 +66,9 @@ route-twelfth iora_pue base     5646bd8     fix (24)     -237.1     -3,649.7  -4
 route-twelfth iora_pue base     565d33f     ECO, extr.   -160.0     -6,929.2  -48.6   0               1      --
 projection-reset pue_carrier b. ccc42d0     final (25)   +16.6      0         +8.9    0               0      57.31%
 projection-reset iora_pue base  5505024     placement    -45.6      -212.0    --      0               --     50.54%
+projection-reset iora_pue base  5505024     tree         -142.0     -1,335.9  -8.5    --              --     50.74%
+projection-reset iora_pue base  5505024     global rt.   --         --        --      9,747 (26)      --     50.74%
+projection-reset iora_pue base  69810c2     placement    -83.2      -116.1    --      9,377 (27)      --     50.46%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -105,6 +108,10 @@ the fix stage kept when its route stopped at 9 violations, extracted and read by
 build folder of its own.
 (25) The base partition built again from an empty build folder (flow of ccc42d0), with flow
 figures equal to those of the build of cda98ec.
+(26) The routing stage's global route stopped with overflow, so no timing was read. (27) Trial
+of 69810c2, the spine east of the keep-out at half density in global placement, with an
+uncommitted edit of the place hook that removed the blockage before legalization; the place
+stage's estimate; taken back at 4685f07, run stopped at its tree stage.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,

@@ -97,3 +97,48 @@ top SLVT share after synthesis         22.2%               21.7%
 The projection's new cells are the table (64 entries of 17 and 10 bits), the interpolation
 multiply, the wider scaling multiply (9 bits of scale in the high product) and the variable
 shift of the result.
+
+Layout of the new netlist
+-------------------------
+
+The build folder was empty at the start, so the base partition was built again from its
+synthesis (flow of ccc42d0, 8 threads). Its final flow figures equal those of the build of
+cda98ec, and the whole sign-off run on it (not recorded, run during the top's trial; the
+partition's files are those of 4685f07) gives::
+
+    SIGNOFF PASS pue_carrier-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup +16.6 ps at SS, hold +8.9 ps at FF, 57.31%, 0 router violations, record 16 of 16
+
+The top was laid out from the netlist of ccc42d0 on those views (build of 5505024):
+
+=================================  ===========  ==========  ===========================
+Stage                              setup (SS)   hold        note
+=================================  ===========  ==========  ===========================
+placement                          -45.6 ps     --          50.54%, estimate 0 overflow,
+                                                            -250.6 ps
+tree                               -142.0 ps    -8.5 ps     50.74%
+routing stage's global route       --           --          9,747 overflow, stopped
+=================================  ===========  ==========  ===========================
+
+At 45915d7, on the netlist before, the same stages read -49.3 ps (estimate -140.6 ps), -77.8 ps
+and a global route of 0 overflow at -128.1 ps. The worst paths after the tree are the known
+classes (sum[74] at -142.0 ps, pair_sum[0][88], the scan input of column 2); the projection's
+interpolation cycle (``u_projection.scale[16]``) reads -26.9 ps at placement.
+
+The routing stage's global route ended with 9,747 overflow (M6 7,580, M5 2,041, M7 125, M4 1),
+and the stage stopped, as it must. Its congestion report names one gcell column of the spine at
+x = 203.5 um, 9 um east of the keep-out, where the spine's nets that go round the keep-out over
+the partitions come back in. The adder tree's cells fill 54.6 um2 of the spine's 70 um2 in the
+10 um there, against 36 to 49 um2 further east.
+
+A trial held that 20 um of spine to half density in global placement (a partial blockage, which
+the place hook removed before legalization, since the detailed placer leaves the cells inside a
+blockage off the rows; that hook edit was not committed). The place stage then read 9,377 overflow at its estimate, -83.2 ps
+placed and -360.2 ps at the estimate, so the blockage moved the congestion rather than removing
+it. The run was stopped at its tree stage and the change taken back (4685f07). Not yet tried:
+the place stage's estimate reads no clock tree, which is why it saw no overflow where the
+routing stage did; the next attempt reads the congestion map of the routing stage's global
+route, layer by layer, before any change.
+
+Not run on the new netlist: the detailed route, ECO, fix and final stages, the top's sign-off,
+flat timing, scan shift simulation and the SLVT share of the top's final netlist.

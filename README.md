@@ -39,11 +39,15 @@ laid the top out again from the new netlist (runs/projection-reset.rst):
   reported against the requirements' figure of about 19,000 cells.
 
 The build folder was empty at the start of this pass, so the base partition was built again
-from a clean folder at the commits of this pass. Its final flow timing (+16.6 ps setup at SS,
-+8.9 ps hold at FF, 57.31%) is the same as the signed-off build of cda98ec. The top's new
-netlist places at 50.54% and -45.6 ps (global route estimate -250.6 ps), against 50.10% and
--49.3 ps (-140.6 ps) for the netlist before; its tree and routing stages were running at this
-commit. The top's routed figures below are of the netlist before the change.
+from a clean folder. Its final flow timing (+16.6 ps setup at SS, +8.9 ps hold at FF, 57.31%)
+is the same as the build of cda98ec, and its whole sign-off run on the new build gives SIGNOFF
+PASS with 29 checks passed. The top's new netlist places at 50.54% and -45.6 ps and reads
+-142.0 ps after its tree, against -49.3 ps and -77.8 ps for the netlist before, and its routing
+stage's global route stops at 9,747 overflow in the spine just east of the keep-out. A
+half-density spine there made the place stage's estimate worse (9,377 overflow) and was taken
+back. The top's routed figures below are of the netlist before the change.
+
+![Base top of the new netlist after its tree stage, build of 5505024 (run projection-reset): the west strip, the spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_cts.png)
 
 ![Base top after its ECO's clean detailed route at commit 96628b7 (run route-twelfth): the partitions under the top's M6 and M7 wires, the keep-out at column 1](runs/images/iora_pue_base_eco.png)
 
@@ -73,9 +77,10 @@ commit. The top's routed figures below are of the netlist before the change.
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures come from the runs named in the table, at the commits named there: the new top
-netlist's placement and the base partition's rebuild from the build of 5505024 (flow of
-ccc42d0 for the partition), the base top's ECO database from 96628b7 and its fix stage from
-5646bd8, both of the netlist before the RTL change. The ECO of 565d33f
+netlist's placement, tree and global route from the build of 5505024, the base partition's
+rebuild and sign-off from the flow of ccc42d0 (its files unchanged at 4685f07), the base top's
+ECO database from 96628b7 and its fix stage from 5646bd8, both of the netlist before the RTL
+change. The ECO of 565d33f
 (merged parasitics, edited nets routed again) ended at one M4 short in the spine, and its
 database reads -160.0 ps and -48.6 ps on its own wires.
 The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
@@ -83,15 +88,15 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | new outline, current fix and final scripts: SIGNOFF PASS, 28 passed (build of cda98ec) | runs/route-ninth.rst | met |
+| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the build of this pass (flow of ccc42d0; 28 passed on the build of cda98ec) | runs/projection-reset.rst, runs/route-ninth.rst | met |
 | Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed | runs/route-eighth.rst | met |
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again (placed at 50.54%, -45.6 ps); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
-| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -250.6 ps at the place stage's global route estimate; netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again (placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route at 9,747 overflow); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
+| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree; netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
 | Hold at FF, top | no negative slack | base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Global route of the top | no overflow | 0 at the place stage's estimate and at the routing stage | runs/route-eighth.rst | met |
+| Global route of the top | no overflow | netlist of ccc42d0: 0 at the place stage's estimate, 9,747 at the routing stage (5505024); netlist before: 0 at both | runs/projection-reset.rst, runs/route-eighth.rst | open |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
@@ -118,8 +123,10 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top's netlist of ccc42d0 has to be routed, repaired and signed off. At placement its
-  projection adds a new near-critical path, the interpolation cycle into
+- The top's netlist of ccc42d0 has to be routed, repaired and signed off. Its routing stage's
+  global route ends at 9,747 overflow (M6 and M5) in the spine 9 um east of the keep-out,
+  where the place stage's estimate, which has no clock tree, saw none. After the tree it reads
+  -142.0 ps. Its projection adds a near-critical path, the interpolation cycle into
   ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains. The
   SLVT share of the top and of the whole design on final netlists waits for that layout.
 - The sign-off crossings check does not follow the output of an asynchronously cleared
