@@ -135,10 +135,15 @@ A trial held that 20 um of spine to half density in global placement (a partial 
 the place hook removed before legalization, since the detailed placer leaves the cells inside a
 blockage off the rows; that hook edit was not committed). The place stage then read 9,377 overflow at its estimate, -83.2 ps
 placed and -360.2 ps at the estimate, so the blockage moved the congestion rather than removing
-it. The run was stopped at its tree stage and the change taken back (4685f07). Not yet tried:
-the place stage's estimate reads no clock tree, which is why it saw no overflow where the
-routing stage did; the next attempt reads the congestion map of the routing stage's global
-route, layer by layer, before any change.
+it. The run was stopped at its tree stage and the change taken back (4685f07).
+
+The routing stage's global route was then repeated by hand on a copy of the tree database, with
+the stage's settings, allowing congestion: 10,467 overflow (M6 7,953, M5 2,341, M7 172). Its
+2-D congestion report lists only two gcells, both at x = 203.5 um in the spine with one track
+over, so nearly all of the overflow arises when the routes are assigned to layers, and M6 (the
+horizontal layer over the partitions, at full capacity in the top's settings) takes most of
+it. The place stage's estimate, which routes without the clock tree, read 0. Where on M6 the
+overflow stands has not been read; that map, layer by layer, comes before the next change.
 
 Not run on the new netlist: the detailed route, ECO, fix and final stages, the top's sign-off,
 flat timing, scan shift simulation and the SLVT share of the top's final netlist.
