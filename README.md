@@ -43,9 +43,10 @@ from a clean folder. Its final flow timing (+16.6 ps setup at SS, +8.9 ps hold a
 is the same as the build of cda98ec, and its whole sign-off run on the new build gives SIGNOFF
 PASS with 29 checks passed. The top's new netlist places at 50.54% and -45.6 ps and reads
 -142.0 ps after its tree, against -49.3 ps and -77.8 ps for the netlist before, and its routing
-stage's global route stops at 9,747 overflow in the spine just east of the keep-out. A
-half-density spine there made the place stage's estimate worse (9,377 overflow) and was taken
-back. The top's routed figures below are of the netlist before the change.
+stage's global route stops at 9,747 overflow, nearly all of it from the assignment of routes to
+layers, mostly on M6 (the 2-D report names only two gcells, in the spine 9 um east of the
+keep-out). A half-density spine there made the place stage's estimate worse (9,377 overflow)
+and was taken back. The top's routed figures below are of the netlist before the change.
 
 ![Base top of the new netlist after its tree stage, build of 5505024 (run projection-reset): the west strip, the spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_cts.png)
 
@@ -124,8 +125,9 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 signoff/pending lists every open item with its figure. In short:
 
 - The top's netlist of ccc42d0 has to be routed, repaired and signed off. Its routing stage's
-  global route ends at 9,747 overflow (M6 and M5) in the spine 9 um east of the keep-out,
-  where the place stage's estimate, which has no clock tree, saw none. After the tree it reads
+  global route ends at 9,747 overflow, mostly on M6 from layer assignment, where the place
+  stage's estimate, which has no clock tree, saw none; the 2-D report names only the spine
+  9 um east of the keep-out. After the tree it reads
   -142.0 ps. Its projection adds a near-critical path, the interpolation cycle into
   ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains. The
   SLVT share of the top and of the whole design on final netlists waits for that layout.
