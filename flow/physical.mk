@@ -13,8 +13,8 @@ PHYSICAL_SETTINGS := LEVEL VARIANT FLOW_HOME
 # stages stand on the partition's earlier timing views.
 SETUP_FILES = flow/lib/common.tcl flow/pue_carrier/setup.tcl flow/iora_pue/setup.tcl \
   $(if $(filter iora_pue,$(LEVEL)),flow/iora_pue/top.tcl)
-# A stage's own hooks, and those of the stages whose hooks it sources: the ECO and the fix stage
-# read the top's global-route settings (flow/iora_pue/hooks/route_start.tcl).
+# A stage's own hooks, and those of the stages whose hooks it sources: the place stage's estimate,
+# the ECO and the fix stage read the top's global-route settings (flow/iora_pue/hooks/route_start.tcl).
 hooks = $(sort $(wildcard $(foreach stage,$(1),flow/$(LEVEL)/hooks/$(stage)_*.tcl)))
 # Files that a level's hooks source or run from more than one stage (flow/LEVEL/hooks/shared_*)
 # count for the stages whose hooks use them: the top's ECO and fix stage. A level without them
@@ -79,7 +79,7 @@ $(STAGE_DIR)/4_scan.odb: $(STAGE_DIR)/3_pdn.odb FORCE
 	  $(call run_openroad,flow/lib/scan.tcl,4_scan))
 
 $(STAGE_DIR)/5_place.odb: $(STAGE_DIR)/4_scan.odb FORCE
-	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl $(call hooks,place route_start),$(PHYSICAL_SETTINGS),\
+	$(call run_stage,$@,$< $(LEVEL_INPUTS) $(SETUP_FILES) $(SDC_FILES) flow/lib/place.tcl $(call hooks,place) $(wildcard flow/$(LEVEL)/hooks/route_start.tcl),$(PHYSICAL_SETTINGS),\
 	  $(call run_openroad,flow/lib/place.tcl,5_place))
 
 $(STAGE_DIR)/6_cts.odb: $(STAGE_DIR)/5_place.odb FORCE

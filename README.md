@@ -159,9 +159,6 @@ signoff/pending lists every open item with its figure. In short:
 - The narrow top's routing and sign-off, and the pin comparison on the two final top layouts
   (make pin-compare LEVEL=iora_pue); doc/pins_top.rst was generated from the floorplan
   databases and must be generated again from the final layouts.
-- The place stage reads the top's global-route settings (flow/iora_pue/hooks/route_start.tcl)
-  but does not count that file among its inputs; the stage list in flow/physical.mk matches
-  route_start_*.tcl only.
 - Release 1.0 has not been made.
 
 ## Hand-off views
