@@ -232,6 +232,23 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 	  -rd out=runs/images/$(LEVEL)_$(VARIANT)_$(PICTURE_NAME).png \
 	  -rd extra_lefs="$(if $(filter iora_pue,$(LEVEL)),$(PARTITION_DIR)/views/pue_carrier.lef)"
 
+# CONGESTION PICTURE
+# The global router's congestion on one layer of a stage's database, with the level's own
+# routing settings, as a small map for runs/images, for example
+# make congestion-picture LEVEL=iora_pue VARIANT=base PICTURE_STAGE=6_cts PICTURE_LAYER=M6.
+# OpenROAD's GUI, run without a display, dumps the heat map as a table into the stage's reports
+# (scripts/congestion_png.tcl), and scripts/congestion_map.py draws it.
+PICTURE_LAYER ?= M6
+CONGESTION_TABLE = $(STAGE_DIR)/reports/congestion_$(PICTURE_NAME)_$(PICTURE_LAYER).csv
+.PHONY: congestion-picture
+congestion-picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
+	@LEVEL=$(LEVEL) VARIANT=$(VARIANT) THREADS=$(THREADS) PICTURE_STAGE=$(PICTURE_STAGE) \
+	  PICTURE_LAYER=$(PICTURE_LAYER) PICTURE_TABLE=$(CONGESTION_TABLE) QT_QPA_PLATFORM=offscreen \
+	  timeout 3600 $(OPENROAD) -no_init -no_splash -gui -threads $(THREADS) scripts/congestion_png.tcl \
+	  > $(STAGE_DIR)/logs/congestion_picture.log 2>&1 || { tail -20 $(STAGE_DIR)/logs/congestion_picture.log; exit 1; }
+	python3 scripts/congestion_map.py $(CONGESTION_TABLE) \
+	  runs/images/$(LEVEL)_$(VARIANT)_$(PICTURE_NAME)_congestion_$(PICTURE_LAYER).png
+
 # HAND-OFF
 # GDS, abstract, timing views, netlist, parasitics and constraints of one level and variant. The
 # kit has one extraction rule set, so one SPEF serves the slow and the fast RC corner. The top's
