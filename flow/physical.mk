@@ -233,21 +233,37 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 	  -rd extra_lefs="$(if $(filter iora_pue,$(LEVEL)),$(PARTITION_DIR)/views/pue_carrier.lef)"
 
 # CONGESTION PICTURE
-# The global router's congestion on one layer of a stage's database, with the level's own
-# routing settings, as a small map for runs/images, for example
-# make congestion-picture LEVEL=iora_pue VARIANT=base PICTURE_STAGE=6_cts PICTURE_LAYER=M6.
-# OpenROAD's GUI, run without a display, dumps the heat map as a table into the stage's reports
-# (scripts/congestion_png.tcl), and scripts/congestion_map.py draws it.
-PICTURE_LAYER ?= M6
-CONGESTION_TABLE = $(STAGE_DIR)/reports/congestion_$(PICTURE_NAME)_$(PICTURE_LAYER).csv
+# The global router's congestion on each of PICTURE_LAYERS of a stage's database, with the
+# level's own routing settings, as small maps for runs/images, for example
+# make congestion-picture LEVEL=iora_pue VARIANT=base PICTURE_STAGE=6_cts PICTURE_LAYERS="M5 M6".
+# OpenROAD's GUI, run without a display, routes once and dumps the heat map of each layer as a
+# table into the stage's reports (scripts/congestion_png.tcl), and scripts/congestion_map.py
+# draws each.
+PICTURE_LAYERS ?= M6
+CONGESTION_TABLE = $(STAGE_DIR)/reports/congestion_$(PICTURE_NAME)_LAYER.csv
+CONGESTION_LOG = $(STAGE_DIR)/logs/congestion_$(PICTURE_NAME)_$(subst $(eval) ,_,$(PICTURE_LAYERS)).log
 .PHONY: congestion-picture
 congestion-picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 	@LEVEL=$(LEVEL) VARIANT=$(VARIANT) THREADS=$(THREADS) PICTURE_STAGE=$(PICTURE_STAGE) \
-	  PICTURE_LAYER=$(PICTURE_LAYER) PICTURE_TABLE=$(CONGESTION_TABLE) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_TABLE=$(CONGESTION_TABLE) QT_QPA_PLATFORM=offscreen \
 	  timeout 3600 $(OPENROAD) -no_init -no_splash -gui -threads $(THREADS) scripts/congestion_png.tcl \
-	  > $(STAGE_DIR)/logs/congestion_picture.log 2>&1 || { tail -20 $(STAGE_DIR)/logs/congestion_picture.log; exit 1; }
-	python3 scripts/congestion_map.py $(CONGESTION_TABLE) \
-	  runs/images/$(LEVEL)_$(VARIANT)_$(PICTURE_NAME)_congestion_$(PICTURE_LAYER).png
+	  > $(CONGESTION_LOG) 2>&1 || { tail -20 $(CONGESTION_LOG); exit 1; }
+	@for layer in $(PICTURE_LAYERS); do \
+	  python3 scripts/congestion_map.py $(subst LAYER,$$layer,$(CONGESTION_TABLE)) \
+	    runs/images/$(LEVEL)_$(VARIANT)_$(PICTURE_NAME)_congestion_$$layer.png || exit 1; \
+	done
+
+# GLOBAL ROUTE TRIAL
+# The routing stage's global route on an earlier stage's database that one named change alters
+# first, to judge an idea at global route (scripts/route_trial.tcl names the trials), for example
+# make route-trial LEVEL=iora_pue VARIANT=base TRIAL=no_hold. It writes no database.
+TRIAL ?= stage
+TRIAL_STAGE ?= 6_cts
+.PHONY: route-trial
+route-trial: $(STAGE_DIR)/$(TRIAL_STAGE).odb
+	@export TRIAL=$(TRIAL) TRIAL_STAGE=$(TRIAL_STAGE) && \
+	  $(call run_openroad,scripts/route_trial.tcl,trial_$(TRIAL))
+	@grep '^route trial:' $(STAGE_DIR)/logs/trial_$(TRIAL).log
 
 # HAND-OFF
 # GDS, abstract, timing views, netlist, parasitics and constraints of one level and variant. The

@@ -21,16 +21,21 @@ global_route -allow_congestion -congestion_iterations $route_congestion_iteratio
 
 # The map: a script error in the GUI would leave it waiting, so every step is caught and ends
 # the run with a failure. scripts/congestion_map.py draws the table as a picture.
-if {[catch {
-  gui::set_heatmap Routing Layer $::env(PICTURE_LAYER)
-  gui::set_heatmap Routing rebuild
-  gui::dump_heatmap Routing $::env(PICTURE_TABLE)
-} message]} {
-  puts "FLOW ERROR: congestion map: $message"
-  exit 1
-}
-if {![file exists $::env(PICTURE_TABLE)]} {
-  puts "FLOW ERROR: congestion map: no table written"
-  exit 1
+# PICTURE_LAYERS names one or more layers, and PICTURE_TABLE holds LAYER where each layer's
+# name goes.
+foreach layer $::env(PICTURE_LAYERS) {
+  set table [string map [list LAYER $layer] $::env(PICTURE_TABLE)]
+  if {[catch {
+    gui::set_heatmap Routing Layer $layer
+    gui::set_heatmap Routing rebuild
+    gui::dump_heatmap Routing $table
+  } message]} {
+    puts "FLOW ERROR: congestion map of $layer: $message"
+    exit 1
+  }
+  if {![file exists $table]} {
+    puts "FLOW ERROR: congestion map of $layer: no table written"
+    exit 1
+  }
 }
 exit

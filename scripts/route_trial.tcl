@@ -1,0 +1,231 @@
+# GLOBAL ROUTE TRIAL
+# The routing stage's global route, with the level's own settings, on a copy of an earlier
+# stage's database (TRIAL_STAGE, 6_cts by default) that one named change (TRIAL) alters first.
+# It judges an idea at global route without a new stage run, and writes no database. Run by
+# make route-trial (flow/physical.mk); the reports go to build/LEVEL/VARIANT/trials/TRIAL.
+#   stage        the database as it is, with the routing stage's own settings;
+#   no_hold      the hold buffers of the tree stage's repair (cells named hold*) taken out;
+#   layers       M2 and M4 derated by 0.5 and 0.3 in place of the level's 0.1, so that the
+#                two-dimensional route counts fewer of the spine's lower horizontal tracks and
+#                leaves fewer of its routes for M6 in the assignment to layers;
+#   no_critical  the level's critical nets (route_critical_nets) left out;
+#   census       no change and no route: only the census below.
+# Before any change it counts the signal nets' half-perimeter length, the nets whose pins lie
+# on both sides of the top's keep-out and the cells in the top's west strip, and writes where
+# the tree stage's hold buffers stand and what their chains join.
+set flow_corners {ss}
+source [file join [file dirname [info script]] .. flow lib common.tcl]
+set trial $::env(TRIAL)
+set trials {stage no_hold layers no_critical census}
+if {$trial ni $trials} {
+  flow_error "unknown trial '$trial' ([join $trials {, }])"
+}
+set ::report_dir $build_dir/trials/$trial
+file delete -force $::report_dir
+file mkdir $::report_dir
+load_stage $::env(TRIAL_STAGE)
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# CENSUS
+# Pins count at their centres, ports at their boxes' centres.
+set hpwl 0.0
+set nets 0
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[catch {lassign [$iterm getAvgXY] found x y}] || !$found} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  incr nets
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set hpwl [expr {$hpwl + ($x1 - $x0 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {[info exists keepout_x0] && $x0 < $keepout_x0 * 1000 && $x1 > $keepout_x1 * 1000} {
+    incr crossing
+  }
+}
+puts [format "route trial: %d nets, half-perimeter length %.0f um" $nets $hpwl]
+if {[info exists keepout_x0]} {
+  puts [format "route trial: %d nets with pins on both sides of the keep-out (x %.1f to %.1f um)" \
+    $crossing $keepout_x0 $keepout_x1]
+}
+if {[info exists strip_width]} {
+  set kinds {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getBBox] xMax] > $strip_width * 1000 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      set kind tap
+    } elseif {![regexp {^([a-z]+)[0-9]+$} [$inst getName] -> kind]} {
+      set kind synthesis
+    }
+    dict incr kinds $kind
+  }
+  foreach kind [lsort [dict keys $kinds]] {
+    puts "route trial: cells in the west strip, $kind: [dict get $kinds $kind]"
+  }
+}
+if {$trial eq "census"} {
+  exit
+}
+
+# HOLD BUFFERS
+# Each buffer's chain of hold buffers is followed up to the cell or port that drives it and
+# down to what it feeds, and each end is named by its kind: a port, a partition's pin, a
+# memory's pin, a register's pin or another cell.
+proc end_kind {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {$name eq "pue_carrier"} {
+    return partition
+  } elseif {[$master isBlock]} {
+    return memory
+  } elseif {[$master isSequential]} {
+    return "register/[[$iterm getMTerm] getName]"
+  }
+  return cell
+}
+proc is_hold {inst} {
+  return [string match hold* [$inst getName]]
+}
+set holds {}
+foreach inst [$block getInsts] {
+  if {[is_hold $inst]} {
+    lappend holds $inst
+  }
+}
+set table [open $::report_dir/hold_buffers.txt w]
+puts $table "# name x_um y_um source sink_kinds"
+set pairs {}
+set bands {}
+foreach inst $holds {
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] / 1000.0}]
+  set y [expr {[$box yMin] / 1000.0}]
+  # Up the chain to its source.
+  set source unknown
+  set net [[$inst findITerm A] getNet]
+  for {set guard 0} {$guard < 100} {incr guard} {
+    if {[llength [$net getBTerms]] > 0} {
+      set source port
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set source undriven
+      break
+    }
+    if {![is_hold [$driver getInst]]} {
+      set source [end_kind $driver]
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  # Down the chain to its sinks; only the last buffer of a chain counts a pair.
+  set sinks {}
+  set last 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_hold [$iterm getInst]]} {
+      set last 0
+    } else {
+      lappend sinks [end_kind $iterm]
+    }
+  }
+  if {[llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+    lappend sinks port
+  }
+  set sinks [lsort -unique $sinks]
+  puts $table [format "%s %.2f %.2f %s %s" [$inst getName] $x $y $source [join $sinks ,]]
+  dict incr bands [expr {int($x / 40) * 40}]
+  if {$last} {
+    foreach sink $sinks {
+      dict incr pairs "$source -> $sink"
+    }
+  }
+}
+close $table
+puts "route trial: [llength $holds] hold buffers"
+foreach band [lsort -integer [dict keys $bands]] {
+  puts [format "route trial: hold buffers at x %3d to %3d um: %d" $band [expr {$band + 40}] \
+    [dict get $bands $band]]
+}
+foreach pair [lsort [dict keys $pairs]] {
+  puts "route trial: hold chains $pair: [dict get $pairs $pair]"
+}
+
+# CHANGE
+if {$trial eq "no_hold"} {
+  if {[llength $holds] == 0} {
+    flow_error "no hold buffers to take out"
+  }
+  set names {}
+  foreach inst $holds {
+    lappend names [$inst getName]
+  }
+  remove_buffers {*}$names
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[is_hold $inst]} {
+      incr left
+    }
+  }
+  if {$left > 0} {
+    flow_error "$left hold buffers were not taken out"
+  }
+  puts "route trial: [llength $names] hold buffers taken out"
+}
+
+# GLOBAL ROUTE
+# As in the routing stage (flow/lib/route.tcl), but ended with its overflow rather than stopped.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
+level_hook route_start
+if {![info exists route_critical_nets]} {
+  set route_critical_nets 0
+}
+if {$trial eq "layers"} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M4 0.3
+} elseif {$trial eq "no_critical"} {
+  set route_critical_nets 0
+}
+set messages $::report_dir/global_route.log
+tee -file $messages "global_route -allow_congestion -congestion_iterations \
+  $route_congestion_iterations -verbose -critical_nets_percentage $route_critical_nets \
+  -congestion_report_file $::report_dir/congestion.rpt"
+set overflow unknown
+set file [open $messages]
+foreach line [split [read $file] "\n"] {
+  regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+close $file
+if {$overflow eq "unknown"} {
+  flow_error "the global route's log has no total line"
+}
+puts "route trial: $trial on $::env(TRIAL_STAGE): overflow $overflow"
+exit
