@@ -69,6 +69,12 @@ projection-reset iora_pue base  5505024     placement    -45.6      -212.0    --
 projection-reset iora_pue base  5505024     tree         -142.0     -1,335.9  -8.5    --              --     50.74%
 projection-reset iora_pue base  5505024     global rt.   --         --        --      9,747 (26)      --     50.74%
 projection-reset iora_pue base  69810c2     placement    -83.2      -116.1    --      9,377 (27)      --     50.46%
+route-thirteenth pue_carrier b. cee3fca     final (28)   +16.6      0         +8.9    0               0      57.31%
+route-thirteenth iora_pue base  cee3fca     placement    -45.6      -212.0    --      0               --     50.54%
+route-thirteenth iora_pue base  cee3fca     tree         -142.0     -1,335.9  -8.5    --              --     50.74%
+route-thirteenth iora_pue base  6d45df3     global rt.   --         --        --      10,467 (29)     --     50.74%
+route-thirteenth iora_pue base  6d45df3     global rt.   --         --        --      6,823 (30)      --     50.74%
+route-thirteenth iora_pue base  (31)        tree         -77.8      -471.2    -1.9    0 (29)          --     50.31%
 ==============================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -112,8 +118,15 @@ figures equal to those of the build of cda98ec.
 of 69810c2, the spine east of the keep-out at half density in global placement, with an
 uncommitted edit of the place hook that removed the blockage before legalization; the place
 stage's estimate; taken back at 4685f07, run stopped at its tree stage.
+(28) The base partition built again from an empty build folder, with the figures of (25).
+(29) make route-trial TRIAL=stage: the routing stage's global route on the tree database,
+allowed to end congested, 20 iterations at 4 threads; no timing read. (30) make route-trial
+TRIAL=layers: the same with M2 and M4 derated by 0.5 and 0.3. (31) The netlist of the RTL of
+a52625e (before the projection and reset change) laid out with the flow of cee3fca in a build
+folder of its own; its trial (29) in the last column but one.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
-route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst.
+route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst,
+route-thirteenth.rst.

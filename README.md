@@ -21,8 +21,8 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. This pass changed the top's RTL for two failing bench cases and
-laid the top out again from the new netlist (runs/projection-reset.rst):
+The design is not signed off. The top's RTL was changed for two failing bench cases
+(runs/projection-reset.rst), and the top is being laid out again from the new netlist:
 
 - The projection's reciprocal square root was a first-order expansion around a norm of 1, which
   returned a zero model for a norm of 2 or more with ``MODEL_FAULT`` clear (bench set
@@ -38,15 +38,31 @@ laid the top out again from the new netlist (runs/projection-reset.rst):
 - The SLVT share is counted on the final netlists (``make slvt-share``), and the top's size is
   reported against the requirements' figure of about 19,000 cells.
 
-The build folder was empty at the start of this pass, so the base partition was built again
-from a clean folder. Its final flow timing (+16.6 ps setup at SS, +8.9 ps hold at FF, 57.31%)
-is the same as the build of cda98ec, and its whole sign-off run on the new build gives SIGNOFF
-PASS with 29 checks passed. The top's new netlist places at 50.54% and -45.6 ps and reads
--142.0 ps after its tree, against -49.3 ps and -77.8 ps for the netlist before, and its routing
-stage's global route stops at 9,747 overflow, nearly all of it from the assignment of routes to
-layers, mostly on M6 (the 2-D report names only two gcells, in the spine 9 um east of the
-keep-out). A half-density spine there made the place stage's estimate worse (9,377 overflow)
-and was taken back. The top's routed figures below are of the netlist before the change.
+The new top netlist does not route. This pass built the partition and both top netlists again
+from an empty build folder, on the same flow, and judged the global route by trials on the tree
+databases (``make route-trial``) and congestion maps layer by layer (``make
+congestion-picture``; runs/route-thirteenth.rst):
+
+- The partition's final flow timing is again +16.6 ps setup at SS and +8.9 ps hold at FF at
+  57.31%. The new top places at 50.54% and -45.6 ps and reads -142.0 ps after its tree.
+- The tree database of the new netlist routes globally with 10,467 overflow (M6 7,953, M5
+  2,341). The netlist of the RTL before the change, laid out with the same flow and tools,
+  routes with none, so the overflow comes with the netlist.
+- The spine's horizontal layers are all near full: M2 and M4 at 74 to 84% of their tracks, and
+  M6 at 77 to 106% with 1,254 gcells over. With the older netlist M6 there already stood at
+  99% in the spine's south edge row, with no overflow. The new netlist adds 9% of wire, twice
+  the placement repair buffers in the west strip (4,940 against 2,585), and 163 more nets
+  across the keep-out (747 against 584).
+- Neither the tree stage's hold buffers (9,973 without them) nor the critical nets (9,427
+  without them) cause it. Derating M2 and M4 in the two-dimensional route removes a third
+  (6,823).
+
+Next are a taller spine within the die's area ceiling, a more compact strip, or spine nets
+guided onto M6 over the partitions; none has been run. A half-density spine east of the
+keep-out was tried before and taken back (4685f07). The top's routed figures below are of the
+netlist before the change.
+
+![Top, netlist of ccc42d0, after its tree stage: M6 usage of the global route (make congestion-picture at 6d45df3, run route-thirteenth); dark blue below 50%, light blue to 80%, yellow to 95%, orange to 100%, red over](runs/images/iora_pue_base_cts_congestion_M6.png)
 
 ![Base top of the new netlist after its tree stage, build of 5505024 (run projection-reset): the west strip, the spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_cts.png)
 
@@ -78,26 +94,29 @@ and was taken back. The top's routed figures below are of the netlist before the
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures come from the runs named in the table, at the commits named there: the new top
-netlist's placement, tree and global route from the build of 5505024, the base partition's
-rebuild and sign-off from the flow of ccc42d0 (its files unchanged at 4685f07), the base top's
+netlist's placement and tree from the builds of 5505024 and cee3fca (the same figures), its
+routing stage's global route from 5505024 and its global-route trials, census and congestion
+maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built again at
+cee3fca with the same figures) and its sign-off on the build of 5505024, the base top's
 ECO database from 96628b7 and its fix stage from 5646bd8, both of the netlist before the RTL
 change. The ECO of 565d33f
 (merged parasitics, edited nets routed again) ended at one M4 short in the spine, and its
 database reads -160.0 ps and -48.6 ps on its own wires.
-The earlier records are runs/route-first.rst to runs/route-tenth.rst. RTL freeze was declared
+The earlier records are runs/route-first.rst to runs/route-tenth.rst, and runs/route-eleventh.rst,
+runs/route-twelfth.rst and runs/projection-reset.rst. RTL freeze was declared
 at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the build of this pass (flow of ccc42d0; 28 passed on the build of cda98ec) | runs/projection-reset.rst, runs/route-ninth.rst | met |
+| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the build of 5505024 (flow of ccc42d0; 28 passed on the build of cda98ec) | runs/projection-reset.rst, runs/route-ninth.rst | met |
 | Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed | runs/route-eighth.rst | met |
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again (placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route at 9,747 overflow); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again (placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route at 9,747 overflow, 10,467 in the trial of 6d45df3); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
 | Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree; netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
 | Hold at FF, top | no negative slack | base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Global route of the top | no overflow | netlist of ccc42d0: 0 at the place stage's estimate, 9,747 at the routing stage (5505024); netlist before: 0 at both | runs/projection-reset.rst, runs/route-eighth.rst | open |
+| Global route of the top | no overflow | netlist of ccc42d0: 0 at the place stage's estimate, 9,747 at the routing stage (5505024), 10,467 on the tree database with the stage's settings and 6,823 with M2 and M4 derated (trials of 6d45df3); the RTL before the change: 0 at both, and 0 again on this flow and machine (6d45df3) | runs/route-thirteenth.rst, runs/projection-reset.rst, runs/route-eighth.rst | open |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
@@ -112,7 +131,7 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 | Partition utilization | 52% base, at most 56% narrow | 52.05% base, 55.79% narrow placed | runs/outline.rst | met |
 | Channels | at most 12 um | spine 7.02 um, channels 0.432 um narrow and 4.32 um base | make check-floorplan | met |
 | Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
-| SLVT share | at most 32% | final netlist: base partition 7.6% (rebuild of this pass); synthesis: partition 13.3%, top 21.7% (ccc42d0); the top has no final netlist of its current RTL | make slvt-share, runs/projection-reset.rst | open on the top's final netlist |
+| SLVT share | at most 32% | final netlist: base partition 7.6% (build of 5505024); synthesis: partition 13.3%, top 21.7% (ccc42d0); the top has no final netlist of its current RTL | make slvt-share, runs/projection-reset.rst | open on the top's final netlist |
 | Bench | every run passes on the RTL | 16 of 16 checks at the top (12 runs, with projection_range and reset_handshake), ccc42d0 | sign-off bench check | met |
 | Coverage | 90% of lines and branches | 100% partition; top 98.8% of lines and 98.0% of branches (ccc42d0) | sign-off coverage check, in CI | met |
 | Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30; top 29 of 30 at ccc42d0 (the survivor argued equivalent, doc/verification.rst) | sign-off mutant check | met |
@@ -124,13 +143,21 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top's netlist of ccc42d0 has to be routed, repaired and signed off. Its routing stage's
-  global route ends at 9,747 overflow, mostly on M6 from layer assignment, where the place
-  stage's estimate, which has no clock tree, saw none; the 2-D report names only the spine
-  9 um east of the keep-out. After the tree it reads
-  -142.0 ps. Its projection adds a near-critical path, the interpolation cycle into
-  ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains. The
-  SLVT share of the top and of the whole design on final netlists waits for that layout.
+- The top's netlist of ccc42d0 has to be routed, repaired and signed off. Its global route
+  overflows (10,467 on the tree database, M6 7,953 and M5 2,341) because the spine's
+  horizontal layers are full: M6 at 77 to 106% along the whole spine, M2 and M4 at 74 to 84%,
+  while M6 over the partitions beside the spine stands at 52 to 75%. The netlist before the
+  change routes on the same flow with M6 at up to 99% there. The new netlist adds 9% of wire
+  and 163 nets across the keep-out; hold buffers and critical nets are not the cause, and
+  derated M2 and M4 leave 6,823 (runs/route-thirteenth.rst). A taller spine within the die's
+  area ceiling, a more compact strip or guided spine nets are still to be tried. After the
+  tree it reads -142.0 ps. Its projection adds a near-critical path, the interpolation cycle
+  into ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains.
+  The SLVT share of the top and of the whole design on final netlists waits for that layout.
+- The global router's region adjustments wrap on blocked gcells at a region's edge, as read
+  from its source (GRT-0114, 65 warnings with the top's channel adjustments), so some blocked
+  gcells at the channels' edges count as free in its two-dimensional route
+  (runs/route-thirteenth.rst).
 - The sign-off crossings check does not follow the output of an asynchronously cleared
   synchronizer flop; ``make reset-fanout`` stands in for it (pending row reset_crossings).
 - The bench does not reach the top of the projection's norm range (2^32) or the clamp of the
