@@ -131,8 +131,11 @@ third of the overflow, but not all of it.
 Changes that this reading points to, none of them run yet:
 
 - a taller spine. The requirements allow channels of up to 12 um, but the die stands at
-  116,490 um2 against the ceiling of 116,500 um2, so any height would have to come out of the
-  die's width (channels of 4.32 um, the strip of 24.6 um);
+  116,490 um2 against the ceiling of 116,500 um2, and its width is tied to the narrow die's by
+  the 9% east edge step (the narrow die is its partitions, the strip and the least channels).
+  So a taller spine has to come out of the partitions' height (109.08 um): 2.16 um more spine
+  takes 1.08 um from each partition, whose utilization then rises from 52.05% to about 52.6%,
+  and both partition revisions are laid out again;
 - a more compact strip: its placement repair buffers nearly doubled, and the model update's
   registers spread out of it, which lengthens the links to the adder tree across the keep-out;
 - guiding the spine's long horizontal nets onto M6 over the partitions beside the spine, with

@@ -57,8 +57,9 @@ congestion-picture``; runs/route-thirteenth.rst):
   without them) cause it. Derating M2 and M4 in the two-dimensional route removes a third
   (6,823).
 
-Next are a taller spine within the die's area ceiling, a more compact strip, or spine nets
-guided onto M6 over the partitions; none has been run. A half-density spine east of the
+Next are a more compact strip, spine nets guided onto M6 over the partitions, or a taller
+spine, which the die's area ceiling and the 9% east edge step allow only at the partitions'
+height; none has been run. A half-density spine east of the
 keep-out was tried before and taken back (4685f07). The top's routed figures below are of the
 netlist before the change.
 
@@ -149,8 +150,8 @@ signoff/pending lists every open item with its figure. In short:
   while M6 over the partitions beside the spine stands at 52 to 75%. The netlist before the
   change routes on the same flow with M6 at up to 99% there. The new netlist adds 9% of wire
   and 163 nets across the keep-out; hold buffers and critical nets are not the cause, and
-  derated M2 and M4 leave 6,823 (runs/route-thirteenth.rst). A taller spine within the die's
-  area ceiling, a more compact strip or guided spine nets are still to be tried. After the
+  derated M2 and M4 leave 6,823 (runs/route-thirteenth.rst). A more compact strip, guided spine
+  nets or a taller spine (only at the partitions' height) are still to be tried. After the
   tree it reads -142.0 ps. Its projection adds a near-critical path, the interpolation cycle
   into ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains.
   The SLVT share of the top and of the whole design on final netlists waits for that layout.
