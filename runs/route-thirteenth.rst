@@ -15,7 +15,11 @@ Builds
 
 The build folder was empty at the start of this pass. The base partition, built again through
 its final stage and timing views at 8 threads, gives the figures of the build of 5505024:
-+16.6 ps setup at SS, +8.9 ps hold at FF, 57.31%, 0 router violations.
++16.6 ps setup at SS, +8.9 ps hold at FF, 57.31%, 0 router violations. Its hand-off and whole
+sign-off run on this build (``signoff run signoff/pue_carrier.toml -j 8``, not recorded)::
+
+    SIGNOFF PASS pue_carrier-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.016595 hold_slack_ns=0.008879 ...
 
 The top was laid out twice on those views with the same flow, at the stages that the README's
 table names: once from the netlist of ccc42d0 (the RTL of this commit) and once, in a worktree
@@ -192,5 +196,4 @@ Not run
 
 The top's routing stage, detailed route, ECO, fix and final stages on the netlist of ccc42d0,
 its sign-off, flat timing, scan shift simulation and the SLVT share of its final netlist; any
-of the three changes above; a whole sign-off run of the rebuilt partition (its flow figures
-equal those of the recorded run).
+of the three changes above.

@@ -44,7 +44,7 @@ databases (``make route-trial``) and congestion maps layer by layer (``make
 congestion-picture``; runs/route-thirteenth.rst):
 
 - The partition's final flow timing is again +16.6 ps setup at SS and +8.9 ps hold at FF at
-  57.31%. The new top places at 50.54% and -45.6 ps and reads -142.0 ps after its tree.
+  57.31%, and its whole sign-off run on this build gives SIGNOFF PASS with 29 checks passed. The new top places at 50.54% and -45.6 ps and reads -142.0 ps after its tree.
 - The tree database of the new netlist routes globally with 10,467 overflow (M6 7,953, M5
   2,341). The netlist of the RTL before the change, laid out with the same flow and tools,
   routes with none, so the overflow comes with the netlist.
@@ -98,7 +98,7 @@ The figures come from the runs named in the table, at the commits named there: t
 netlist's placement and tree from the builds of 5505024 and cee3fca (the same figures), its
 routing stage's global route from 5505024 and its global-route trials, census and congestion
 maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built again at
-cee3fca with the same figures) and its sign-off on the build of 5505024, the base top's
+cee3fca with the same figures) and its sign-off on the builds of 5505024 and cee3fca, the base top's
 ECO database from 96628b7 and its fix stage from 5646bd8, both of the netlist before the RTL
 change. The ECO of 565d33f
 (merged parasitics, edited nets routed again) ended at one M4 short in the spine, and its
@@ -109,7 +109,7 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the build of 5505024 (flow of ccc42d0; 28 passed on the build of cda98ec) | runs/projection-reset.rst, runs/route-ninth.rst | met |
+| Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the builds of 5505024 and cee3fca (flow of ccc42d0; 28 passed on the build of cda98ec) | runs/route-thirteenth.rst, runs/projection-reset.rst, runs/route-ninth.rst | met |
 | Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed | runs/route-eighth.rst | met |
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
