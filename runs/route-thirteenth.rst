@@ -5,7 +5,8 @@ Runs: the base partition and the base top built again from an empty build folder
 cee3fca; the stage scripts are those of 4685f07, and cee3fca adds the top's global-route
 settings to the place stage's inputs), the top's netlist of the RTL before the change of
 6728790 laid out with the same flow in a build folder of its own, global-route trials of both
-tree databases (``make route-trial``, scripts/route_trial.tcl of 6d45df3), congestion maps
+tree databases (``make route-trial``, scripts/route_trial.tcl of 6d45df3, and its snapped
+trials of the commit that records them), congestion maps
 layer by layer (``make congestion-picture``, 6d45df3), and the crossings check of sign-off
 1.6d on both netlists. Every route here has 20 congestion iterations at 4 threads, and no
 routing stage was run.
@@ -58,11 +59,20 @@ no_critical     no nets with the first claim on tracks (10% in the       9,427 (
                 level's settings)                                        M6 7,349, M7 490)
 layers          M2 and M4 derated by 0.5 and 0.3 in place of 0.1         6,823 (M5 1,795,
                                                                          M6 4,033, M7 971)
+snapped         the channels' region adjustments shrunk to whole gcells  13,164 (M5 3,484,
+                                                                         M6 8,258, M7 1,418)
+snapped_layers  snapped and layers together                              9,972 (M5 4,256,
+                                                                         M6 3,887, M7 1,806)
 ==============  =======================================================  ===========
 
+The snapped trials test whether the router's wrapped capacities (section Trials of the build
+of 5505024, below) cause the M5 overflow at the channels' edges. With the regions shrunk to
+whole gcells, 30 of the 65 GRT-0114 warnings remain, and the overflow grows, most on M5 and M7,
+so the wrap is not what overloads the channels' edges.
+
 The hold buffers are not the cause: the older netlist's tree stage added more of them (2,343,
-2,111 of them west of x = 40 um) and routes clean. The trials ran before the census
-below was added to the script; the route and the changes are those of the committed script.
+2,111 of them west of x = 40 um) and routes clean. The first four trials ran before the census
+below was added to the script; their routes and changes are those of the committed script.
 
 Census
 ------
@@ -179,7 +189,9 @@ inside the region). On a blocked gcell that is negative, and as a 16-bit count i
 about 65,533 tracks (warning GRT-0114: 65 times with the committed channel adjustments; trial
 adjustments of the spine's M2 and M4 reported 50 million derated resources). Some blocked
 gcells at the channels' edges therefore count as free in the two-dimensional route. The
-trials above use layer adjustments, which do not wrap.
+trials above use layer adjustments, which do not wrap. In this pass's trial snapped, with the
+regions on whole gcells, 30 warnings remain (``cap, reducedCap: 0, 65532``), so gcells with no
+capacity inside a region wrap as well.
 
 Reset crossings, tried again
 ----------------------------

@@ -9,6 +9,10 @@
 #                two-dimensional route counts fewer of the spine's lower horizontal tracks and
 #                leaves fewer of its routes for M6 in the assignment to layers;
 #   no_critical  the level's critical nets (route_critical_nets) left out;
+#   snapped      every region adjustment of the level's settings shrunk to whole gcells, since
+#                the router gives a blocked gcell at a region's edge a negative capacity that
+#                wraps to about 65,533 tracks (GRT-0114);
+#   snapped_layers  snapped and layers together;
 #   census       no change and no route: only the census below.
 # Before any change it counts the signal nets' half-perimeter length, the nets whose pins lie
 # on both sides of the top's keep-out and the cells in the top's west strip, and writes where
@@ -16,7 +20,7 @@
 set flow_corners {ss}
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 set trial $::env(TRIAL)
-set trials {stage no_hold layers no_critical census}
+set trials {stage no_hold layers no_critical snapped snapped_layers census}
 if {$trial ni $trials} {
   flow_error "unknown trial '$trial' ([join $trials {, }])"
 }
@@ -204,11 +208,26 @@ if {$trial eq "no_hold"} {
 # As in the routing stage (flow/lib/route.tcl), but ended with its overflow rather than stopped.
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
+# The gcell pitch that the router chose for this level (checked after the route).
+set trial_gcell_um 0.57
+if {$trial in {snapped snapped_layers}} {
+  rename set_global_routing_region_adjustment trial_region_adjustment_as_given
+  proc set_global_routing_region_adjustment {box args} {
+    lassign $box x0 y0 x1 y1
+    set pitch $::trial_gcell_um
+    set x0 [expr {ceil($x0 / $pitch - 1e-6) * $pitch}]
+    set y0 [expr {ceil($y0 / $pitch - 1e-6) * $pitch}]
+    set x1 [expr {floor($x1 / $pitch + 1e-6) * $pitch}]
+    set y1 [expr {floor($y1 / $pitch + 1e-6) * $pitch}]
+    puts [format "route trial: region adjustment %s shrunk to %.3f %.3f %.3f %.3f" $args $x0 $y0 $x1 $y1]
+    trial_region_adjustment_as_given [list $x0 $y0 $x1 $y1] {*}$args
+  }
+}
 level_hook route_start
 if {![info exists route_critical_nets]} {
   set route_critical_nets 0
 }
-if {$trial eq "layers"} {
+if {$trial in {layers snapped_layers}} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M4 0.3
 } elseif {$trial eq "no_critical"} {
@@ -228,4 +247,16 @@ if {$overflow eq "unknown"} {
   flow_error "the global route's log has no total line"
 }
 puts "route trial: $trial on $::env(TRIAL_STAGE): overflow $overflow"
+if {$trial in {snapped snapped_layers}} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    flow_error "the router left no gcell grid to check the snapped regions against"
+  }
+  set xs [$grid getGridX]
+  set pitch [expr {([lindex $xs 1] - [lindex $xs 0]) / double([$block getDbUnitsPerMicron])}]
+  if {abs($pitch - $trial_gcell_um) > 1e-6} {
+    flow_error "the router's gcells are $pitch um, not $trial_gcell_um um"
+  }
+  puts "route trial: gcells of $pitch um, as the snapped regions assumed"
+}
 exit

@@ -155,10 +155,11 @@ signoff/pending lists every open item with its figure. In short:
   tree it reads -142.0 ps. Its projection adds a near-critical path, the interpolation cycle
   into ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains.
   The SLVT share of the top and of the whole design on final netlists waits for that layout.
-- The global router's region adjustments wrap on blocked gcells at a region's edge, as read
-  from its source (GRT-0114, 65 warnings with the top's channel adjustments), so some blocked
-  gcells at the channels' edges count as free in its two-dimensional route
-  (runs/route-thirteenth.rst).
+- The global router's region adjustments wrap on blocked gcells, as read from its source
+  (GRT-0114, 65 warnings with the top's channel adjustments, 30 with the regions on whole
+  gcells), so some blocked gcells in and beside the channels count as free in its
+  two-dimensional route. Shrinking the regions to whole gcells made the overflow worse
+  (13,164), so the channels' M5 overflow does not come from the wrap (runs/route-thirteenth.rst).
 - The sign-off crossings check does not follow the output of an asynchronously cleared
   synchronizer flop; ``make reset-fanout`` stands in for it (pending row reset_crossings).
 - The bench does not reach the top of the projection's norm range (2^32) or the clamp of the
