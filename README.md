@@ -44,7 +44,8 @@ databases (``make route-trial``) and congestion maps layer by layer (``make
 congestion-picture``; runs/route-thirteenth.rst):
 
 - The partition's final flow timing is again +16.6 ps setup at SS and +8.9 ps hold at FF at
-  57.31%, and its whole sign-off run on this build gives SIGNOFF PASS with 29 checks passed. The new top places at 50.54% and -45.6 ps and reads -142.0 ps after its tree.
+  57.31%, and its whole sign-off run on this build gives SIGNOFF PASS with 29 checks passed.
+  The new top places at 50.54% and -45.6 ps and reads -142.0 ps after its tree.
 - The tree database of the new netlist routes globally with 10,467 overflow (M6 7,953, M5
   2,341). The netlist of the RTL before the change, laid out with the same flow and tools,
   routes with none, so the overflow comes with the netlist.
@@ -54,13 +55,14 @@ congestion-picture``; runs/route-thirteenth.rst):
   the placement repair buffers in the west strip (4,940 against 2,585), and 163 more nets
   across the keep-out (747 against 584).
 - Neither the tree stage's hold buffers (9,973 without them) nor the critical nets (9,427
-  without them) cause it. Derating M2 and M4 in the two-dimensional route removes a third
-  (6,823).
+  without them) cause it, nor the router's wrapped capacities in the channels (13,164 with the
+  channels' regions on whole gcells). Derating M2 and M4 in the two-dimensional route removes
+  a third (6,823).
 
 Next are a more compact strip, spine nets guided onto M6 over the partitions, or a taller
 spine, which the die's area ceiling and the 9% east edge step allow only at the partitions'
-height; none has been run. A half-density spine east of the
-keep-out was tried before and taken back (4685f07). The top's routed figures below are of the
+height; none has been run. A half-density spine east of the keep-out was tried before and
+taken back (4685f07). The top's routed figures below are of the
 netlist before the change.
 
 ![Top, netlist of ccc42d0, after its tree stage: M6 usage of the global route (make congestion-picture at 6d45df3, run route-thirteenth); dark blue below 50%, light blue to 80%, yellow to 95%, orange to 100%, red over](runs/images/iora_pue_base_cts_congestion_M6.png)
