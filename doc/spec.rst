@@ -197,8 +197,9 @@ in which it was a member.
   is ignored in full, its beats after pass cycle 255 included.
 - A counted block that is still open when a member samples ``pass_start`` is possible only when a
   write raising ``BLOCKS`` races the pass start. It loses its beats in the pause, and its beats
-  after pass cycle 255 are accumulated into the next pass without being counted again or setting
-  a status bit.
+  after pass cycle 255 are accumulated into the next pass without being counted again. Its status
+  events after pass cycle 255 follow the rules for a counted block, and an index accepted before
+  the pause has already come in it.
 - ``ERR_SHORT`` and ``ERR_LONG`` are also set by blocks that are ignored because N blocks are
   already counted, and by blocks that are ignored because they started in a member's pause, for
   their events after pass cycle 255. ``ERR_REPEAT`` is set only within counted blocks, when a beat
@@ -364,8 +365,10 @@ margin. A reset of one domain alone acts as follows:
   monitor outputs drop within the reset pipeline's depth, and the sweep runs again. The AXI slave
   holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the sweep ends. With
   A the first ``axi_clk`` edge that samples ``rst_n`` low, they can still be high, and take a
-  transfer, at A and A + 1, and they are low from A + 2. A transfer taken up to A + 1 is held and
-  answered after the sweep. The end of the sweep reaches the slave through a timed register from
+  transfer, at A and A + 1, and they are low from A + 2. A transfer taken at A or A + 1 is held
+  and answered after the sweep, except that when A is also the first ``clk`` edge that samples
+  ``rst_n`` low, a read or the data of a write taken at A is served before the reset reaches the
+  register file. The end of the sweep reaches the slave through a timed register from
   the ``clk`` domain. An address held valid from the release is
   accepted at the second rising ``axi_clk`` edge after the ``clk`` edge at which ``INIT_DONE``
   rises (edge R + 135 when R + 131 is an ``axi_clk`` edge). A transfer that had already been handed to the core waits and completes after the

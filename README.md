@@ -21,20 +21,16 @@ is in doc/integration.rst.
 
 ## Status
 
-The design is not signed off. The top's RTL was changed for two failing bench cases
-(runs/projection-reset.rst), and the top is being laid out again from the new netlist:
+The design is not signed off. The top is being laid out again from the netlist of ccc42d0
+(runs/projection-reset.rst):
 
-- The projection's reciprocal square root was a first-order expansion around a norm of 1, which
-  returned a zero model for a norm of 2 or more with ``MODEL_FAULT`` clear (bench set
-  projection_range). It now interpolates 1/sqrt between 65 table nodes after an even power of
-  two, within 2^-13 for every norm the projection can hold, in the same seven cycles (6728790,
-  ccc42d0).
-- The AXI slave's reset synchronizers were cleared asynchronously and their outputs reached the
-  ready outputs and handshake registers within a cycle, so a core reset could split a handshake
-  (bench run reset_handshake). Both are now two-flop synchronizers without a clear, and the
-  ready signals change only at ``axi_clk`` edges (6728790, 5505024). The sign-off crossings
-  check cannot see this fault, so ``make reset-fanout`` stands in for it (signoff/pending,
-  reset_crossings).
+- The projection normalizes by interpolating 1/sqrt between 65 table nodes after an even power
+  of two, within 2^-13 for every norm it can hold, in seven cycles (bench set
+  projection_range).
+- Both resets of the AXI slave pass two-flop synchronizers on ``axi_clk`` without a clear, and
+  the ready signals change only at ``axi_clk`` edges (bench run reset_handshake). The sign-off
+  crossings check does not follow the output of an asynchronously cleared synchronizer flop, so
+  ``make reset-fanout`` stands in for it (signoff/pending, reset_crossings).
 - The SLVT share is counted on the final netlists (``make slvt-share``), and the top's size is
   reported against the requirements' figure of about 19,000 cells.
 
