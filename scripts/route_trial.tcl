@@ -13,6 +13,16 @@
 #                the router gives a blocked gcell at a region's edge a negative capacity that
 #                wraps to about 65,533 tracks (GRT-0114);
 #   snapped_layers  snapped and layers together;
+#   long         the stage's settings with 60 congestion iterations in place of the level's;
+#   layers_long  layers with 60 congestion iterations;
+#   spine_layers_long  M2 and M4 derated by 0.5 and 0.3 over the spine's rows alone, on whole
+#                gcells west and east of the keep-out, with 60 congestion iterations: the
+#                spine's cells and pins take most of its M2 and M4, so its long horizontal
+#                routes end on M6 in the assignment to layers;
+#   spine_layers the same derating of the spine's M2 and M4 with the level's iterations;
+#   spine_m6     spine_layers with the spine's M6 derated by 0.3 as well, so that the
+#                two-dimensional route sends more of the long routes over the partitions;
+#   spine_m6_long  spine_m6 with 60 congestion iterations;
 #   census       no change and no route: only the census below.
 # Before any change it counts the signal nets' half-perimeter length, the nets whose pins lie
 # on both sides of the top's keep-out and the cells in the top's west strip, and writes where
@@ -20,7 +30,8 @@
 set flow_corners {ss}
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 set trial $::env(TRIAL)
-set trials {stage no_hold layers no_critical snapped snapped_layers census}
+set trials {stage no_hold layers no_critical snapped snapped_layers long layers_long
+  spine_layers_long spine_layers spine_m6 spine_m6_long census}
 if {$trial ni $trials} {
   flow_error "unknown trial '$trial' ([join $trials {, }])"
 }
@@ -227,11 +238,34 @@ level_hook route_start
 if {![info exists route_critical_nets]} {
   set route_critical_nets 0
 }
-if {$trial in {layers snapped_layers}} {
+if {$trial in {layers snapped_layers layers_long}} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M4 0.3
 } elseif {$trial eq "no_critical"} {
   set route_critical_nets 0
+} elseif {$trial in {spine_layers_long spine_layers spine_m6 spine_m6_long}} {
+  if {![info exists spine_y] || ![info exists keepout_x0]} {
+    flow_error "trial $trial needs the level's spine and keep-out"
+  }
+  set pitch $trial_gcell_um
+  set y0 [expr {ceil($spine_y / $pitch - 1e-6) * $pitch}]
+  set y1 [expr {floor(($spine_y + $spine_height) / $pitch + 1e-6) * $pitch}]
+  set west_x1 [expr {floor($keepout_x0 / $pitch + 1e-6) * $pitch}]
+  set east_x0 [expr {ceil($keepout_x1 / $pitch - 1e-6) * $pitch}]
+  set east_x1 [expr {floor($die_width / $pitch + 1e-6) * $pitch}]
+  foreach box [list [list 0 $y0 $west_x1 $y1] [list $east_x0 $y0 $east_x1 $y1]] {
+    set spine_adjustments {M2 0.5 M4 0.3}
+    if {$trial in {spine_m6 spine_m6_long}} {
+      lappend spine_adjustments M6 0.3
+    }
+    foreach {layer adjustment} $spine_adjustments {
+      puts [format "route trial: %s derated by %.1f over %.3f %.3f %.3f %.3f" $layer $adjustment {*}$box]
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+    }
+  }
+}
+if {$trial in {long layers_long spine_layers_long spine_m6_long}} {
+  set route_congestion_iterations 60
 }
 set messages $::report_dir/global_route.log
 tee -file $messages "global_route -allow_congestion -congestion_iterations \
@@ -247,7 +281,7 @@ if {$overflow eq "unknown"} {
   flow_error "the global route's log has no total line"
 }
 puts "route trial: $trial on $::env(TRIAL_STAGE): overflow $overflow"
-if {$trial in {snapped snapped_layers}} {
+if {$trial in {snapped snapped_layers spine_layers_long spine_layers spine_m6 spine_m6_long}} {
   set grid [$block getGCellGrid]
   if {$grid eq "NULL"} {
     flow_error "the router left no gcell grid to check the snapped regions against"

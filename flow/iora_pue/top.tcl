@@ -84,8 +84,10 @@ set max_routing_layer M7
 # cells sit, so they keep 10% of their tracks back rather than the partition's 25%; M6, M7 and
 # the channels get their own settings in hooks/route_start.tcl. With these the routed top's
 # global route ended without overflow in 10 rounds; the partition's settings had left 35,866.
+# The router may take 60 rounds: on the tree database of the netlist of ccc42d0 it stood at
+# 10,467 after 20 and ended without overflow after 34 (runs/route-fourteenth.rst).
 set global_route_adjustment 0.1
-set route_congestion_iterations 20
+set route_congestion_iterations 60
 set place_density 0.60
 set repair_passes 10
 set repair_setup_margin 30
