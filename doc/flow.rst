@@ -112,6 +112,11 @@ their inputs, so a change there leaves the partition's stages as they are.
   round over the partitions on M6 and M7. The tree's sink clusters are held to 25 um across, so
   that no leaf spans the gap, and the global route gives the nets of the worst 10% of slack the
   first claim on tracks.
+- Global-route rounds. The top's global routes may take 60 congestion rounds. The buses between
+  the strip and the columns fill the spine's horizontal layers and all cross the keep-out's x,
+  and the router needs rounds to move their excess onto M6 over the partitions: the tree
+  database of the netlist of ccc42d0 stood at 10,467 overflow after 20 rounds and ended without
+  overflow after 34 at 4 threads (runs/route-fourteenth.rst).
 - West logic. After the free global placement and its legalization, the registers of the model
   update, projection, sequencer, register file and AXI slave, with the logic that feeds only
   them, are placed again in the strip and the spine west of the keep-out

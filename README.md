@@ -34,34 +34,31 @@ The design is not signed off. The top is being laid out again from the netlist o
 - The SLVT share is counted on the final netlists (``make slvt-share``), and the top's size is
   reported against the requirements' figure of about 19,000 cells.
 
-The new top netlist does not route. This pass built the partition and both top netlists again
-from an empty build folder, on the same flow, and judged the global route by trials on the tree
-databases (``make route-trial``) and congestion maps layer by layer (``make
-congestion-picture``; runs/route-thirteenth.rst):
+The new top netlist routes globally without overflow once the router is given the rounds.
+Its tree database stood at 10,467 overflow after the 20 congestion rounds that the flow used to
+allow, with the spine's M6 over capacity along its length (runs/route-thirteenth.rst). Given 60
+(flow/iora_pue/top.tcl, 9c8a456), the router clears it by itself (runs/route-fourteenth.rst):
 
-- The partition's final flow timing is again +16.6 ps setup at SS and +8.9 ps hold at FF at
-  57.31%, and its whole sign-off run on this build gives SIGNOFF PASS with 29 checks passed.
-  The new top places at 50.54% and -45.6 ps and reads -142.0 ps after its tree.
-- The tree database of the new netlist routes globally with 10,467 overflow (M6 7,953, M5
-  2,341). The netlist of the RTL before the change, laid out with the same flow and tools,
-  routes with none, so the overflow comes with the netlist.
-- The spine's horizontal layers are all near full: M2 and M4 at 74 to 84% of their tracks, and
-  M6 at 77 to 106% with 1,254 gcells over. With the older netlist M6 there already stood at
-  99% in the spine's south edge row, with no overflow. The new netlist adds 9% of wire, twice
-  the placement repair buffers in the west strip (4,940 against 2,585), and 163 more nets
-  across the keep-out (747 against 584).
-- Neither the tree stage's hold buffers (9,973 without them) nor the critical nets (9,427
-  without them) cause it, nor the router's wrapped capacities in the channels (13,164 with the
-  channels' regions on whole gcells). Derating M2 and M4 in the two-dimensional route removes
-  a third (6,823).
+- The trial on the tree database ends without overflow after 34 rounds at 4 threads, and the
+  routing stage of 9c8a456 ends without overflow after 45 rounds at 8 threads (1 h 7 min).
+  Its global route reads -276.3 ps setup and -97.3 ps hold before any repair, the worst path
+  from the column 0 sums into the column-pair 0 sums. The top repairs in its ECO.
+- The routing stage's detailed route, its first pass alone as at the top before, leaves 1,414
+  violations (1 h 13 min), 1,344 of them on M2 and M4 in the spine; the older netlist's left
+  130. The ECO routes every net again.
+- No derate of M2, M4 and M6 tried, over the whole die or over the spine alone, converges
+  within 60 rounds (6,854 to 10,937 left). Two placements with the adder tree
+  and the broadcast held at their columns were far worse (-262 ps and -366 ps placed, and
+  20,693 overflow in the first one's estimate), and the place hook stays as it was.
+- The netlist of the RTL before the change routed with 20 rounds on the same flow. The new
+  netlist adds 9% of wire, and most of the M6 in the spine is the buses between the strip and
+  the columns, cut by the placement repair buffers into 40 to 100 um pieces.
 
-Next are a more compact strip, spine nets guided onto M6 over the partitions, or a taller
-spine, which the die's area ceiling and the 9% east edge step allow only at the partitions'
-height; none has been run. A half-density spine east of the keep-out was tried before and
-taken back (4685f07). The top's routed figures below are of the
-netlist before the change.
+The top's ECO, fix and final stages, its sign-off, flat timing and scan shift simulation on the
+new netlist are still to run. The top's routed figures below are of the netlist before the
+change.
 
-![Top, netlist of ccc42d0, after its tree stage: M6 usage of the global route (make congestion-picture at 6d45df3, run route-thirteenth); dark blue below 50%, light blue to 80%, yellow to 95%, orange to 100%, red over](runs/images/iora_pue_base_cts_congestion_M6.png)
+![Top, netlist of ccc42d0, after its tree stage: M6 usage of the global route given 60 rounds, converged without overflow (make congestion-picture at 9c8a456, run route-fourteenth); dark blue below 50%, light blue to 80%, yellow to 95%, orange to 100%](runs/images/iora_pue_base_cts_60rounds_congestion_M6.png)
 
 ![Base top of the new netlist after its tree stage, build of 5505024 (run projection-reset): the west strip, the spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_cts.png)
 
@@ -93,16 +90,16 @@ netlist before the change.
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures come from the runs named in the table, at the commits named there: the new top
-netlist's placement and tree from the builds of 5505024 and cee3fca (the same figures), its
-routing stage's global route from 5505024 and its global-route trials, census and congestion
-maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built again at
-cee3fca with the same figures) and its sign-off on the builds of 5505024 and cee3fca, the base top's
-ECO database from 96628b7 and its fix stage from 5646bd8, both of the netlist before the RTL
-change. The ECO of 565d33f
-(merged parasitics, edited nets routed again) ended at one M4 short in the spine, and its
-database reads -160.0 ps and -48.6 ps on its own wires.
+netlist's placement, tree and routing stage from the flow of 9c8a456 (placement and tree the
+same as in the builds of 5505024 and cee3fca), the global-route trials of run route-fourteenth
+and the converged M6 map from 9c8a456, those of run route-thirteenth, its census and the
+overflowing maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built again at cee3fca with the
+same figures) and its sign-off on the builds of 5505024 and cee3fca, the base top's ECO
+database from 96628b7 and its fix stage from 5646bd8, both of the netlist before the RTL
+change. The ECO of 565d33f (merged parasitics, edited nets routed again) ended at one M4 short
+in the spine, and its database reads -160.0 ps and -48.6 ps on its own wires.
 The earlier records are runs/route-first.rst to runs/route-tenth.rst, and runs/route-eleventh.rst,
-runs/route-twelfth.rst and runs/projection-reset.rst. RTL freeze was declared
+runs/route-twelfth.rst, runs/projection-reset.rst and runs/route-thirteenth.rst. RTL freeze was declared
 at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
 
 | Target | Specification | Measured | Run | State |
@@ -112,10 +109,10 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again (placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route at 9,747 overflow, 10,467 in the trial of 6d45df3); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-twelfth.rst | open |
-| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree; netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Hold at FF, top | no negative slack | base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Global route of the top | no overflow | netlist of ccc42d0: 0 at the place stage's estimate, 9,747 at the routing stage (5505024), 10,467 on the tree database with the stage's settings and 6,823 with M2 and M4 derated (trials of 6d45df3); the RTL before the change: 0 at both, and 0 again on this flow and machine (6d45df3) | runs/route-thirteenth.rst, runs/projection-reset.rst, runs/route-eighth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again: placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route without overflow after 45 rounds, its detailed route's first pass at 1,414 violations, 1,344 in the spine (9c8a456); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-fourteenth.rst, runs/route-twelfth.rst | open |
+| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree, -276.3 ps at global route before repair (9c8a456); netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Hold at FF, top | no negative slack | netlist of ccc42d0: -8.5 ps after the tree, -97.3 ps at global route before repair (9c8a456); netlist before, base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 45 of 60 rounds (9c8a456); 10,467 after 20 rounds on the tree database (trial of 6d45df3), 0 after 34 of 60 in the trial of 9c8a456; the RTL before the change: 0 with 20 rounds | runs/route-fourteenth.rst, runs/route-thirteenth.rst | met at global route; no final database for sign-off's routing check |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
@@ -142,17 +139,16 @@ at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top's netlist of ccc42d0 has to be routed, repaired and signed off. Its global route
-  overflows (10,467 on the tree database, M6 7,953 and M5 2,341) because the spine's
-  horizontal layers are full: M6 at 77 to 106% along the whole spine, M2 and M4 at 74 to 84%,
-  while M6 over the partitions beside the spine stands at 52 to 75%. The netlist before the
-  change routes on the same flow with M6 at up to 99% there. The new netlist adds 9% of wire
-  and 163 nets across the keep-out; hold buffers and critical nets are not the cause, and
-  derated M2 and M4 leave 6,823 (runs/route-thirteenth.rst). A more compact strip, guided spine
-  nets or a taller spine (only at the partitions' height) are still to be tried. After the
-  tree it reads -142.0 ps. Its projection adds a near-critical path, the interpolation cycle
-  into ``u_projection.scale`` (-26.9 ps at placement), beside the adder tree's carry chains.
-  The SLVT share of the top and of the whole design on final netlists waits for that layout.
+- The top's netlist of ccc42d0 has to be repaired, routed clean and signed off. Its routing
+  stage's global route ends without overflow after 45 of the 60 rounds that the flow now
+  allows (9c8a456), at -276.3 ps setup and -97.3 ps hold before any repair, and its first
+  detailed pass leaves 1,414 violations, nearly all on M2 and M4 in the spine. Its ECO, fix
+  and final stages have not run (runs/route-fourteenth.rst). Its projection adds a
+  near-critical path, the interpolation cycle into ``u_projection.scale`` (-26.9 ps at
+  placement), beside the adder tree's carry chains. The SLVT share of the top and of the whole
+  design on final netlists waits for that layout.
+- The rounds that the top's global route needs depend on the thread count: 34 at 4 threads and
+  45 at 8, both within the 60 allowed. The narrow top has not been routed with the new setting.
 - The global router's region adjustments wrap on blocked gcells, as read from its source
   (GRT-0114, 65 warnings with the top's channel adjustments, 30 with the regions on whole
   gcells), so some blocked gcells in and beside the channels count as free in its
