@@ -141,10 +141,14 @@ both are within the 60 allowed. The worst path at global route runs from a colum
 buffers with 393 ps of slew at SS; the top's repair on routed wires is the ECO's, as before.
 
 The detailed route's first pass is the routing stage's only pass at the top, since the ECO
-routes every net again from a new global route and this stage's wires serve only its
-extraction. It leaves 1,414 violations, where the older netlist's first pass went from 13,421
-to 130 (run route-eighth). Nearly all stand in the spine, on M2 and M4, where the global route
-also leaves M6 at 76 to 99% of its tracks. The ECO's route will meet the same spine.
+routes every net again from a new global route and this stage's wires serve only its extraction.
+It leaves 1,414 violations, where the older netlist's first pass went from 13,421 to 130 (run
+route-eighth). Nearly all stand in the spine, on M2 and M4, where the global route also leaves
+M6 at 76 to 99% of its tracks. By x, in bins of 40 um, 899 of the spine's 1,344 stand between
+200 and 240 um, just east of the keep-out (194.3 um), where column 1's drain pins (207 to 229
+um) meet the routes that come back into the spine from round the keep-out; 154 stand between 120
+and 160 um, west of it, and 123 between 0 and 40 um, where the spine meets the strip. The ECO's
+route will meet the same spine.
 
 ``make congestion-picture LEVEL=iora_pue VARIANT=base PICTURE_STAGE=6_cts PICTURE_LAYERS=M6
 PICTURE_NAME=cts_60rounds`` (4 threads; the same route, 34 rounds) draws the converged route's

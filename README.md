@@ -93,14 +93,15 @@ The figures come from the runs named in the table, at the commits named there: t
 netlist's placement, tree and routing stage from the flow of 9c8a456 (placement and tree the
 same as in the builds of 5505024 and cee3fca), the global-route trials of run route-fourteenth
 and the converged M6 map from 9c8a456, those of run route-thirteenth, its census and the
-overflowing maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built again at cee3fca with the
-same figures) and its sign-off on the builds of 5505024 and cee3fca, the base top's ECO
-database from 96628b7 and its fix stage from 5646bd8, both of the netlist before the RTL
-change. The ECO of 565d33f (merged parasitics, edited nets routed again) ended at one M4 short
-in the spine, and its database reads -160.0 ps and -48.6 ps on its own wires.
-The earlier records are runs/route-first.rst to runs/route-tenth.rst, and runs/route-eleventh.rst,
-runs/route-twelfth.rst, runs/projection-reset.rst and runs/route-thirteenth.rst. RTL freeze was declared
-at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL freeze).
+overflowing maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built
+again at cee3fca with the same figures) and its sign-off on the builds of 5505024 and cee3fca,
+the base top's ECO database from 96628b7 and its fix stage from 5646bd8, both of the netlist
+before the RTL change. The ECO of 565d33f (merged parasitics, edited nets routed again) ended at
+one M4 short in the spine, and its database reads -160.0 ps and -48.6 ps on its own wires. The
+earlier records are runs/route-first.rst to runs/route-tenth.rst, and runs/route-eleventh.rst,
+runs/route-twelfth.rst, runs/projection-reset.rst and runs/route-thirteenth.rst. RTL freeze was
+declared at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL
+freeze).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -142,7 +143,8 @@ signoff/pending lists every open item with its figure. In short:
 - The top's netlist of ccc42d0 has to be repaired, routed clean and signed off. Its routing
   stage's global route ends without overflow after 45 of the 60 rounds that the flow now
   allows (9c8a456), at -276.3 ps setup and -97.3 ps hold before any repair, and its first
-  detailed pass leaves 1,414 violations, nearly all on M2 and M4 in the spine. Its ECO, fix
+  detailed pass leaves 1,414 violations, nearly all on M2 and M4 in the spine, 899 of them
+  between x = 200 and 240 um, beside column 1's drain pins east of the keep-out. Its ECO, fix
   and final stages have not run (runs/route-fourteenth.rst). Its projection adds a
   near-critical path, the interpolation cycle into ``u_projection.scale`` (-26.9 ps at
   placement), beside the adder tree's carry chains. The SLVT share of the top and of the whole
