@@ -35,8 +35,18 @@ proc full_global_route {tag} {
   }
   puts "$tag: reroute of the signal nets, the wires of $edited edited nets and of $freed other signal nets taken out, $kept clock nets keep theirs"
   set messages $report_dir/global_route_$tag.log
-  tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
-    -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"
+  # A route that ends congested stops the stage. The database is kept as it stood before the
+  # route, with the stage's edits made and the signal wires taken out, as 7_TAG_groute_failed.odb,
+  # so that the route can be tried again on it (make route-trial
+  # TRIAL_STAGE=7_TAG_groute_failed); it feeds no later stage. The ECO of the netlist of ccc42d0
+  # ended its route at 4,191 overflow after 60 rounds, and its database before the route was
+  # lost with the stage (runs/route-fifteenth.rst).
+  if {[catch {tee -file $messages "global_route -congestion_iterations $route_congestion_iterations -verbose \
+      -critical_nets_percentage $route_critical_nets -congestion_report_file $report_dir/congestion_$tag.rpt"} message]} {
+    write_db $::build_dir/7_${tag}_groute_failed.odb
+    puts "$tag: the database before the failed global route is kept in $::build_dir/7_${tag}_groute_failed.odb"
+    flow_error "the $tag stage's global route: $message"
+  }
   set overflow unknown
   set file [open $messages]
   foreach line [split [read $file] "\n"] {
