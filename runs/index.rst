@@ -84,6 +84,10 @@ route-fourteenth iora_pue base    9c8a456     placement    -45.6      -212.0    
 route-fourteenth iora_pue base    9c8a456     tree         -142.0     -1,335.9  -8.5    --              --     50.74%
 route-fourteenth iora_pue base    9c8a456     global rt.   -276.3     -5,000.4  -97.3   0 (38)          --     50.74%
 route-fourteenth iora_pue base    9c8a456     routed (39)  --         --        --      0               1414   50.74%
+route-fifteenth iora_pue base     638af7c     ECO (40)     -150.3     -6,745.4  +10.0   4,191           --     --
+route-fifteenth iora_pue base     (41)        global rt.   -276.3     -5,000.4  -97.3   0               --     50.74%
+route-fifteenth iora_pue base     (42)        tree         -117.0     -1,326.0  -8.5    --              --     50.74%
+route-fifteenth iora_pue base     (42)        global rt.   -300.6     -5,521.4  -58.5   10,622          --     50.74%
 ================================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -144,9 +148,17 @@ TRIAL=spine_layers_long, the same derates over the spine alone, 60 rounds. (38) 
 stage at 8 threads, before repair: no overflow after 45 of 60 rounds. (39) The
 routing stage's detailed route, its first pass alone (iterations 0 to 3), read from the
 router's own count; no extraction or timing of its wires.
+(40) make eco at 638af7c (the flow of 9c8a456), 8 threads: the repair's figures on merged
+parasitics and the resizer's estimates, after the hold repair; the stage stopped at its global
+route, which ended at 4,191 overflow after 60 rounds, with no database. (41) A scratch script:
+the routing stage's global route of its tree database with its settings (60 rounds, 4 threads,
+SS and FF loaded), timing on the global route's parasitics; it repeats the routing stage's
+figures. (42) The tree hook of 638af7c with runs/patches/tree-keepout.diff (a clock buffer across the
+keep-out moves to its loads) in a build folder of its own on the placement of 9c8a456, and the
+scratch global route of (41) on its tree database: not converged after 60 rounds. Not taken.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
 route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst,
-route-thirteenth.rst, route-fourteenth.rst.
+route-thirteenth.rst, route-fourteenth.rst, route-fifteenth.rst.

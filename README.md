@@ -34,7 +34,8 @@ The design is not signed off. The top is being laid out again from the netlist o
 - The SLVT share is counted on the final netlists (``make slvt-share``), and the top's size is
   reported against the requirements' figure of about 19,000 cells.
 
-The new top netlist routes globally without overflow once the router is given the rounds.
+The new top netlist's routing stage routes globally without overflow once the router is given
+the rounds; its ECO's global route does not (below).
 Its tree database stood at 10,467 overflow after the 20 congestion rounds that the flow used to
 allow, with the spine's M6 over capacity along its length (runs/route-thirteenth.rst). Given 60
 (flow/iora_pue/top.tcl, 9c8a456), the router clears it by itself (runs/route-fourteenth.rst):
@@ -54,6 +55,24 @@ allow, with the spine's M6 over capacity along its length (runs/route-thirteenth
   netlist adds 9% of wire, and most of the M6 in the spine is the buses between the strip and
   the columns, cut by the placement repair buffers into 40 to 100 um pieces.
 
+The top's ECO on the new netlist (638af7c, run route-fifteenth) repaired to -150.3 ps setup and
++10.0 ps hold on merged parasitics, with 3,570 new hold cells, and its global route of every
+signal net then ended at 4,191 overflow after 60 rounds, all of it round the keep-out, so the
+stage stopped with no database (runs/route-fifteenth.rst):
+
+- The ECO's edits add 4,710 cells, 2,882 of them in the west strip and 1,307 in the spine, and
+  legalization lengthened the nets by 5%. The routing stage's global route, 0 overflow after 45
+  rounds, had left no room round the keep-out for them.
+- On the routing stage's extracted wires the registers' clock pins come at 531.3 to 661.6 ps
+  at SS. The latest leaves hang from one repair buffer (wire21276) that legalization had put
+  in the spine east of the keep-out, with nine of its ten loads west of it: its net went round
+  the keep-out with 73.3 fF and 368.6 ps of slew. A tree hook that moves such a buffer to its
+  loads brought those registers 17.8 ps earlier, but spread the rest of the tree wider: -300.6 ps
+  setup against -276.3 ps at global route, which no longer converged within 60 rounds (10,622).
+  It is kept as runs/patches/tree-keepout.diff, outside the flow.
+- A full global route of the ECO or fix stage that ends congested now keeps the database it
+  started from (7_eco_groute_failed.odb), for trials (ed2ec88).
+
 The top's ECO, fix and final stages, its sign-off, flat timing and scan shift simulation on the
 new netlist are still to run. The top's routed figures below are of the netlist before the
 change.
@@ -70,7 +89,8 @@ change.
   run on that build (pue_carrier-base, recorded) gives SIGNOFF PASS with 28 checks passed
   (runs/route-ninth.rst).
 - Narrow partition (flow of 4b377ad: second fix round and clock leaf ECO): final flow timing
-  +27.9 ps setup and +8.5 ps hold, 0 routing violations. Its whole sign-off run
+  +27.9 ps setup and +8.5 ps hold, 0 routing violations, and the same again when built from an
+  empty folder at 638af7c (runs/route-fifteenth.rst). Its whole sign-off run
   (pue_carrier-narrow, recorded) gives SIGNOFF PASS with 29 checks passed. The run before the
   leaf ECO (80b9a41) failed only on one clock pin at 74.4 ps of slew at TT, 22 um from its leaf
   buffer.
@@ -96,10 +116,12 @@ and the converged M6 map from 9c8a456, those of run route-thirteenth, its census
 overflowing maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built
 again at cee3fca with the same figures) and its sign-off on the builds of 5505024 and cee3fca,
 the base top's ECO database from 96628b7 and its fix stage from 5646bd8, both of the netlist
-before the RTL change. The ECO of 565d33f (merged parasitics, edited nets routed again) ended at
+before the RTL change, and the new netlist's ECO, its censuses and the global routes of the
+tree databases from 638af7c and the commits of run route-fifteenth. The ECO of 565d33f (merged parasitics, edited nets routed again) ended at
 one M4 short in the spine, and its database reads -160.0 ps and -48.6 ps on its own wires. The
 earlier records are runs/route-first.rst to runs/route-tenth.rst, and runs/route-eleventh.rst,
-runs/route-twelfth.rst, runs/projection-reset.rst and runs/route-thirteenth.rst. RTL freeze was
+runs/route-twelfth.rst, runs/projection-reset.rst, runs/route-thirteenth.rst,
+runs/route-fourteenth.rst and runs/route-fifteenth.rst. RTL freeze was
 declared at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL
 freeze).
 
@@ -110,10 +132,10 @@ freeze).
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again: placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route without overflow after 45 rounds, its detailed route's first pass at 1,414 violations, 1,344 in the spine (9c8a456); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-fourteenth.rst, runs/route-twelfth.rst | open |
-| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree, -276.3 ps at global route before repair (9c8a456); netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Hold at FF, top | no negative slack | netlist of ccc42d0: -8.5 ps after the tree, -97.3 ps at global route before repair (9c8a456); netlist before, base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 45 of 60 rounds (9c8a456); 10,467 after 20 rounds on the tree database (trial of 6d45df3), 0 after 34 of 60 in the trial of 9c8a456; the RTL before the change: 0 with 20 rounds | runs/route-fourteenth.rst, runs/route-thirteenth.rst | met at global route; no final database for sign-off's routing check |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again: placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route without overflow after 45 rounds, its detailed route's first pass at 1,414 violations, 1,344 in the spine (9c8a456), the ECO's global route at 4,191 overflow after 60 rounds, so no ECO database (638af7c); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-twelfth.rst | open |
+| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree, -276.3 ps at global route before repair (9c8a456), -150.3 ps after the ECO's repair on merged parasitics (638af7c, no database); netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Hold at FF, top | no negative slack | netlist of ccc42d0: -8.5 ps after the tree, -97.3 ps at global route before repair (9c8a456), +10.0 ps after the ECO's hold repair on merged parasitics with 3,570 hold cells (638af7c, no database); netlist before, base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 45 of 60 rounds (9c8a456); 10,467 after 20 rounds on the tree database (trial of 6d45df3), 0 after 34 of 60 in the trial of 9c8a456; the ECO's full reroute after its edits: 4,191 after 60 rounds, round the keep-out (638af7c); the RTL before the change: 0 with 20 rounds | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-thirteenth.rst | open: met at the routing stage, not in the ECO |
 | Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
@@ -144,8 +166,12 @@ signoff/pending lists every open item with its figure. In short:
   stage's global route ends without overflow after 45 of the 60 rounds that the flow now
   allows (9c8a456), at -276.3 ps setup and -97.3 ps hold before any repair, and its first
   detailed pass leaves 1,414 violations, nearly all on M2 and M4 in the spine, 899 of them
-  between x = 200 and 240 um, beside column 1's drain pins east of the keep-out. Its ECO, fix
-  and final stages have not run (runs/route-fourteenth.rst). Its projection adds a
+  between x = 200 and 240 um, beside column 1's drain pins east of the keep-out
+  (runs/route-fourteenth.rst). Its ECO (638af7c) repaired to -150.3 ps on merged parasitics
+  and stopped when its global route ended at 4,191 overflow after 60 rounds, round the keep-out,
+  after its edits had added 4,710 cells, 3,570 of them hold cells (runs/route-fifteenth.rst);
+  which of its edits to leave out or move has not been tried. Its fix and final stages have not
+  run. Its projection adds a
   near-critical path, the interpolation cycle into ``u_projection.scale`` (-26.9 ps at
   placement), beside the adder tree's carry chains. The SLVT share of the top and of the whole
   design on final netlists waits for that layout.
