@@ -151,7 +151,10 @@ The narrow partition
 an empty folder with the flow of 638af7c (its inputs are those of 4b377ad), beside the runs above,
 in 4 h 53 min. Its final database reads +27.9 ps setup at SS and +8.5 ps hold at FF on its own
 extracted wires with no routing violation, the figures of run route-eighth, so the narrow top can
-be placed on its views again.
+be placed on its views again. Its whole sign-off run on this build (``make handoff LEVEL=pue_carrier
+VARIANT=narrow`` and ``signoff run signoff/pue_carrier.narrow.toml -j 4``, not recorded) gives
+SIGNOFF PASS with 30 checks passed (antenna, rebuilt, levels and faults not applicable), at
++28.2 ps setup and +9.0 ps hold.
 
 
 Not run

@@ -128,7 +128,7 @@ freeze).
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Partition sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the builds of 5505024 and cee3fca (flow of ccc42d0; 28 passed on the build of cda98ec) | runs/route-thirteenth.rst, runs/projection-reset.rst, runs/route-ninth.rst | met |
-| Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed | runs/route-eighth.rst | met |
+| Partition sign-off, narrow | SIGNOFF PASS | new outline, second fix round and clock leaf ECO: SIGNOFF PASS, 29 passed; built again from an empty folder at 638af7c: SIGNOFF PASS, 30 passed | runs/route-eighth.rst, runs/route-fifteenth.rst | met |
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
