@@ -6,6 +6,8 @@ set eco_reroute full
 
 # CLOCK WIRES KEPT THROUGH THE REROUTE (shared_reroute.tcl)
 source [file join [file dirname [info script]] shared_reroute.tcl]
+# HOLD CELLS (shared_hold_cells.tcl)
+source [file join [file dirname [info script]] shared_hold_cells.tcl]
 
 # DETAILED ROUTE OF THE ECO
 # The routing stage's first pass ends after three iterations (flow/iora_pue/top.tcl), at 130

@@ -40,6 +40,8 @@ set fix_reroute full
 # The reroute uses the top's settings of the routing stage, as the ECO's does.
 source [file join [file dirname [info script]] route_start.tcl]
 source [file join [file dirname [info script]] shared_reroute.tcl]
+# HOLD CELLS (shared_hold_cells.tcl)
+source [file join [file dirname [info script]] shared_hold_cells.tcl]
 
 # PARASITICS OF THE EDITED NETS (shared_parasitics.tcl)
 # The fix stage repairs on the ECO's extracted wires; the nets that its edits change take the
