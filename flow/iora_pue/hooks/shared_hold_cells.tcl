@@ -12,8 +12,12 @@
 # hold repair costs setup slack in the same measure, with about 2.3 times fewer cells and nets.
 # On a three-register test with 57.4 ps of hold to mend, the resizer chose HB4xp67 and inserted
 # two cells, against six BUFx2. The bar stays for every other repair, since those cells would
-# crowd the spine's rows and pins; the delay cells are freed for the hold repair's call alone,
-# in the least leaky flavour (R), which the resizer's choice of hold buffer prefers.
+# crowd the spine's rows and pins; the delay cells are freed for a first hold repair alone, in
+# the least leaky flavour (R), which the resizer's choice of hold buffer prefers.
+# A delay cell fits only where the path has its SS delay to spare in setup slack. On the ECO's
+# merged parasitics the first repair alone took hold from -122.2 to -14.6 ps (TNS -34,976.8 to
+# -320.7 ps) and stopped at partition inputs such as u_carrier3/grad_data[20], so a second
+# repair with the bar back (BUFx2) mends what the first one left.
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
   */HB4xp67_ASAP7_75t_R}
 rename repair_timing hook_repair_timing
@@ -32,5 +36,9 @@ proc repair_timing {args} {
   unset_dont_use $cells
   set status [catch {uplevel 1 [list hook_repair_timing {*}$args]} message options]
   set_dont_use $cells
-  return -options $options $message
+  if {$status} {
+    return -options $options $message
+  }
+  puts [format "hold cells: after the repair with delay cells, hold %.1f ps" [worst_slack -min]]
+  return [uplevel 1 [list hook_repair_timing {*}$args]]
 }
