@@ -399,6 +399,124 @@ puts "clock tree: $moved_leaves leaf buffers at their sinks' centre, $split_leav
 # late at global route.
 update_arrivals
 repair_design
+
+# CLOCK NETS ACROSS THE KEEP-OUT
+# A clock net whose driver stands on one side of the keep-out's x span and whose loads stand on
+# the other goes round the keep-out, over a column-1 partition on M6 and M7, where the tree
+# builder's estimate goes straight through it. On the netlist of ccc42d0 the repair's buffer
+# wire21276 stood east of the keep-out and drove nine leaf buffers west of it (x = 110 to
+# 158 um) and one pad east of it: on the routing stage's wires its net carried 73.3 fF, reached
+# the leaves with 368.6 ps of slew and 122.8 ps of wire delay, and their 52 registers came at
+# 635 to 662 ps at SS against a mean of 572 ps (runs/route-fifteenth.rst). Moving the buffer to
+# its loads moved the crossing to its input net and spread the rest of the tree
+# (runs/patches/tree-keepout.diff). So the far loads get a buffer of their own at their centre,
+# of the driver's cell, and the crossing wire drives that one pin: a net qualifies when its
+# driver is a cell that this hook did not add (the partitions' trunk crosses the keep-out by
+# design), it drives no clock pin of a partition or memory, at least two of its loads lie across the keep-out's
+# x span from the driver, and the driver or one of those loads stands in the keep-out's rows.
+set keepout_lo [expr {round($keepout_x0 * $dbu)}]
+set keepout_hi [expr {round($keepout_x1 * $dbu)}]
+set keepout_rows_lo [expr {round($keepout_y0 * $dbu)}]
+set keepout_rows_hi [expr {round($keepout_y1 * $dbu)}]
+proc keepout_side {x} {
+  if {$x < $::keepout_lo} {
+    return west
+  } elseif {$x > $::keepout_hi} {
+    return east
+  }
+  return inside
+}
+# The clock nets, from the clock ports through buffers, inverters and clock gates, since the
+# nets that the repair adds are not marked as clock nets.
+proc clock_tree_nets {} {
+  set nets {}
+  set pending {}
+  foreach port {clk axi_clk} {
+    lappend pending [[$::block findBTerm $port] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CLKBUF)} $master]} {
+        set out [$inst findITerm Y]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set out [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend pending [$out getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+set crossing_splits {}
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[lsearch -exact $added_cells [$inst getName]] >= 0} {
+    continue
+  }
+  lassign [pin_center $driver] driver_x driver_y
+  set own [keepout_side $driver_x]
+  if {$own eq "inside"} {
+    continue
+  }
+  set in_rows [expr {$driver_y >= $keepout_rows_lo && $driver_y <= $keepout_rows_hi}]
+  set far {}
+  set partition_pin 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition_pin 1
+    }
+    lassign [pin_center $iterm] x y
+    set side [keepout_side $x]
+    if {$side ne $own && $side ne "inside"} {
+      lappend far [list $iterm $x $y]
+      if {$y >= $keepout_rows_lo && $y <= $keepout_rows_hi} {
+        set in_rows 1
+      }
+    }
+  }
+  if {!$partition_pin && $in_rows && [llength $far] >= 2} {
+    lappend crossing_splits [list $inst $net $far]
+  }
+}
+foreach split $crossing_splits {
+  lassign $split inst net far
+  set name [$inst getName]_across
+  set buffer [new_clock_buffer $name [$inst getMaster] 0 0]
+  place_at_centre $buffer $far
+  set far_net [new_clock_net ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach point $far {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  lassign [$buffer getLocation] x y
+  puts [format "clock tree: %s drives %d loads across the keep-out from %s at (%.1f, %.1f) um" \
+    [$inst getName] [llength $far] $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "clock tree: [llength $crossing_splits] clock nets across the keep-out split"
 update_arrivals
 
 # BALANCING THE REGISTER TREE
@@ -727,3 +845,6 @@ set_dont_touch [get_cells $added_cells]
 set_dont_touch [get_nets $added_nets]
 puts "clock tree: [llength $added_cells] trunk and delay buffers added"
 
+
+# HOLD CELLS (shared_hold_cells.tcl): the stage's hold repair uses the delay cells first.
+source [file join [file dirname [info script]] shared_hold_cells.tcl]
