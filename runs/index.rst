@@ -88,6 +88,16 @@ route-fifteenth iora_pue base     638af7c     ECO (40)     -150.3     -6,745.4  
 route-fifteenth iora_pue base     (41)        global rt.   -276.3     -5,000.4  -97.3   0               --     50.74%
 route-fifteenth iora_pue base     (42)        tree         -117.0     -1,326.0  -8.5    --              --     50.74%
 route-fifteenth iora_pue base     (42)        global rt.   -300.6     -5,521.4  -58.5   10,622          --     50.74%
+route-sixteenth iora_pue base     0c06961     ECO (43)     -150.4     -11,676   +10.0   4,357           --     --
+route-sixteenth iora_pue base     (44)        global rt.   --         --        --      8,355           --     --
+route-sixteenth iora_pue base     (45)        tree         -141.9     -1,367.9  -9.9    --              --     50.69%
+route-sixteenth iora_pue base     (45)        global rt.   -292.1     -9,237.5  -220.9  0               --     50.69%
+route-sixteenth iora_pue base     (45)        routed (39)  --         --        --      0               1247   50.69%
+route-sixteenth iora_pue base     62fdfef     tree         -144.9     -1,252.8  -9.9    --              --     50.69%
+route-sixteenth iora_pue base     62fdfef     global rt.   -184.2     -3,222.8  -25.3   0 (46)          --     50.69%
+route-sixteenth iora_pue base     62fdfef     routed (39)  --         --        --      0               1125   50.69%
+route-sixteenth iora_pue base     62fdfef     ECO (47)     -200.0     -7,559.1  +10.0   5,304           --     --
+route-sixteenth iora_pue narrow   7b17a47     placement    -157.6     -1,236.9  --      0               --     54.97%
 ================================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -156,9 +166,19 @@ SS and FF loaded), timing on the global route's parasitics; it repeats the routi
 figures. (42) The tree hook of 638af7c with runs/patches/tree-keepout.diff (a clock buffer across the
 keep-out moves to its loads) in a build folder of its own on the placement of 9c8a456, and the
 scratch global route of (41) on its tree database: not converged after 60 rounds. Not taken.
+(43) make eco at 0c06961 on the routing stage of run route-fourteenth, 8 threads: hold repaired
+with the delay cells, then with BUFx2; the repair's figures on merged parasitics after the hold
+repair; the global route ended at 4,357 overflow after 60 rounds and the stage kept its database
+before the route. (44) make route-trial TRIAL=no_hold on the database of the ECO of 638af7c
+before its global route (written by a scratch script), every hold cell taken out, 8 threads.
+(45) The tree stage with the delay cells alone (62fdfef without the crossing buffer), in a build
+folder of its own on the placement of 9c8a456, and its routing stage: 30 rounds, 23 minutes.
+(46) 15 rounds, 7 minutes, 8 threads. (47) make eco at 62fdfef on that routing stage, 12 threads:
+the repair's figures on merged parasitics after the hold repair; the global route ended at 5,304
+overflow after 60 rounds and the stage kept its database before the route.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
 route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst,
-route-thirteenth.rst, route-fourteenth.rst, route-fifteenth.rst.
+route-thirteenth.rst, route-fourteenth.rst, route-fifteenth.rst, route-sixteenth.rst.

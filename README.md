@@ -34,52 +34,40 @@ The design is not signed off. The top is being laid out again from the netlist o
 - The SLVT share is counted on the final netlists (``make slvt-share``), and the top's size is
   reported against the requirements' figure of about 19,000 cells.
 
-The new top netlist's routing stage routes globally without overflow once the router is given
-the rounds; its ECO's global route does not (below).
-Its tree database stood at 10,467 overflow after the 20 congestion rounds that the flow used to
-allow, with the spine's M6 over capacity along its length (runs/route-thirteenth.rst). Given 60
-(flow/iora_pue/top.tcl, 9c8a456), the router clears it by itself (runs/route-fourteenth.rst):
+The top's tree stage now gives a clock net that crosses the keep-out a buffer at its far loads,
+and repairs hold with the delay cells HB1xp67 to HB4xp67 before BUFx2 (62fdfef,
+runs/route-sixteenth.rst). On the placement of 9c8a456:
 
-- The trial on the tree database ends without overflow after 34 rounds at 4 threads, and the
-  routing stage of 9c8a456 ends without overflow after 45 rounds at 8 threads (1 h 7 min).
-  Its global route reads -276.3 ps setup and -97.3 ps hold before any repair, the worst path
-  from the column 0 sums into the column-pair 0 sums. The top repairs in its ECO.
-- The routing stage's detailed route, its first pass alone as at the top before, leaves 1,414
-  violations (1 h 13 min), 1,344 of them on M2 and M4 in the spine; the older netlist's left
-  130. The ECO routes every net again.
-- No derate of M2, M4 and M6 tried, over the whole die or over the spine alone, converges
-  within 60 rounds (6,854 to 10,937 left). Two placements with the adder tree
-  and the broadcast held at their columns were far worse (-262 ps and -366 ps placed, and
-  20,693 overflow in the first one's estimate), and the place hook stays as it was.
-- The netlist of the RTL before the change routed with 20 rounds on the same flow. The new
-  netlist adds 9% of wire, and most of the M6 in the spine is the buses between the strip and
-  the columns, cut by the placement repair buffers into 40 to 100 um pieces.
+- The routing stage's global route ends without overflow after 15 rounds in 7 minutes, at
+  -184.2 ps setup and -25.3 ps hold before repair. With the tree of 9c8a456 it took 45 rounds
+  and 67 minutes and read -276.3 ps and -97.3 ps (runs/route-fourteenth.rst). Its detailed
+  route's first pass leaves 1,125 violations (1,414 before).
+- On the routing stage's extracted wires the registers' clock pins come at 531.2 to 627.9 ps at
+  SS (standard deviation 11.5 ps), where they came at 531.3 to 661.6 ps (17.1 ps). The latest
+  registers had hung from the repair buffer wire21276 east of the keep-out, whose net went round
+  it to nine leaf buffers west of it.
+- The tree stage's hold repair adds 926 cells, against 2,093 BUFx2.
 
-The top's ECO on the new netlist (638af7c, run route-fifteenth) repaired to -150.3 ps setup and
-+10.0 ps hold on merged parasitics, with 3,570 new hold cells, and its global route of every
-signal net then ended at 4,191 overflow after 60 rounds, all of it round the keep-out, so the
-stage stopped with no database (runs/route-fifteenth.rst):
+The ECO on that routing stage (62fdfef, 12 threads) balanced the register tree on the routed
+wires (40 pads out), repaired on merged parasitics to -200.0 ps setup and +10.0 ps hold, and
+stopped when its global route of every signal net ended at 5,304 overflow after 60 rounds (M6
+4,253, M5 903), so it has no database. Before its hold repair only 24 endpoints failed setup
+(TNS -772.2 ps), the worst a scan input of partition 7 (u_carrier7/scan_in[3]). Its
+two-dimensional route left 236 overflow in 165 gcells, most of it in the spine at the keep-out's
+east edge (x = 190 to 210 um); the rest comes from the assignment to layers. The routing stage's
+own global route, before the ECO's edits, converges in 15 rounds, so what in the ECO's reroute (its
+kept clock wires, its edits, or the assignment to layers) overloads M6 there is still open.
 
-- The ECO's edits add 4,710 cells, 2,882 of them in the west strip and 1,307 in the spine, and
-  legalization lengthened the nets by 5%. The routing stage's global route, 0 overflow after 45
-  rounds, had left no room round the keep-out for them.
-- On the routing stage's extracted wires the registers' clock pins come at 531.3 to 661.6 ps
-  at SS. The latest leaves hang from one repair buffer (wire21276) that legalization had put
-  in the spine east of the keep-out, with nine of its ten loads west of it: its net went round
-  the keep-out with 73.3 fF and 368.6 ps of slew. A tree hook that moves such a buffer to its
-  loads brought those registers 17.8 ps earlier, but spread the rest of the tree wider: -300.6 ps
-  setup against -276.3 ps at global route, which no longer converged within 60 rounds (10,622).
-  It is kept as runs/patches/tree-keepout.diff, outside the flow.
-- A full global route of the ECO or fix stage that ends congested now keeps the database it
-  started from (7_eco_groute_failed.odb), for trials (ed2ec88).
-
-The top's ECO, fix and final stages, its sign-off, flat timing and scan shift simulation on the
-new netlist are still to run. The top's routed figures below are of the netlist before the
-change.
+The ECO on the earlier tree database, with the delay cells (0c06961), had ended its global route
+at 4,357 overflow after 60 rounds, as the ECO of 638af7c had at 4,191; that ECO's database before
+its route, with every hold cell taken out, ended at 8,355: the hold cells were not what
+overloaded those routes. The top's
+fix and final stages, its sign-off, flat timing and scan shift simulation on the new netlist are
+still to run. The top's routed figures below are of the netlist before the change.
 
 ![Top, netlist of ccc42d0, after its tree stage: M6 usage of the global route given 60 rounds, converged without overflow (make congestion-picture at 9c8a456, run route-fourteenth); dark blue below 50%, light blue to 80%, yellow to 95%, orange to 100%](runs/images/iora_pue_base_cts_60rounds_congestion_M6.png)
 
-![Base top of the new netlist after its tree stage, build of 5505024 (run projection-reset): the west strip, the spine with the keep-out over column 1, and the eight partitions](runs/images/iora_pue_base_cts.png)
+![Base top of the new netlist after its routing stage's first detailed pass, tree of 62fdfef (run route-sixteenth, make picture PICTURE_STAGE=7_route): the west strip, the spine with the keep-out over column 1, the eight partitions under the top's M7](runs/images/iora_pue_base_route.png)
 
 ![Base top after its ECO's clean detailed route at commit 96628b7 (run route-twelfth): the partitions under the top's M6 and M7 wires, the keep-out at column 1](runs/images/iora_pue_base_eco.png)
 
@@ -110,7 +98,10 @@ change.
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures come from the runs named in the table, at the commits named there: the new top
-netlist's placement, tree and routing stage from the flow of 9c8a456 (placement and tree the
+netlist's tree stage, routing stage and ECO of run route-sixteenth from 62fdfef (tree and
+routing stage built in a folder of their own and copied, with identical inputs), the ECOs with
+the delay cells on the earlier tree from 0c06961, the narrow top's placement from 7b17a47, the
+placement, tree and routing stage of the earlier tree from the flow of 9c8a456 (placement and tree the
 same as in the builds of 5505024 and cee3fca), the global-route trials of run route-fourteenth
 and the converged M6 map from 9c8a456, those of run route-thirteenth, its census and the
 overflowing maps from 6d45df3, the base partition's rebuild from the flow of ccc42d0 (built
@@ -121,7 +112,7 @@ tree databases from 638af7c and the commits of run route-fifteenth. The ECO of 5
 one M4 short in the spine, and its database reads -160.0 ps and -48.6 ps on its own wires. The
 earlier records are runs/route-first.rst to runs/route-tenth.rst, and runs/route-eleventh.rst,
 runs/route-twelfth.rst, runs/projection-reset.rst, runs/route-thirteenth.rst,
-runs/route-fourteenth.rst and runs/route-fifteenth.rst. RTL freeze was
+runs/route-fourteenth.rst, runs/route-fifteenth.rst and runs/route-sixteenth.rst. RTL freeze was
 declared at 63ac204, and four RTL changes followed it, each with its reason (doc/spec.rst, RTL
 freeze).
 
@@ -132,11 +123,11 @@ freeze).
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again: placed at 50.54%, -45.6 ps, -142.0 ps after the tree, routing stage's global route without overflow after 45 rounds, its detailed route's first pass at 1,414 violations, 1,344 in the spine (9c8a456), the ECO's global route at 4,191 overflow after 60 rounds, so no ECO database (638af7c); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-twelfth.rst | open |
-| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -142.0 ps after the tree, -276.3 ps at global route before repair (9c8a456), -150.3 ps after the ECO's repair on merged parasitics (638af7c, no database); netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Hold at FF, top | no negative slack | netlist of ccc42d0: -8.5 ps after the tree, -97.3 ps at global route before repair (9c8a456), +10.0 ps after the ECO's hold repair on merged parasitics with 3,570 hold cells (638af7c, no database); netlist before, base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
-| Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 45 of 60 rounds (9c8a456); 10,467 after 20 rounds on the tree database (trial of 6d45df3), 0 after 34 of 60 in the trial of 9c8a456; the ECO's full reroute after its edits: 4,191 after 60 rounds, round the keep-out (638af7c); the RTL before the change: 0 with 20 rounds | runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-thirteenth.rst | open: met at the routing stage, not in the ECO |
-| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst | open |
+| Top sign-off, base | SIGNOFF PASS | no final database on the new outline; the netlist of ccc42d0 is laid out again: placed at 50.54%, -45.6 ps; with the tree of 62fdfef -144.9 ps after the tree, routing stage's global route without overflow after 15 rounds, its detailed route's first pass at 1,125 violations; the ECO's global route at 5,304 overflow after 60 rounds, so no ECO database (62fdfef); with the tree of 9c8a456 -142.0 ps after the tree, global route without overflow after 45 rounds, first pass at 1,414 violations, 1,344 in the spine (9c8a456), the ECO's global route at 4,191 overflow after 60 rounds, so no ECO database (638af7c); before the RTL change the ECO routes clean (96628b7), the fix stage's route stops at 9 violations in the spine (5646bd8) | runs/route-sixteenth.rst, runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-twelfth.rst | open |
+| Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed; tree of 62fdfef: -144.9 ps after the tree, -184.2 ps at global route before repair, -200.0 ps after the ECO's repair on merged parasitics (no database); tree of 9c8a456: -142.0 ps after the tree, -276.3 ps at global route before repair (9c8a456), -150.3 ps after the ECO's repair on merged parasitics (638af7c, no database); netlist before: base on its own extracted wires: ECO -215.6 ps (96628b7), ECO on merged parasitics -153.8 ps (trial), fix stage -237.1 ps with TNS halved (5646bd8); -128.1 ps at global route; narrow on the final partition views: -37.9 ps placed, -156.3 ps at global route on the tree hook of the branch narrow-tree (f73118d) | runs/route-sixteenth.rst, runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Hold at FF, top | no negative slack | netlist of ccc42d0: tree of 62fdfef: -9.9 ps after the tree, -25.3 ps at global route before repair, +10.0 ps after the ECO's hold repair on merged parasitics (no database); tree of 9c8a456: -8.5 ps after the tree, -97.3 ps at global route before repair (9c8a456), +10.0 ps after the ECO's hold repair on merged parasitics with 3,570 hold cells (638af7c, no database); netlist before, base on its own extracted wires: ECO -52.3 ps (96628b7), ECO on merged parasitics -68.0 ps (trial), fix stage -48.3 ps (5646bd8); -56.0 ps at global route; narrow -108.9 ps at global route (f73118d, branch narrow-tree) | runs/route-sixteenth.rst, runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-eighth.rst, runs/route-tenth.rst, runs/route-twelfth.rst | open |
+| Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 15 of 60 rounds with the tree of 62fdfef, the ECO's full reroute after its edits 5,304 after 60 rounds; 0 after 45 of 60 rounds with the tree of 9c8a456; 10,467 after 20 rounds on the tree database (trial of 6d45df3), 0 after 34 of 60 in the trial of 9c8a456; the ECO's full reroute after its edits: 4,191 after 60 rounds, round the keep-out (638af7c), 4,357 with the delay cells (0c06961); the RTL before the change: 0 with 20 rounds | runs/route-sixteenth.rst, runs/route-fifteenth.rst, runs/route-fourteenth.rst, runs/route-thirteenth.rst | open: met at the routing stage, not in the ECO |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7, and of 62fdfef, whose registers come at 531.2 to 627.9 ps at SS on the routing stage's extracted wires), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec and again at 7b17a47) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst, runs/route-sixteenth.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
@@ -162,21 +153,26 @@ freeze).
 
 signoff/pending lists every open item with its figure. In short:
 
-- The top's netlist of ccc42d0 has to be repaired, routed clean and signed off. Its routing
-  stage's global route ends without overflow after 45 of the 60 rounds that the flow now
-  allows (9c8a456), at -276.3 ps setup and -97.3 ps hold before any repair, and its first
-  detailed pass leaves 1,414 violations, nearly all on M2 and M4 in the spine, 899 of them
-  between x = 200 and 240 um, beside column 1's drain pins east of the keep-out
-  (runs/route-fourteenth.rst). Its ECO (638af7c) repaired to -150.3 ps on merged parasitics
-  and stopped when its global route ended at 4,191 overflow after 60 rounds, round the keep-out,
-  after its edits had added 4,710 cells, 3,570 of them hold cells (runs/route-fifteenth.rst);
-  which of its edits to leave out or move has not been tried. Its fix and final stages have not
-  run. Its projection adds a
-  near-critical path, the interpolation cycle into ``u_projection.scale`` (-26.9 ps at
-  placement), beside the adder tree's carry chains. The SLVT share of the top and of the whole
-  design on final netlists waits for that layout.
-- The rounds that the top's global route needs depend on the thread count: 34 at 4 threads and
-  45 at 8, both within the 60 allowed. The narrow top has not been routed with the new setting.
+- The top's netlist of ccc42d0 has to be repaired, routed clean and signed off. With the tree
+  stage of 62fdfef its routing stage's global route ends without overflow after 15 rounds, at
+  -184.2 ps setup and -25.3 ps hold before any repair, and its first detailed pass leaves 1,125
+  violations (runs/route-sixteenth.rst). Its ECO repaired on merged
+  parasitics to -200.0 ps setup and +10.0 ps hold, then stopped when its global route ended at
+  5,304 overflow after 60 rounds, most of it on M6 beside the keep-out's east edge, where the
+  two-dimensional route had left 236. Its fix and final stages
+  have not run. The ECO's hold repair with the delay cells also resizes cells, and setup TNS on
+  merged parasitics grew with it (-772.2 to -7,559.1 ps); which paths lost it was not read. Its
+  projection adds a near-critical path, the interpolation cycle into ``u_projection.scale``
+  (-26.9 ps at placement), beside the adder tree's carry chains. The SLVT share of the top and
+  of the whole design on final netlists waits for that layout.
+- The rounds that the top's global route needs depend on the tree and the thread count: 15 with
+  the tree of 62fdfef at 8 threads, 34 and 45 with the tree of 9c8a456 at 4 and 8. The narrow top
+  has not been routed with the new settings, and its tree stage on main stops at the partition
+  pins' match (14.6 ps).
+- flow/iora_pue/hooks/shared_hold_cells.tcl says in its header that the ECO and fix hooks source
+  it; the tree hook sources it too since 62fdfef. The header was left so, since the tree stage
+  counts that file among its inputs and a change would call for the tree, routing stage and ECO
+  again.
 - The global router's region adjustments wrap on blocked gcells, as read from its source
   (GRT-0114, 65 warnings with the top's channel adjustments, 30 with the regions on whole
   gcells), so some blocked gcells in and beside the channels count as free in its
