@@ -63,7 +63,7 @@
       "+test=reset_both",
       "+test=regs",
       "+test=disabled+timeout",
-      "+test=blockerr",
+      "+test=blockerr+model_fault",
       "+test=edge256+projection_range",
       "+test=fullscale+saturation",
       "+test=holdoff+cut",

@@ -83,6 +83,11 @@ forward           N = 2, full-range random spectra; every block on every carrier
 projection_range  N = 8, S_r = 4, S_m = 0; every beat carries X_x = E_x = -128 - 128j, so every
                   accumulator's xx.re saturates, pa.re = -32768 and n = 2^30, and every monitor
                   word must be a = -1.0 (0x000000000000C000) with ``MODEL_FAULT`` clear
+model_fault       N = 1, S_m = 0, S_r = 15; the first pass turns every bin's model away from the
+                  identity. The second cancels a in 61 bins (0 to 3, 200 to 207, 255 and every bin
+                  5k + 2), whose norm falls below 0.5, so they must return the identity and set
+                  ``MODEL_FAULT``, while the bins between them turn further; 50 of the 61 follow a
+                  bin without a fault. The third has no gradient and shows the stored model
 ================  ===================================================================================
 
 The model's unit tests also cover a small sustained rotation that the shared model must track,
@@ -122,7 +127,8 @@ regs                      the register map: reset values, read and write, byte s
 disabled                  the disabled set (partition only)
 timeout                   the timeout set (partition only)
 disabled+timeout          the disabled set, then the timeout set after a core reset (top only)
-blockerr                  the blockerr set and its status bits
+blockerr                  the blockerr set and its status bits (partition only)
+blockerr+model_fault      the blockerr set, then the model_fault set after a core reset (top only)
 edge256                   the edge256 set (partition only)
 edge256+projection_range  the edge256 set, then the projection_range set after a core reset (top only)
 fullscale+saturation      the fullscale set, then the saturation set after a core reset
@@ -193,7 +199,30 @@ part   13      ``pue_carrier_ctrl.sv:124``, the next value of               stra
                ``long_armed`` stuck at 1 outside reset
 top    12      ``pue_clock_gate.sv:10``, ``scan_en`` inverted at the SE      equivalent, see below
                pin of ``u_carrier4.u_pass_gate``
+top    n/a     ``pue_projection.sv:208``, the identity's assignment to      model_fault set
+               ``result`` removed, so a bin whose norm is below 0.5
+               keeps the result of the cycle before
 =====  ======  ===========================================================  =======================
+
+The last mutant is not in sign-off's sample, so it has no number. With it, all 16 items of the
+top's bench passed at commit 21bf44f, before the model_fault set.
+
+Identity after a fault
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a norm below 0.5 the projection must return the identity and set ``MODEL_FAULT`` (the
+specification, Shared model update). Its result register loads in every cycle, so without the
+assignment a faulting bin keeps the result of the bin before it, and ``MODEL_FAULT`` is still set.
+The earlier sets and runs could not show this. The regs run's fault pass faults in every bin,
+starting from the identity model, so the kept result was the identity as well. No pass of
+the fullscale set faults: its third pass adds carrier 0 alone to a model of a = -1.0, and the
+norm is about 1.56.
+
+In the model_fault set's second pass, 50 faulting bins follow a bin whose result is not the
+identity. With the mutant, the run blockerr+model_fault fails at the first of them, bin 7 of the
+set's second pass, on the monitor word and on the tap word of every carrier. The model test
+``test_model_fault_tells_a_kept_result_apart`` shows the same on the model: a projection that
+keeps its last result differs in the monitor word of each of the 50 bins, and in the third pass.
 
 Tap saturation
 ~~~~~~~~~~~~~~

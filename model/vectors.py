@@ -326,7 +326,8 @@ def fullscale(lanes):
     for source in sources:
         source.blocks(case.beats, case.cycle0(1) + pue.RESUME_CYCLE, needed)
 
-    # carrier 0 alone, so the smaller sum drives the norm below 0.5
+    # Carrier 0 alone adds an eighth of the earlier sums to a model of a = -1.0, so the norm is
+    # about 1.56 and no bin faults.
     sources[0].blocks(case.beats, case.cycle0(2) + pue.RESUME_CYCLE, needed)
     return case
 
@@ -341,6 +342,79 @@ def projection_range(lanes):
                 case.beats.append(pue.Beat(cycle, carrier, index == 0, index, XX_BEAT))
                 cycle += 1
     return case
+
+
+# Bins whose second pass brings the norm below 0.5: runs at the start and end of the pass and in
+# the middle, and single bins between bins that do not fault.
+FAULT_BINS = frozenset([0, 1, 2, 3, 255] + list(range(200, 208))
+                       + [bin for bin in range(pue.BINS) if bin % 5 == 2])
+FAULT_STEP = 0x0000000F                # S_m = 0, no leak, S_r = 15, so the taps follow the model
+
+
+def bin_beat(words):
+    """One beat from the 64-bit words of the two bins that its index carries."""
+    return lambda index: words[2 * index] | words[2 * index + 1] << 64
+
+
+# X_x = -128, X_y = 0, E_x = p j and E_y = q give S_xx = -128 p j and S_yx = -128 q, so with
+# S_m = 0 the projection's input is a + p/256 j and b + q/256 (1.0 is 16384).
+def rotation_word(rng, spread):
+    p = rng.randint(-spread, spread)
+    q = rng.randint(-spread, spread)
+    return pue.join_bin((-128, 0), ZERO, (0, p), (q, 0))
+
+
+# X_x = X_y = -128, E_x = -a/128 and E_y = -conj(a)/128 give S_xx = S_xy = a and
+# S_yy = S_yx = conj(a), so with S_m = 0 the projection's input is a - a = 0 and b unchanged,
+# to within the rounding of a/128.
+def cancel_word(a):
+    e_re = -round(a[0] / 128)
+    e_im = -round(a[1] / 128)
+    return pue.join_bin((-128, 0), (-128, 0), (e_re, e_im), (e_re, -e_im))
+
+
+def send_words(case, words, cycle):
+    beat = bin_beat(words)
+    for carrier in range(pue.CARRIERS):
+        start = cycle + 2 * carrier
+        for block in range(case.needed(1)):
+            for index in range(pue.BEATS):
+                case.beats.append(pue.Beat(start, carrier, index == 0, index, beat(index)))
+                start += 1
+
+
+# Pass 1 turns every bin's model away from the identity, the bins of FAULT_BINS by less, so that
+# their b stays small. Pass 2 cancels a in the bins of FAULT_BINS, so their norm falls below 0.5
+# and they must return the identity, while every other bin turns a little further. Pass 3 has no
+# gradient and shows the stored model. A projection that keeps its last result for a faulting bin
+# returns the bin before's model instead, which is not the identity.
+def model_fault(lanes):
+    rng = random.Random(23)
+    case = Case('model_fault', lanes, [(pue.BLOCKS, 0), (pue.STEP, FAULT_STEP)])
+    words = [rotation_word(rng, 40 if bin in FAULT_BINS else 127) for bin in range(pue.BINS)]
+    send_words(case, words, 0)
+    cycle0 = case.cycle0(1)
+    model = [pue.unpack_model(word) for word in case.engine.passes[0].monitor]
+    words = [cancel_word(model[bin][0]) if bin in FAULT_BINS else rotation_word(rng, 24)
+             for bin in range(pue.BINS)]
+    send_words(case, words, cycle0 + pue.RESUME_CYCLE)
+    cycle0 = case.cycle0(2)
+    send_words(case, [0] * pue.BINS, cycle0 + pue.RESUME_CYCLE)
+    case.cycle0(3)
+    assert fault_bins(case.engine) == [set(), FAULT_BINS, set()]
+    return case
+
+
+def fault_bins(engine):
+    """The bins of each pass whose projection input has a norm below 0.5."""
+    model = [(pue.IDENTITY, pue.ZERO)] * pue.BINS
+    shift = engine.settings[pue.STEP] >> 16 & 0xF
+    faults = []
+    for run in engine.passes:
+        faults.append({bin for bin in range(pue.BINS)
+                       if pue.project(*model[bin], run.totals[bin], shift)[2]})
+        model = [pue.unpack_model(word) for word in run.monitor]
+    return faults
 
 
 # xy term alone, large and with a negative imaginary part
@@ -469,7 +543,7 @@ def forward(lanes):
 
 
 SETS = [workload, disabled, timeout, blockerr, edge256, fullscale, saturation, holdoff, terms, cut,
-        forward, projection_range]
+        forward, projection_range, model_fault]
 
 
 # MARGINS

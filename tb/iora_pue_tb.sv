@@ -2130,9 +2130,9 @@ module iora_pue_tb;
 
     if (test_name == "workload") begin
       run_set("workload", 1'b1);
-    end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale" || test_name == "projection_range") begin
+    end else if (test_name == "disabled" || test_name == "timeout" || test_name == "blockerr" || test_name == "edge256" || test_name == "fullscale" || test_name == "projection_range" || test_name == "model_fault") begin
       run_set(test_name, 1'b0);
-    end else if (test_name == "holdoff+cut" || test_name == "terms+forward" || test_name == "fullscale+saturation" || test_name == "disabled+timeout" || test_name == "edge256+projection_range") begin
+    end else if (test_name == "holdoff+cut" || test_name == "blockerr+model_fault" || test_name == "terms+forward" || test_name == "fullscale+saturation" || test_name == "disabled+timeout" || test_name == "edge256+projection_range") begin
       run_sets(test_name);
     end else if (test_name == "reset_core") begin
       run_reset_core();

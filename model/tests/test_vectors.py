@@ -234,3 +234,57 @@ def test_blockerr_beats_before_the_first_block_set_nothing(monkeypatch):
 
     monkeypatch.setattr(pue.Carrier, '__init__', armed_from_reset)
     assert case.play().read(pue.ERR_LONG) == 0x84
+
+
+def test_model_fault_faults_where_planned():
+    case = vectors.model_fault(2)
+    engine = case.play()
+    assert vectors.check_margins(case, engine) == []
+    assert vectors.fault_bins(engine) == [set(), vectors.FAULT_BINS, set()]
+    assert [run.fault for run in engine.passes] == [False, True, False]
+    assert engine.read(pue.MODEL_FAULT) == 1
+    identity = pue.model_word(pue.IDENTITY, pue.ZERO)
+    first, second, third = engine.passes
+    assert identity not in first.monitor
+    for bin in range(pue.BINS):
+        faulted = bin in vectors.FAULT_BINS
+        assert (second.monitor[bin] == identity) == faulted
+        assert (third.monitor[bin] == identity) == faulted
+
+    # the fault bins that follow a bin without a fault, and so a result other than the identity
+    after = [bin for bin in vectors.FAULT_BINS if bin > 0 and bin - 1 not in vectors.FAULT_BINS]
+    assert len(after) == 50
+
+
+def test_fault_bins_of_a_set_without_a_fault():
+    case = vectors.fullscale(2)
+    engine = case.play()
+    assert vectors.fault_bins(engine) == [set(), set(), set()]
+    assert not any(run.fault for run in engine.passes)
+
+
+# A projection that keeps its last result for a faulting bin, instead of the identity.
+def test_model_fault_tells_a_kept_result_apart(monkeypatch):
+    case = vectors.model_fault(2)
+    engine = case.play()
+    project = pue.project
+    kept = [(pue.IDENTITY, pue.ZERO)]
+
+    def keep_last(a, b, total, model_shift):
+        a, b, fault = project(a, b, total, model_shift)
+        if fault:
+            a, b = kept[0]
+        kept[0] = (a, b)
+        return a, b, fault
+
+    monkeypatch.setattr(pue, 'project', keep_last)
+    other = case.play()
+    assert other.passes[0].monitor == engine.passes[0].monitor
+    assert other.read(pue.MODEL_FAULT) == 1
+    differ = {bin for bin in range(pue.BINS)
+              if other.passes[1].monitor[bin] != engine.passes[1].monitor[bin]}
+    # What a kept result holds at the pass's first bins depends on the cycles before the pass.
+    after = {bin for bin in vectors.FAULT_BINS if bin > 0 and bin - 1 not in vectors.FAULT_BINS}
+    assert after <= differ <= vectors.FAULT_BINS
+    assert other.passes[1].taps != engine.passes[1].taps
+    assert other.passes[2].monitor != engine.passes[2].monitor
