@@ -592,9 +592,11 @@ are the top's reset distribution (Reset distribution), made for the placed top's
 the AXI slave's wait for the write address, made for the axi_order run; and the projection's
 reciprocal square root and the AXI slave's reset synchronizers (6728790), made for the
 projection_range and reset_handshake runs. At the freeze the benches cover 100% of the
-partition's lines (266) and branches (84). On the RTL of ccc42d0 the top's benches cover 718 of
-727 lines and 249 of 254 branches. The points left are the clamp of the conjugate-pair average
-(rtl/pue_projection.sv, lines 43 to 46), the norm range from 2^32 up (line 147), which only a
-model whose four parts are all -32768 reaches, and the timeout counter holding at its limit
-(rtl/pue_sequencer.sv, line 60). Known and left as it is: the AXI
+partition's lines (266) and branches (84). With the benches of 6c7ec57 the top's cover 718 of
+721 lines and 249 of 251 branches, as counted by sign-off's coverage check, which leaves out 6
+points in constant functions or in code that constants switch off. The points left are the
+norm range from 2^32 up (rtl/pue_projection.sv, lines 148 to 150), which only a model whose
+four parts are all -32768 reaches, and the timeout counter holding at its limit
+(rtl/pue_sequencer.sv, line 60). The check does not list the clamp of the conjugate-pair
+average (rtl/pue_projection.sv, lines 43 to 46). Known and left as it is: the AXI
 slave serves a read that arrives with a write after the write (doc/interface.rst).

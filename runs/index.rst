@@ -204,4 +204,4 @@ route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
 route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst,
 route-thirteenth.rst, route-fourteenth.rst, route-fifteenth.rst, route-sixteenth.rst,
-route-seventeenth.rst.
+route-seventeenth.rst, bench-model-fault.rst.

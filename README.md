@@ -26,7 +26,8 @@ The design is not signed off. The top is being laid out again from the netlist o
 
 - The projection normalizes by interpolating 1/sqrt between 65 table nodes after an even power
   of two, within 2^-13 for every norm it can hold, in seven cycles (bench set
-  projection_range).
+  projection_range). A bin whose norm falls below 0.5 returns the identity whatever the bin
+  before it returned (bench set model_fault, since 6c7ec57).
 - Both resets of the AXI slave pass two-flop synchronizers on ``axi_clk`` without a clear, and
   the ready signals change only at ``axi_clk`` edges (bench run reset_handshake). The sign-off
   crossings check does not follow the output of an asynchronously cleared synchronizer flop, so
@@ -92,7 +93,8 @@ placement of 9c8a456 and the tree stage of 62fdfef:
   centre (72bdbc9) the registers come within 40 ps at SS and 62 ps at FF, and the stage ends
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
-The figures come from the runs named in the table, at the commits named there: the build from
+The figures come from the runs named in the table, at the commits named there: the top's bench,
+coverage and mutant checks and the partition's bench from 6c7ec57, the build from
 an empty folder and the global-route trials of run route-seventeenth from 6652c97 and 7cbbd7d
 (the base partition, the top's placement, tree and routing stage, repeating the figures below),
 the new top netlist's tree stage, routing stage and ECO of run route-sixteenth from 62fdfef (tree and
@@ -140,9 +142,9 @@ freeze).
 | Channels | at most 12 um | spine 7.02 um, channels 0.432 um narrow and 4.32 um base | make check-floorplan | met |
 | Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
 | SLVT share | at most 32% | final netlist: base partition 7.6% (build of 5505024); synthesis: partition 13.3%, top 21.7% (ccc42d0); the top has no final netlist of its current RTL | make slvt-share, runs/projection-reset.rst | open on the top's final netlist |
-| Bench | every run passes on the RTL | 16 of 16 checks at the top (12 runs, with projection_range and reset_handshake), ccc42d0 | sign-off bench check | met |
-| Coverage | 90% of lines and branches | 100% partition; top 98.8% of lines and 98.0% of branches (ccc42d0) | sign-off coverage check, in CI | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30; top 29 of 30 at ccc42d0 (the survivor argued equivalent, doc/verification.rst) | sign-off mutant check | met |
+| Bench | every run passes on the RTL | 16 of 16 checks at the top (12 runs, with projection_range, model_fault and reset_handshake) and 15 of 15 at the partition, 6c7ec57 | sign-off bench check, runs/bench-model-fault.rst | met |
+| Coverage | 90% of lines and branches | 100% partition (ccc42d0); top 99.6% of lines (718 of 721) and 99.2% of branches (249 of 251), 6c7ec57, the same as at 21bf44f | sign-off coverage check, in CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 (ccc42d0); top 29 of 30 and 20 of 20 in control at 6c7ec57 (the survivor argued equivalent). The projection keeping its last result on a fault, a mutant outside the sample, passed every bench before 6c7ec57 and fails the model_fault set since (doc/verification.rst, runs/bench-model-fault.rst) | sign-off mutant check | met |
 | Asynchronous reset outputs | reach only flop D inputs | 0 violations on the top's netlist of ccc42d0 (97 before) | make reset-fanout, in CI | met on the netlist |
 | Four-state simulation | no control output unknown after reset | none | make four-state | met |
 | Scan shift simulation | every chain shifts | narrow partition on the new outline: 4 chains, 4,662 bits, broken copy fails; base partition and tops on the first outline only | runs/route-eighth.rst, runs/route-fifth.rst | open for the tops on the new outline |
