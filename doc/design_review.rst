@@ -366,7 +366,7 @@ laid-out design that changed it.
        360 ps at SS after the stage. The tree builder's branch points in the middle of the
        spine and west strip's box add two stretches of about 240 um, and the balance, made at
        SS, leaves 115 ps at FF.
-     - On the branch narrow-tree: the trim aims at the latest unpadded column and times each
+     - In commit 72bdbc9 (merged at 7669653, taken back at 9278732): the trim aims at the latest unpadded column and times each
        trial on its own parasitics (0.9 ps); every column gets whole pads until the partition
        pins meet a late tree; the hook legalizes before it reads; the tree's inner buffers
        stand at their loads' centre. The registers then come within 40 ps at SS and 62 ps at

@@ -597,6 +597,8 @@ partition's lines (266) and branches (84). With the benches of 6c7ec57 the top's
 points in constant functions or in code that constants switch off. The points left are the
 norm range from 2^32 up (rtl/pue_projection.sv, lines 148 to 150), which only a model whose
 four parts are all -32768 reaches, and the timeout counter holding at its limit
-(rtl/pue_sequencer.sv, line 60). The check does not list the clamp of the conjugate-pair
-average (rtl/pue_projection.sv, lines 43 to 46). Known and left as it is: the AXI
+(rtl/pue_sequencer.sv, line 60). The clamp of the conjugate-pair average
+(rtl/pue_projection.sv, lines 43 to 46) is reached: the fullscale and projection_range sets
+drive the average past the 16-bit range (model test ``test_sets_that_clamp_the_pair_average``),
+and the coverage check does not list those lines. Known and left as it is: the AXI
 slave serves a read that arrives with a write after the write (doc/interface.rst).

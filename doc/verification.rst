@@ -204,8 +204,8 @@ top    n/a     ``pue_projection.sv:208``, the identity's assignment to      mode
                keeps the result of the cycle before
 =====  ======  ===========================================================  =======================
 
-The last mutant is not in sign-off's sample, so it has no number. With it, all 16 items of the
-top's bench passed at commit 21bf44f, before the model_fault set.
+The last mutant is not in sign-off's sample, so it has no number. The model_fault set catches
+it (Identity after a fault).
 
 Identity after a fault
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -213,10 +213,10 @@ Identity after a fault
 For a norm below 0.5 the projection must return the identity and set ``MODEL_FAULT`` (the
 specification, Shared model update). Its result register loads in every cycle, so without the
 assignment a faulting bin keeps the result of the bin before it, and ``MODEL_FAULT`` is still set.
-The earlier sets and runs could not show this. The regs run's fault pass faults in every bin,
-starting from the identity model, so the kept result was the identity as well. No pass of
-the fullscale set faults: its third pass adds carrier 0 alone to a model of a = -1.0, and the
-norm is about 1.56.
+Only a faulting bin that follows a bin with a result other than the identity tells the two
+apart. The regs run's fault pass faults in every bin from the identity model, so there a kept
+result is the identity as well, and no pass of the fullscale set faults: its third pass adds
+carrier 0 alone to a model of a = -1.0, and the norm is about 1.56.
 
 In the model_fault set's second pass, 50 faulting bins follow a bin whose result is not the
 identity. With the mutant, the run blockerr+model_fault fails at the first of them, bin 7 of the
@@ -227,9 +227,9 @@ keeps its last result differs in the monitor word of each of the 50 bins, and in
 Tap saturation
 ~~~~~~~~~~~~~~
 
-No earlier set drove a tap to its positive rail through the imaginary part of a tap that carries
-``b.im``. The fullscale set saturates the accumulators, but its beats give real gradients only.
-The saturation set drives the xy term alone with a large negative imaginary gradient at
+Only the saturation set drives a tap to its positive rail through the imaginary part of a tap
+that carries ``b.im``. The fullscale set saturates the accumulators, but its beats give real
+gradients only. The saturation set drives the xy term alone with a large negative imaginary gradient at
 ``S_r = 0``, so the xy residual's imaginary part saturates at +32767 in the first pass and the
 projection turns ``b.im`` positive. Their sum is above 32767, and tap xy's imaginary part must
 read +2047. With the mutant the same taps read 0, and the bench's tap compare fails.

@@ -288,3 +288,26 @@ def test_model_fault_tells_a_kept_result_apart(monkeypatch):
     assert after <= differ <= vectors.FAULT_BINS
     assert other.passes[1].taps != engine.passes[1].taps
     assert other.passes[2].monitor != engine.passes[2].monitor
+
+
+# The conjugate-pair average passes the 16-bit range, and so is clamped, in the fullscale and
+# projection_range sets, which the top's bench runs; the workload set stays inside it.
+def test_sets_that_clamp_the_pair_average(monkeypatch):
+    average = pue.average
+    clamped = []
+
+    def counted(m11, m12, m21, m22):
+        raw = [(m11[0] + m22[0]) >> 1, (m11[1] - m22[1]) >> 1,
+               (m21[0] - m12[0]) >> 1, (m21[1] + m12[1]) >> 1]
+        clamped.append(sum(not pue.fits(value, 16) for value in raw))
+        return average(m11, m12, m21, m22)
+
+    monkeypatch.setattr(pue, 'average', counted)
+    counts = {}
+    for build in (vectors.fullscale, vectors.projection_range, vectors.workload):
+        clamped.clear()
+        build(2).play()
+        counts[build.__name__] = sum(clamped)
+    assert counts['fullscale'] > 0
+    assert counts['projection_range'] > 0
+    assert counts['workload'] == 0

@@ -27,7 +27,7 @@ The design is not signed off. The top is being laid out again from the netlist o
 - The projection normalizes by interpolating 1/sqrt between 65 table nodes after an even power
   of two, within 2^-13 for every norm it can hold, in seven cycles (bench set
   projection_range). A bin whose norm falls below 0.5 returns the identity whatever the bin
-  before it returned (bench set model_fault, since 6c7ec57).
+  before it returned (bench set model_fault).
 - Both resets of the AXI slave pass two-flop synchronizers on ``axi_clk`` without a clear, and
   the ready signals change only at ``axi_clk`` edges (bench run reset_handshake). The sign-off
   crossings check does not follow the output of an asynchronously cleared synchronizer flop, so
@@ -86,7 +86,7 @@ placement of 9c8a456 and the tree stage of 62fdfef:
   violations, its database at -237.1 ps and -48.3 ps on its own wires. No final database or
   sign-off yet.
 - Narrow top: placed on the narrow partition's final views at 54.71% and -37.9 ps (cda98ec).
-  On the tree hook of the branch narrow-tree: partition pins within 0.9 ps after the pad trim,
+  On the tree hook of 72bdbc9 (merged into main at 7669653 and taken back at 9278732): partition pins within 0.9 ps after the pad trim,
   whole pads on every column where the register tree comes later than the partitions need, and
   arrivals read on a legal placement (f73118d: -53.2 ps and -120.9 ps after the tree, global
   route at 0 overflow, -156.3 ps and -108.9 ps); with the tree's inner buffers at their loads'
@@ -127,7 +127,7 @@ freeze).
 | Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -144.9 ps after the tree, -184.2 ps at the routing stage's global route before repair, -200.0 ps after the ECO's repair on merged parasitics (62fdfef, no ECO database), -140.8 ps with the repeaters clear of the keep-out (7cbbd7d, its global route not ended); netlist before 6728790: -215.6 ps on the clean ECO's own extracted wires (96628b7), -237.1 ps after its fix stage (5646bd8) | runs/route-seventeenth.rst, runs/route-sixteenth.rst, runs/route-twelfth.rst | open |
 | Hold at FF, top | no negative slack | netlist of ccc42d0: -9.9 ps after the tree, -25.3 ps at the routing stage's global route before repair, +10.0 ps after the ECO's hold repair on merged parasitics (62fdfef, no ECO database, and again at 7cbbd7d, its global route not ended); netlist before 6728790: -52.3 ps on the clean ECO's own extracted wires (96628b7), -48.3 ps after its fix stage (5646bd8) | runs/route-seventeenth.rst, runs/route-sixteenth.rst, runs/route-twelfth.rst | open |
 | Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 15 of 60 rounds; the ECO's full reroute after its edits 5,304 after 60 rounds (62fdfef); on the tree database the ECO's edits alone 6,700 after 60 rounds, and 0 after 25 with the repeaters 20 um clear of the keep-out (7cbbd7d) | runs/route-seventeenth.rst, runs/route-sixteenth.rst | open: met at the routing stage and for the ECO's edits in a trial, not yet in the ECO |
-| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7, and of 62fdfef, whose registers come at 531.2 to 627.9 ps at SS on the routing stage's extracted wires), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, branch narrow-tree; 14.6 ps and a stop at cda98ec and again at 7b17a47) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst, runs/route-sixteenth.rst | open |
+| Top clock tree | partition pins within 8 ps | base within 2.5 ps after the pad trim (tree stage of 45915d7, and of 62fdfef, whose registers come at 531.2 to 627.9 ps at SS on the routing stage's extracted wires), 87.8 ps apart at SS on the ECO's extracted wires (4073ac4); narrow 0.9 ps after the trim, 0.2 ps at SS and 17.4 ps at FF after its late-tree pads (72bdbc9, taken back at 9278732; 14.6 ps and a stop at cda98ec and again at 7b17a47) | runs/route-eighth.rst, runs/route-tenth.rst, runs/route-eleventh.rst, runs/route-sixteenth.rst | open |
 | Flat timing, routed top | no negative slack | not run on the new outline | -- | open |
 | Update loop | at most 22 cycles | 20 | bench workload | met |
 | Pass length | at most 256 cycles | 256 | bench workload | met |
@@ -143,8 +143,8 @@ freeze).
 | Keep-out | 30 x 30 um at 35% width, half height, empty | 11.49 um deep into the column-1 partitions, blocked on every layer | make check-floorplan | met |
 | SLVT share | at most 32% | final netlist: base partition 7.6% (build of 5505024); synthesis: partition 13.3%, top 21.7% (ccc42d0); the top has no final netlist of its current RTL | make slvt-share, runs/projection-reset.rst | open on the top's final netlist |
 | Bench | every run passes on the RTL | 16 of 16 checks at the top (12 runs, with projection_range, model_fault and reset_handshake) and 15 of 15 at the partition, 6c7ec57 | sign-off bench check, runs/bench-model-fault.rst | met |
-| Coverage | 90% of lines and branches | 100% partition (ccc42d0); top 99.6% of lines (718 of 721) and 99.2% of branches (249 of 251), 6c7ec57, the same as at 21bf44f | sign-off coverage check, in CI | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 (ccc42d0); top 29 of 30 and 20 of 20 in control at 6c7ec57 (the survivor argued equivalent). The projection keeping its last result on a fault, a mutant outside the sample, passed every bench before 6c7ec57 and fails the model_fault set since (doc/verification.rst, runs/bench-model-fault.rst) | sign-off mutant check | met |
+| Coverage | 90% of lines and branches | 100% partition (ccc42d0); top 99.6% of lines (718 of 721) and 99.2% of branches (249 of 251), 6c7ec57 | sign-off coverage check, in CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 (ccc42d0); top 29 of 30 and 20 of 20 in control at 6c7ec57 (the survivor argued equivalent). The projection keeping its last result on a fault, a mutant outside the sample, fails the model_fault set (doc/verification.rst, runs/bench-model-fault.rst) | sign-off mutant check | met |
 | Asynchronous reset outputs | reach only flop D inputs | 0 violations on the top's netlist of ccc42d0 (97 before) | make reset-fanout, in CI | met on the netlist |
 | Four-state simulation | no control output unknown after reset | none | make four-state | met |
 | Scan shift simulation | every chain shifts | narrow partition on the new outline: 4 chains, 4,662 bits, broken copy fails; base partition and tops on the first outline only | runs/route-eighth.rst, runs/route-fifth.rst | open for the tops on the new outline |
@@ -175,8 +175,8 @@ signoff/pending lists every open item with its figure. In short:
   (13,164), so the channels' M5 overflow does not come from the wrap (runs/route-thirteenth.rst).
 - The sign-off crossings check does not follow the output of an asynchronously cleared
   synchronizer flop; ``make reset-fanout`` stands in for it (pending row reset_crossings).
-- The bench does not reach the top of the projection's norm range (2^32) or the clamp of the
-  conjugate-pair average (doc/spec.rst, RTL freeze).
+- The bench does not reach the top of the projection's norm range (2^32) (doc/spec.rst, RTL
+  freeze).
 - Before the RTL change, the base top's fix stage: its detailed route stops at 9 violations after 20 iterations, 8 of
   them shorts and end-of-line keep-outs within 3 um of (114, 113) um in the spine, where its
   buffers crowd in, and 1 beside the keep-out (5646bd8). The base top has no final database,
@@ -194,7 +194,7 @@ signoff/pending lists every open item with its figure. In short:
   leaves; the narrow partition's clock leaf ECO mends the two far registers whose slew passed
   60 ps at SS, not the cause.
 - The narrow top's tree stage: the changes that make it meet the partition pins' match and
-  shorten its register tree stand on the branch narrow-tree (72bdbc9). Merged into main, they
+  shorten its register tree stand in commit 72bdbc9, which no branch holds now. Merged into main (7669653), they
   balanced the base top's registers only to 377 to 480 ps and its global route read -142.0 ps
   and -115.3 ps (against -128.1 ps and -56.0 ps), so the merge was taken back (9278732). The
   partition pins are matched at SS only (17.4 ps apart at FF).
