@@ -108,6 +108,10 @@ route-seventeenth iora_pue base   (52)        global rt.   --         --        
 route-seventeenth iora_pue base   (53)        global rt.   --         --        --      9,507           --     --
 route-seventeenth iora_pue base   7cbbd7d     global rt.   --         --        --      0 (54)          --     --
 route-seventeenth iora_pue base   7cbbd7d     ECO (55)     -140.8     -3,332.7  +10.0   --              --     --
+route-eighteenth pue_carrier b.  e58a895     final        +16.6      0         --      0               0      57.31%
+route-eighteenth iora_pue base    e58a895     tree         -144.9     -1,252.8  -9.9    --              --     50.69%
+route-eighteenth iora_pue base    e58a895     global rt.   -184.2     -3,222.8  -25.3   0 (56)          --     50.69%
+route-eighteenth iora_pue base    e58a895     routed (39)  --         --        --      0               1125   50.69%
 ================================  ==========  ===========  =========  ========  ======  ==============  =====  ==============
 
 (1) Register to register with no wires. (2) Placed with partition views one netlist older.
@@ -198,10 +202,12 @@ the repeaters 20 um clear of the keep-out (the hook of 7cbbd7d); 25 rounds.
 (55) make eco at 7cbbd7d on the routing stage of (48), 6 threads: the repair's figures on merged
 parasitics after the hold repair; its global route had not ended after 36 of 60 rounds when
 the record was written.
+(56) Built again from an empty build folder at e58a895, with the figures of run route-seventeenth;
+15 of 60 rounds at 11 threads, 15 min 37 s.
 
 Records: synth-first.rst, place-first.rst, route-first.rst, route-second.rst, route-third.rst,
 route-fourth.rst, route-fifth.rst, correlation.rst, outline.rst,
 reset.rst, route-sixth.rst, route-seventh.rst, route-eighth.rst, route-ninth.rst,
 route-tenth.rst, route-eleventh.rst, route-twelfth.rst, projection-reset.rst,
 route-thirteenth.rst, route-fourteenth.rst, route-fifteenth.rst, route-sixteenth.rst,
-route-seventeenth.rst, bench-model-fault.rst.
+route-seventeenth.rst, bench-model-fault.rst, route-eighteenth.rst.

@@ -36,12 +36,13 @@ The design is not signed off. The top is being laid out again from the netlist o
   reported against the requirements' figure of about 19,000 cells.
 
 The top's layout of the netlist of ccc42d0 has not finished. Built again from an empty build
-folder at 6652c97, every stage repeated its figures (runs/route-seventeenth.rst). On the
-placement of 9c8a456 and the tree stage of 62fdfef:
+folder at 6652c97 (runs/route-seventeenth.rst) and again at e58a895 up to its routing stage
+(runs/route-eighteenth.rst), every stage repeated its figures. On the placement of 9c8a456 and
+the tree stage of 62fdfef:
 
 - The routing stage's global route ends without overflow after 15 of 60 rounds, at -184.2 ps
   setup and -25.3 ps hold before repair, and its detailed route's first pass leaves 1,125
-  violations. On its extracted wires the registers' clock pins come at 531.2 to 627.9 ps at SS
+  violations (1,125 again at e58a895, 11 threads). On its extracted wires the registers' clock pins come at 531.2 to 627.9 ps at SS
   (runs/route-sixteenth.rst).
 - The ECO stopped at its global route (5,304 overflow after 60 rounds at 62fdfef). The cause is
   its repeaters on the scan port chains. The ECO's edits alone, made on the tree database, end
@@ -52,8 +53,11 @@ placement of 9c8a456 and the tree stage of 62fdfef:
   gradient pins (62 a partition within 10.4 um east of it) and their buses leave no spare track.
 - Since 7cbbd7d the repeaters stand at least 20 um clear of the keep-out in x, and the same edits
   route without overflow after 25 rounds. The ECO with that change repaired to -140.8 ps setup
-  and +10.0 ps hold on merged parasitics (-200.0 ps at 62fdfef), and its global route, with the
-  hold cells as well, had not converged after 36 of 60 rounds when these figures were written.
+  and +10.0 ps hold on merged parasitics (-200.0 ps at 62fdfef). Its global route, with the
+  hold cells as well, had not converged after 36 of 60 rounds when that run's figures were
+  written, and the run ended with the session, so whether the ECO routes is not known. The
+  ECO has not run since: the build of e58a895 reached the end of its routing stage too late
+  for it.
 - So the top has no ECO, fix or final database of its current netlist, and no sign-off, flat
   timing, scan shift simulation or SLVT share of it. The last top layout with a clean detailed
   route is the ECO database of 96628b7 on the new outline (runs/route-twelfth.rst), whose
@@ -94,7 +98,9 @@ placement of 9c8a456 and the tree stage of 62fdfef:
   at -42.8 ps setup and +9.9 ps hold (runs/route-tenth.rst).
 
 The figures come from the runs named in the table, at the commits named there: the top's bench,
-coverage and mutant checks and the partition's bench from 6c7ec57, the build from
+coverage and mutant checks and the partition's bench from 6c7ec57, the build from an empty
+folder at e58a895 (run route-eighteenth, repeating the figures of the partition and of the top's
+placement, tree and global route), the build from
 an empty folder and the global-route trials of run route-seventeenth from 6652c97 and 7cbbd7d
 (the base partition, the top's placement, tree and routing stage, repeating the figures below),
 the new top netlist's tree stage, routing stage and ECO of run route-sixteenth from 62fdfef (tree and
@@ -123,7 +129,7 @@ freeze).
 | Core clock at SS, routed, partition | 1.0 GHz | +16.6 ps base (flow), +28.0 ps narrow (sign-off; +27.4 ps in the flow) | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Hold at FF, routed, partition | no negative slack | +8.9 ps base (flow), +8.9 ps narrow (sign-off; +8.7 ps in the flow), new outline | runs/route-seventh.rst, runs/route-eighth.rst | met |
 | Flow timing against sign-off | agree | within 0.8 ps at SS and FF on the base partition of e524576 (was 11.7 ps) | runs/correlation.rst | met |
-| Top sign-off, base | SIGNOFF PASS | not run: no final database of the netlist of ccc42d0. Its routing stage's first detailed pass leaves 1,125 violations, and its ECO stopped at its global route (62fdfef); the ECO with the repeaters clear of the keep-out (7cbbd7d) has not finished. The last clean top route, the ECO of 96628b7, is of the netlist before 6728790 | runs/route-seventeenth.rst, runs/route-sixteenth.rst, runs/route-twelfth.rst | open |
+| Top sign-off, base | SIGNOFF PASS | not run: no final database of the netlist of ccc42d0. Its routing stage's first detailed pass leaves 1,125 violations, and its ECO stopped at its global route (62fdfef); the ECO with the repeaters clear of the keep-out (7cbbd7d) has not finished. Built again at e58a895 to the end of its routing stage, the ECO not run. The last clean top route, the ECO of 96628b7, is of the netlist before 6728790 | runs/route-eighteenth.rst, runs/route-seventeenth.rst, runs/route-sixteenth.rst, runs/route-twelfth.rst | open |
 | Core clock at SS, top | 1.0 GHz | netlist of ccc42d0: -45.6 ps placed, -144.9 ps after the tree, -184.2 ps at the routing stage's global route before repair, -200.0 ps after the ECO's repair on merged parasitics (62fdfef, no ECO database), -140.8 ps with the repeaters clear of the keep-out (7cbbd7d, its global route not ended); netlist before 6728790: -215.6 ps on the clean ECO's own extracted wires (96628b7), -237.1 ps after its fix stage (5646bd8) | runs/route-seventeenth.rst, runs/route-sixteenth.rst, runs/route-twelfth.rst | open |
 | Hold at FF, top | no negative slack | netlist of ccc42d0: -9.9 ps after the tree, -25.3 ps at the routing stage's global route before repair, +10.0 ps after the ECO's hold repair on merged parasitics (62fdfef, no ECO database, and again at 7cbbd7d, its global route not ended); netlist before 6728790: -52.3 ps on the clean ECO's own extracted wires (96628b7), -48.3 ps after its fix stage (5646bd8) | runs/route-seventeenth.rst, runs/route-sixteenth.rst, runs/route-twelfth.rst | open |
 | Global route of the top | no overflow | netlist of ccc42d0: 0 at the routing stage after 15 of 60 rounds; the ECO's full reroute after its edits 5,304 after 60 rounds (62fdfef); on the tree database the ECO's edits alone 6,700 after 60 rounds, and 0 after 25 with the repeaters 20 um clear of the keep-out (7cbbd7d) | runs/route-seventeenth.rst, runs/route-sixteenth.rst | open: met at the routing stage and for the ECO's edits in a trial, not yet in the ECO |
