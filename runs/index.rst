@@ -108,7 +108,7 @@ route-seventeenth iora_pue base   (52)        global rt.   --         --        
 route-seventeenth iora_pue base   (53)        global rt.   --         --        --      9,507           --     --
 route-seventeenth iora_pue base   7cbbd7d     global rt.   --         --        --      0 (54)          --     --
 route-seventeenth iora_pue base   7cbbd7d     ECO (55)     -140.8     -3,332.7  +10.0   --              --     --
-route-eighteenth pue_carrier b.  e58a895     final        +16.6      0         --      0               0      57.31%
+route-eighteenth pue_carrier b.   e58a895     final        +16.6      0         --      0               0      57.31%
 route-eighteenth iora_pue base    e58a895     tree         -144.9     -1,252.8  -9.9    --              --     50.69%
 route-eighteenth iora_pue base    e58a895     global rt.   -184.2     -3,222.8  -25.3   0 (56)          --     50.69%
 route-eighteenth iora_pue base    e58a895     routed (39)  --         --        --      0               1125   50.69%
